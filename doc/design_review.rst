@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and
+again later from a second reading of the plan. Each row gives the failing
+case, its severity, the fix in the specification, and the bench run or flow
+run that covers it. Bench runs are named by their plusargs, flow runs by
+their record in runs/. A row marked open has no covering result yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A same-pixel burst P0, P1, P2 at (5, 10) then P3 at (5, 11): P0's
+       write of word 37 in bank 1 lands on P3's read edge, so a pixel match
+       finds nothing and P3 compares against undefined data
+     - high
+     - Forwarding matches on bank and word, carries the merged word, and
+       takes the three results whose writes land on or after the read edge.
+       The macro model returns X for a word read on the edge that writes it
+     - ``test=stream,case=forward``, ``test=workload,case=workload``
+   * - O2
+     - The class layer at (c-2, r-2) needs layer 3's channels 4 to 7 before
+       the requantiser has finished them, and layer 2 reads tile A while
+       layer 1 writes it
+     - high
+     - Two-row lags between layers, one row between layer 3 and the class
+       layer, and a buffer of class sums ahead of the requantiser
+     - ``test=workload,case=workload`` (all pixels and ``column_cycles``)
+   * - O3
+     - ``close_dist`` 8 deadlocks the ring (as L5)
+     - high
+     - As L5
+     - ``test=stream,case=closedist4``
+   * - O4
+     - Rounding ``(acc * scale) >> shift`` as an integer truncates, so 3
+       with shift 1 gives 1 where round half to even gives 2
+     - medium
+     - Round half to even on the bits shifted out, with shift 0 stated and
+       worked values in the specification
+     - ``test=stream,case=requant_knn`` and the model's own test
+   * - O5
+     - A revolution cut at azimuth 0x8000 makes columns 0 to 1023 look
+       older than the window after the wrap
+     - medium
+     - A revolution starts at azimuth 0 and ends with ``pt_tlast`` at the
+       wrap. A backward column beyond the window is dropped with a sticky
+       error
+     - ``test=stream,case=revolution``
+   * - L1
+     - Both handshakes complete on the edge where the core reset arrives,
+       into logic in reset
+     - medium
+     - Port gates driven by the synchronised reset. Assertion is synchronised
+       too (see S3)
+     - ``test=core_reset,case=basic``
+   * - L2
+     - Admission by slot state aliases columns 16 apart after a reset in
+       mid-revolution, a blanked sector or a late point
+     - high
+     - Admission by column number against ``base`` and ``open``, skipped
+       columns closed and empty, synchronising to ``pt_tlast`` on start
+     - ``test=core_reset,case=basic``, ``test=stream,case=revolution``
+   * - L3
+     - The last point of a revolution has range 0, is dropped, and the
+       revolution never closes
+     - high
+     - A dropped point still carries ``pt_tlast``
+     - ``test=stream,case=revolution``
+   * - L4
+     - ``col_scale`` written while a revolution is still in the back end, or
+       set to 0
+     - high
+     - Configuration writes get ERROR unless idle, out-of-range values get
+       ERROR, ``run`` 0 acts at a revolution boundary
+     - ``test=config``
+   * - L5
+     - The kNN holds column c-6 while layer 1 waits for c+2 to close, so
+       ``close_dist`` 8 needs 17 slots
+     - high
+     - ``close_dist`` 1 to 4, occupancy derived in the specification
+     - ``test=stream,case=closedist4``
+   * - B1
+     - An own clock trunk with about 100 gates leaves gated branches
+       unbalanced, near 84 ps of skew
+     - high
+     - The tool's tree builder with a designed set-up, about 40 gates, port
+       registers on ungated leaves
+     - open: needs the first clock-tree run
+   * - B2
+     - The 44 to 57% band held the kNN, both windows and the output at
+       about 70% before buffers
+     - high
+     - Bands resized to 0-10, 10-35 and 35-57%
+     - open: trial placement density map
+   * - B3
+     - 5,000 um2 cannot hold about 6,500 flip-flops
+     - medium
+     - 0.3 um2 per scan flop and 0.09 um2 per other cell
+     - first synthesis count and area, runs/
+   * - B4
+     - Macro inputs need 50 ps of hold at every corner, about five buffers
+       on each of about 988 inputs
+     - medium
+     - Channels of at least 12 um at each pin edge, HB delay cells freed
+     - open: hold repair at FF after the tree
+   * - B5
+     - Layer 2 reads tile A at the pixel that layer 1 writes in the same
+       step
+     - medium
+     - Two-row lags, about 4,000 cycles a column
+     - ``test=workload,case=workload`` (``column_cycles``)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With ``col_scale`` 1800, column 0 of the next revolution maps to slot
+       0, which still holds column 1792, so both revolutions are wrong.
+       Tiles addressed by column mod 4 have the same fault
+     - high
+     - A column sequence number that runs on across revolutions addresses
+       slots, tiles and labels and drives every ring comparison
+     - ``test=stream,case=revolution`` (W = 18)
+   * - S2
+     - With the ring full, a point waiting for column 116 is admitted as
+       soon as column 100 is freed, before its slot is cleared, and meets
+       the old depth
+     - high
+     - ``base`` advances only after the 32 clear writes of the freed slot
+     - ``test=backpressure,case=basic``
+   * - S3
+     - An asynchronously asserted core reset pulls ``pt_tready`` low at any
+       time, untimed, into a DSP that is not in reset
+     - high
+     - Assertion is synchronised as well as release, so the port gate is a
+       register output timed against the port budget
+     - ``test=core_reset,case=basic``, setup of ``pt_tready`` in ``func``
+   * - S4
+     - A fabric reset alone returns the subordinate to idle with ready high,
+       so a cut read or write completes with OKAY
+     - high
+     - ``ahb_hreadyout`` low through the reset, then a two-cycle ERROR after
+       release
+     - ``test=fab_reset,case=basic``
+   * - S5
+     - A weight read while running takes the weight memory's only port from
+       the array
+     - medium
+     - Weight reads get ERROR unless idle, as weight writes do
+     - ``test=config``
