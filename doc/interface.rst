@@ -325,7 +325,7 @@ read 0 and are ignored on writes.
      - 31:0
      - RO
      - 0
-     - points with ``pt_tlast`` taken while running
+     - points with ``pt_tlast`` taken after synchronising
    * - 0x030
      - ``PIXELS_OUT``
      - 31:0

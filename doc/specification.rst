@@ -201,16 +201,25 @@ of sequence number ``q``:
 1. is dropped as late, counted and flagged in the sticky error register when
    ``q < open``,
 2. stalls with ``pt_tready`` falling when ``q >= base + 16``,
-3. is admitted otherwise, and ``open`` moves to
-   ``max(open, q - close_dist + 1)``.
+3. is admitted otherwise.
+
+Whether it stalls or is admitted, ``open`` moves to
+``max(open, q - close_dist + 1)``. A waiting point must close columns,
+because ``base`` can only follow columns that the network has finished, and
+the network finishes a column only after the next one has closed. Without it
+a jump of more than about eight columns, a blanked sector for instance,
+would stall ingest for good.
 
 A point with ``pt_tlast``, admitted or dropped, then closes every column of
 the revolution: ``open`` becomes ``rev_start + W``, which is the new
 ``rev_start``. Columns skipped by a jump close with no points and are empty,
-because every slot is cleared before reuse. A closed column is released to
-the readers only once no point of it remains in flight, by delaying the
-``open`` pointer that the readers see by six cycles, which is longer than
-P2 to the landed write.
+because every slot is cleared before reuse.
+
+The readers see ``closed = min(open', base + 16)``, where ``open'`` is
+``open`` delayed by six cycles, longer than P2 to the landed write. A column
+is therefore read only once no point of it remains in flight and its slot
+has been cleared of the column 16 before it. ``open`` itself may run far
+ahead of ``base + 16`` after a jump or a ``pt_tlast``.
 
 When the kNN has finished with a column it moves ``freed`` past it. The
 clear engine then writes zeros to the 32 words of slot ``base mod 16``, in
