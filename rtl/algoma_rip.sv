@@ -5,7 +5,9 @@ module algoma_rip (
   input  logic        fab_rst_n,
   input  logic        scan_en,
   input  logic        scan_mode,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [7:0]  scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [7:0]  scan_out,
 
   input  logic        pt_tvalid,
