@@ -248,7 +248,9 @@ Register map
 ------------
 
 Offsets are byte addresses. Every register is 32 bits wide. Bits not listed
-read 0 and are ignored on writes.
+read 0 and are dropped on writes before the range check, so ``CLOSE_DIST``
+written 0x9 is taken as 1. ``STATUS`` bit 3 shows only during the clear
+after a core reset, when the block also reads idle.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +415,7 @@ Requests that meet
    * - two points in one 64-bit word, at any distance
      - both halves keep their own winner
    * - a point for a column whose slot is still being cleared
-     - the point waits at P2 with ``pt_tready`` low until the clear is done
+     - the point waits at P3 with ``pt_tready`` low until the clear is done
    * - a point below the oldest open column
      - dropped, ``POINTS_LATE`` and ``ERRORS`` bit 0 set
    * - a point with ``pt_tlast`` that is dropped (range 0 or late)

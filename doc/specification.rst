@@ -73,13 +73,16 @@ Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
 A fabric reset returns the subordinate and its half of the bridge to idle.
-``ahb_hreadyout`` is low throughout the reset, so a data phase addressed to
-the block waits. In the first cycle after release the subordinate drives
-``ahb_hresp`` high with ``ahb_hreadyout`` low, and in the second both high,
-which ends any data phase left pending with ERROR. An address phase accepted
-in the first cycle after release is served normally, with its data phase
-starting in the second cycle. A bridge transfer already in the core completes
-there. Its acknowledge is not used.
+``ahb_hreadyout`` is low from the ``fab_clk`` edge where the synchronised
+reset asserts until release, so a data phase addressed to the block waits. A
+data phase that ends before that edge, up to three edges after ``fab_rst_n``
+falls, completes normally. In the first cycle after release the subordinate
+drives ``ahb_hresp`` high with ``ahb_hreadyout`` low, and in the second both
+high, which ends any data phase left pending with ERROR. The pair is driven
+whether or not a data phase is pending. An address phase presented in the
+first cycle after release is held by the low ``ahb_hready`` and accepted in
+the second, then served normally. A bridge transfer already in the core
+completes there. Its acknowledge is not used.
 
 Bridge
 ~~~~~~
@@ -139,9 +142,12 @@ Data path
    * - I
      - two-entry skid buffer on ``pt_``
    * - P1
-     - row lookup, first half of the column product
+     - row lookup, the column product reduced to a sum row and a carry row
    * - P2
-     - second half of the product, window decision (admit, drop, stall)
+     - carry-propagate add giving the column, slot and bank of the point
+   * - P3
+     - window decision (admit, drop, stall), pointer updates, read port
+       held for the next cycle
    * - R
      - read address registered beside the selected bank
    * - D
@@ -195,7 +201,7 @@ describe it.
    * - ``freed``
      - columns below it have been released by the kNN
 
-A point is admitted by its column number, never by slot state. At P2 a point
+A point is admitted by its column number, never by slot state. At P3 a point
 of sequence number ``q``:
 
 1. is dropped as late, counted and flagged in the sticky error register when
@@ -216,15 +222,18 @@ the revolution: ``open`` becomes ``rev_start + W``, which is the new
 because every slot is cleared before reuse.
 
 The readers see ``closed = min(open', base + 16)``, where ``open'`` is
-``open`` delayed by six cycles, longer than P2 to the landed write. A column
+``open`` delayed by six cycles, longer than P3 to the landed write. A column
 is therefore read only once no point of it remains in flight and its slot
 has been cleared of the column 16 before it. ``open`` itself may run far
 ahead of ``base + 16`` after a jump or a ``pt_tlast``.
 
+The point at P3 holds its bank's read port for the next cycle unless it
+waits, so a reader is granted a bank exactly when ingest leaves it free.
+
 When the kNN has finished with a column it moves ``freed`` past it. The
 clear engine then writes zeros to the 32 words of slot ``base mod 16``, in
 cycles when ingest does not write that bank, and only then advances
-``base``. A point waiting at P2 for that slot keeps waiting until the clear
+``base``. A point waiting at P3 for that slot keeps waiting until the clear
 is done, so a reused slot always starts empty.
 
 Z-buffer
@@ -238,7 +247,7 @@ empty. A new point wins if the stored depth is 0 or the new depth is
 smaller, so the earlier point wins a tie. A winning point writes its half
 with a 32-bit mask. A losing point writes nothing.
 
-The read address is registered at the end of P2, the macro reads on the next
+The read address is registered at the end of P3, the macro reads on the next
 edge, the data is registered at D, the merged word at C, and the macro
 writes on the next edge: read to write is three cycles, inside the five
 allowed. The macro gives no data for a word read on the edge that writes it,

@@ -115,7 +115,8 @@ module ahb_subordinate (
     end
   end
 
-  assign ahb_hreadyout = hreadyout_reg;
-  assign ahb_hresp     = hresp_reg & ~rst;
+  // the reset gate holds a pending data phase from the edge where the reset is seen
+  assign ahb_hreadyout = hreadyout_reg & ~rst;
+  assign ahb_hresp     = hresp_reg;
 
 endmodule

@@ -48,16 +48,17 @@ module ingest (
   logic        p2_valid;
   logic        p2_advance;
   logic [15:0] p2_column;
-  logic [16:0] p2_column_late;
-  logic [5:0]  p2_row;
-  logic [31:0] p2_pixel;
   logic        p2_no_return;
   logic        p2_last;
   logic        p2_discard;
   logic        p2_final;
+  logic        p3_valid;
+  logic [5:0]  p3_row;
+  logic [31:0] p3_pixel;
 
   logic        issue;
   logic [3:0]  issue_slot;
+  logic [3:0]  reserve;
   logic [3:0]  clear_request;
   logic [6:0]  clear_address;
   logic        clear_grant;
@@ -81,13 +82,12 @@ module ingest (
     .out_data  (skid_out_data)
   );
 
-  // P1 and P2
+  // P1, P2 and the P3 payload
   projection u_projection (
     .clk            (clk),
     .rst            (rst),
     .cfg_row_table  (cfg_row_table),
     .cfg_col_scale  (cfg_col_scale),
-    .cfg_close_dist (cfg_close_dist),
     .in_valid       (skid_out_valid),
     .in_ready       (skid_out_ready),
     .in_azimuth     (skid_out_data[15:0]),
@@ -101,13 +101,12 @@ module ingest (
     .p2_valid       (p2_valid),
     .p2_advance     (p2_advance),
     .p2_column      (p2_column),
-    .p2_column_late (p2_column_late),
-    .p2_row         (p2_row),
-    .p2_pixel       (p2_pixel),
     .p2_no_return   (p2_no_return),
     .p2_last        (p2_last),
     .p2_discard     (p2_discard),
-    .p2_final       (p2_final)
+    .p2_final       (p2_final),
+    .p3_row         (p3_row),
+    .p3_pixel       (p3_pixel)
   );
 
   ring_control u_ring (
@@ -124,14 +123,15 @@ module ingest (
     .port_final     (port_final),
     .p2_valid       (p2_valid),
     .p2_column      (p2_column),
-    .p2_column_late (p2_column_late),
     .p2_no_return   (p2_no_return),
     .p2_last        (p2_last),
     .p2_discard     (p2_discard),
     .p2_final       (p2_final),
     .p2_advance     (p2_advance),
+    .p3_valid       (p3_valid),
     .issue          (issue),
     .issue_slot     (issue_slot),
+    .reserve        (reserve),
     .clear_request  (clear_request),
     .clear_address  (clear_address),
     .clear_grant    (clear_grant),
@@ -157,9 +157,10 @@ module ingest (
     .scan_en       (scan_en),
     .issue         (issue),
     .issue_bank    (issue_slot[1:0]),
-    .issue_word    ({issue_slot[3:2], p2_row[5:1]}),
-    .issue_half    (p2_row[0]),
-    .issue_pixel   (p2_pixel),
+    .issue_word    ({issue_slot[3:2], p3_row[5:1]}),
+    .issue_half    (p3_row[0]),
+    .issue_pixel   (p3_pixel),
+    .reserve       (reserve),
     .rd_valid      (rd_valid),
     .rd_word       (rd_word),
     .rd_ready      (rd_ready),
@@ -170,6 +171,6 @@ module ingest (
     .busy          (zbuffer_busy)
   );
 
-  assign pipe_busy = skid_out_valid | p2_valid | zbuffer_busy;
+  assign pipe_busy = skid_out_valid | p2_valid | p3_valid | zbuffer_busy;
 
 endmodule

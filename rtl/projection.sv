@@ -4,7 +4,6 @@ module projection (
 
   input  logic [383:0] cfg_row_table,
   input  logic [15:0]  cfg_col_scale,
-  input  logic [2:0]   cfg_close_dist,
 
   input  logic         in_valid,
   output logic         in_ready,
@@ -20,32 +19,41 @@ module projection (
   output logic         p2_valid,
   input  logic         p2_advance,
   output logic [15:0]  p2_column,
-  output logic [16:0]  p2_column_late,
-  output logic [5:0]   p2_row,
-  output logic [31:0]  p2_pixel,
   output logic         p2_no_return,
   output logic         p2_last,
   output logic         p2_discard,
-  output logic         p2_final
+  output logic         p2_final,
+
+  output logic [5:0]   p3_row,
+  output logic [31:0]  p3_pixel
 );
 
   logic        load;
-  logic [5:0]  row;
-  logic [15:0] product_low;
-  logic [23:0] product_high;
-  logic [23:0] product_high_late;
-  logic [15:0] product_low_reg;
-  logic [23:0] product_high_reg;
-  logic [23:0] product_high_late_reg;
+  logic [63:0] product_rows;
+  logic [31:0] p2_sum;
+  logic [31:0] p2_carry;
+  logic [5:0]  p2_row;
+  logic [31:0] p2_pixel;
+
+  // reduce the sixteen partial products of azimuth * col_scale to a sum and a carry row
+  function automatic logic [63:0] carry_save(input logic [15:0] azimuth, input logic [15:0] scale);
+    logic [31:0] rows [0:43];
+    for (int i = 0; i < 16; i++) begin
+      rows[i] = azimuth[i] ? ({16'd0, scale} << i) : 32'd0;
+    end
+    // each 3:2 step takes the three oldest rows, which keeps the tree six levels deep
+    for (int k = 0; k < 14; k++) begin
+      rows[16+2*k] = rows[3*k] ^ rows[3*k+1] ^ rows[3*k+2];
+      rows[17+2*k] = ((rows[3*k] & rows[3*k+1]) | (rows[3*k] & rows[3*k+2]) | (rows[3*k+1] & rows[3*k+2])) << 1;
+    end
+    return {rows[43], rows[42]};
+  endfunction
 
   assign load     = ~p2_valid | p2_advance;
   assign in_ready = load;
 
-  // P1: row lookup and the two 8x16 halves of the column product
-  assign row               = cfg_row_table[6*in_beam +: 6];
-  assign product_low       = 16'((in_azimuth[7:0] * cfg_col_scale) >> 8);
-  assign product_high      = in_azimuth[15:8] * cfg_col_scale;
-  assign product_high_late = product_high + {13'd0, cfg_close_dist - 3'd1, 8'd0};
+  // P1: row lookup and the product in carry-save form
+  assign product_rows = carry_save(in_azimuth, cfg_col_scale);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -57,20 +65,26 @@ module projection (
 
   always_ff @(posedge clk) begin
     if (load) begin
-      product_low_reg       <= product_low;
-      product_high_reg      <= product_high;
-      product_high_late_reg <= product_high_late;
-      p2_row                <= row;
-      p2_pixel              <= {in_tag, in_intensity, in_range};
-      p2_no_return          <= in_range == 16'd0;
-      p2_last               <= in_last;
-      p2_discard            <= in_discard;
-      p2_final              <= in_final;
+      p2_sum       <= product_rows[31:0];
+      p2_carry     <= product_rows[63:32];
+      p2_row       <= cfg_row_table[6*in_beam +: 6];
+      p2_pixel     <= {in_tag, in_intensity, in_range};
+      p2_no_return <= in_range == 16'd0;
+      p2_last      <= in_last;
+      p2_discard   <= in_discard;
+      p2_final     <= in_final;
     end
   end
 
-  // P2: the column and the column plus close_dist - 1
-  assign p2_column      = 16'((product_high_reg + {8'd0, product_low_reg}) >> 8);
-  assign p2_column_late = 17'(({1'b0, product_high_late_reg} + {9'd0, product_low_reg}) >> 8);
+  // P2: the column
+  assign p2_column = 16'((p2_sum + p2_carry) >> 16);
+
+  // payload carried to P3 beside the ring decision
+  always_ff @(posedge clk) begin
+    if (p2_advance) begin
+      p3_row   <= p2_row;
+      p3_pixel <= p2_pixel;
+    end
+  end
 
 endmodule

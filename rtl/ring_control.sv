@@ -15,14 +15,15 @@ module ring_control (
 
   input  logic        p2_valid,
   input  logic [15:0] p2_column,
-  input  logic [16:0] p2_column_late,
   input  logic        p2_no_return,
   input  logic        p2_last,
   input  logic        p2_discard,
   input  logic        p2_final,
   output logic        p2_advance,
+  output logic        p3_valid,
   output logic        issue,
   output logic [3:0]  issue_slot,
+  output logic [3:0]  reserve,
 
   output logic [3:0]  clear_request,
   output logic [6:0]  clear_address,
@@ -51,26 +52,50 @@ module ring_control (
   logic        port_run_next;
 
   logic [16:0] rev_start;
+  logic [16:0] rev_next;
   logic [15:0] max_column;
+  logic [15:0] open_column;
   logic signed [17:0] limit;
+  logic signed [17:0] limit_up;
+  logic signed [17:0] limit_back;
+  logic signed [17:0] limit_back_up;
   logic [16:0] base;
+  logic        clear_pending;
+  logic        limit_step;
   logic [4:0]  slot_word;
   logic [6:0]  reset_word;
 
+  logic [15:0] p3_column;
+  logic [3:0]  p3_slot;
+  logic        p3_hold;
+  logic        p3_no_return;
+  logic        p3_last;
+  logic        p3_discard;
+  logic        p3_final;
+
   logic        normal;
   logic        late;
-  logic        stall;
+  logic        beyond;
+  logic        closes;
   logic        leave;
   logic        revolution_end;
+  logic        wrap;
   logic        advance_open;
   logic [15:0] close_floor;
+  logic [3:0]  slot_entry;
+  logic        hold_entry;
+  logic        hold_stay;
+  logic        hold_next;
+  logic [3:0]  slot_next;
 
   logic        slot_clear;
   logic        slot_done;
   logic        reset_done;
-  logic signed [17:0] limit_step;
 
-  logic [16:0] open_delay [0:5];
+  logic [16:0] open_seq;
+  logic [16:0] open_delay [0:4];
+  logic [16:0] ring_top;
+  logic        open_behind;
 
   // port side: run, synchronising and the last point of a stopped run
   assign port_discard  = port_sync;
@@ -100,25 +125,69 @@ module ring_control (
     end
   end
 
-  // window decision at P2
+  // P3 registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p3_valid <= 1'b0;
+    end else if (p2_advance) begin
+      p3_valid <= p2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p2_advance) begin
+      p3_column    <= p2_column;
+      p3_no_return <= p2_no_return;
+      p3_last      <= p2_last;
+      p3_discard   <= p2_discard;
+      p3_final     <= p2_final;
+    end
+  end
+
+  // window decision at P3
   assign close_floor    = {13'd0, cfg_close_dist - 3'd1};
-  assign normal         = p2_valid & ~p2_discard;
-  assign late           = p2_column_late < {1'b0, max_column};
-  assign stall          = normal & ~p2_no_return & ~late & ($signed({2'b00, p2_column}) >= limit);
-  assign leave          = p2_valid & ~stall;
-  assign issue          = normal & ~p2_no_return & ~late & ~stall;
-  assign advance_open   = p2_column > max_column;
-  assign revolution_end = normal & p2_last;
-  assign issue_slot     = rev_start[3:0] + p2_column[3:0];
-  assign p2_advance     = leave;
+  assign normal         = p3_valid & ~p3_discard;
+  assign late           = p3_column < open_column;
+  assign beyond         = $signed({2'b00, p3_column}) >= limit;
+  assign closes         = normal & ~p3_no_return & ~late;
+  assign issue          = p3_hold & ~late & ~beyond;
+  assign leave          = (p3_valid & ~closes) | issue;
+  assign advance_open   = p3_column > max_column;
+  assign revolution_end = normal & p3_last;
+  assign wrap           = leave & revolution_end;
+  assign issue_slot     = p3_slot;
+  assign p2_advance     = ~p3_valid | leave;
+
+  // read port hold for next cycle's point, so rd_ready comes from a register
+  assign slot_entry = (wrap ? rev_next[3:0] : rev_start[3:0]) + p2_column[3:0];
+  assign hold_entry = p2_valid & ~p2_discard & ~p2_no_return;
+  assign hold_stay  = ~beyond | (limit_step & ({2'b00, p3_column} == limit));
+  assign hold_next  = p2_advance ? hold_entry : hold_stay;
+  assign slot_next  = p2_advance ? slot_entry : p3_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p3_hold <= 1'b0;
+      reserve <= 4'd0;
+    end else begin
+      p3_hold <= hold_next;
+      reserve <= hold_next ? 4'b0001 << slot_next[1:0] : 4'b0000;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p3_slot <= slot_next;
+  end
 
   // slot clear engine and the clear after reset
-  assign slot_clear    = ~ing_clearing & (base != freed_seq);
+  assign slot_clear    = ~ing_clearing & clear_pending;
   assign clear_request = ing_clearing ? 4'b1111 : (slot_clear ? (4'b0001 << base[1:0]) : 4'b0000);
   assign clear_address = ing_clearing ? reset_word : {base[3:2], slot_word};
   assign slot_done     = slot_clear & clear_grant & (slot_word == 5'd31);
   assign reset_done    = clear_grant & (reset_word == 7'd127);
-  assign limit_step    = slot_done ? 18'sd1 : 18'sd0;
+  assign limit_up      = limit + 18'sd1;
+  assign limit_back    = limit - $signed({2'b00, cfg_col_scale});
+  assign limit_back_up = limit_back + 18'sd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -135,11 +204,15 @@ module ring_control (
   // ring pointers, relative to the start of the revolution where they are compared
   always_ff @(posedge clk) begin
     if (rst | run_start) begin
-      rev_start  <= 17'd0;
-      max_column <= close_floor;
-      limit      <= 18'sd16;
-      base       <= 17'd0;
-      slot_word  <= 5'd0;
+      rev_start     <= 17'd0;
+      rev_next      <= {1'b0, cfg_col_scale};
+      max_column    <= close_floor;
+      open_column   <= 16'd0;
+      limit         <= 18'sd16;
+      base          <= 17'd0;
+      slot_word     <= 5'd0;
+      clear_pending <= 1'b0;
+      limit_step    <= 1'b0;
     end else begin
       if (slot_clear & clear_grant) begin
         slot_word <= slot_word + 5'd1;
@@ -148,15 +221,26 @@ module ring_control (
         base <= base + 17'd1;
       end
 
-      if (leave & revolution_end) begin
-        rev_start  <= rev_start + {1'b0, cfg_col_scale};
-        max_column <= close_floor;
-        limit      <= limit + limit_step - $signed({2'b00, cfg_col_scale});
+      // the next slot and the limit follow a finished slot one cycle late to keep the clear
+      // grant off the pointer paths. freed_seq only grows, so comparing it a cycle early
+      // can only delay a clear
+      clear_pending <= ~slot_done & (base != freed_seq);
+      limit_step    <= slot_done;
+
+      if (wrap) begin
+        rev_start   <= rev_next;
+        rev_next    <= rev_next + {1'b0, cfg_col_scale};
+        max_column  <= close_floor;
+        open_column <= 16'd0;
+        limit       <= limit_step ? limit_back_up : limit_back;
       end else begin
-        if (issue & advance_open) begin
-          max_column <= p2_column;
+        if (closes & advance_open) begin
+          max_column  <= p3_column;
+          open_column <= p3_column - close_floor;
         end
-        limit <= limit + limit_step;
+        if (limit_step) begin
+          limit <= limit_up;
+        end
       end
     end
   end
@@ -174,13 +258,13 @@ module ring_control (
       end_valid     <= 1'b0;
       end_count     <= 17'd0;
     end else if (leave) begin
-      if (p2_discard & p2_last) begin
+      if (p3_discard & p3_last) begin
         ing_sync <= 1'b0;
       end
-      if (p2_final) begin
+      if (p3_final) begin
         ing_accepting <= 1'b0;
         end_valid     <= 1'b1;
-        end_count     <= revolution_end ? rev_start + {1'b0, cfg_col_scale} : rev_start;
+        end_count     <= revolution_end ? rev_next : rev_start;
       end
     end
   end
@@ -195,27 +279,32 @@ module ring_control (
       ing_quiet      <= 1'b0;
     end else begin
       cnt_admitted   <= issue;
-      cnt_no_return  <= normal & p2_no_return;
-      cnt_late       <= normal & ~p2_no_return & late;
-      cnt_revolution <= leave & revolution_end;
+      cnt_no_return  <= normal & p3_no_return;
+      cnt_late       <= normal & ~p3_no_return & late;
+      cnt_revolution <= wrap;
       ing_quiet      <= ~pipe_busy & (base == freed_seq) & ~ing_clearing;
     end
   end
 
-  // closed pointer, open delayed six cycles so every admitted write has landed
+  // closed pointer: open delayed six cycles so every admitted write has landed, and never past
+  // base + 16, because open runs ahead of the ring after a jump or a pt_tlast
+  assign open_seq = rev_start + {1'b0, open_column};
+  assign ring_top = base + 17'd16;
+  assign open_behind = 1'((open_delay[4] - ring_top) >> 16);
+
   always_ff @(posedge clk) begin
     if (rst | run_start) begin
-      for (int i = 0; i < 6; i++) begin
+      for (int i = 0; i < 5; i++) begin
         open_delay[i] <= 17'd0;
       end
+      closed_seq <= 17'd0;
     end else begin
-      open_delay[0] <= rev_start + {1'b0, max_column} - {1'b0, close_floor};
-      for (int i = 1; i < 6; i++) begin
+      open_delay[0] <= open_seq;
+      for (int i = 1; i < 5; i++) begin
         open_delay[i] <= open_delay[i-1];
       end
+      closed_seq <= open_behind ? open_delay[4] : ring_top;
     end
   end
-
-  assign closed_seq = open_delay[5];
 
 endmodule

@@ -8,6 +8,7 @@ module zbuffer (
   input  logic [6:0]   issue_word,
   input  logic         issue_half,
   input  logic [31:0]  issue_pixel,
+  input  logic [3:0]   reserve,
 
   input  logic [3:0]   rd_valid,
   input  logic [27:0]  rd_word,
@@ -40,7 +41,6 @@ module zbuffer (
   logic [63:0] write_data;
   logic        c_busy;
 
-  logic [3:0]  ingest_read;
   logic [3:0]  read_enable;
   logic [6:0]  read_address [0:3];
   logic [3:0]  ingest_write;
@@ -51,13 +51,13 @@ module zbuffer (
   logic [1:0]  bank_write_half [0:3];
   logic [3:0]  c_target;
 
-  // R: ingest first, readers take the banks it leaves
+  // R: the bank held for the point at P3 reads its word even when the point is dropped,
+  // so no port select waits for the window decision
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      ingest_read[b]  = issue & (issue_bank == b[1:0]);
-      rd_ready[b]     = ~ingest_read[b];
-      read_enable[b]  = ingest_read[b] | rd_valid[b];
-      read_address[b] = ingest_read[b] ? issue_word : rd_word[7*b +: 7];
+      rd_ready[b]     = ~reserve[b];
+      read_enable[b]  = reserve[b] | rd_valid[b];
+      read_address[b] = reserve[b] ? issue_word : rd_word[7*b +: 7];
     end
   end
 
