@@ -69,22 +69,31 @@ module ahb_subordinate (
     unique case (state)
       IDLE, ERROR2: begin
         state_next = IDLE;
-        if (accept) begin
-          state_next = legal ? FIRST : ERROR1;
+        if (accept & legal) begin
+          state_next = FIRST;
+        end
+        if (accept & ~legal) begin
+          state_next = ERROR1;
         end
       end
       ERROR1: begin
         state_next = ERROR2;
-        if (accept) begin
-          state_next = legal ? FIRST : ERROR1;
+        if (accept & legal) begin
+          state_next = FIRST;
+        end
+        if (accept & ~legal) begin
+          state_next = ERROR1;
         end
       end
       FIRST: begin
         state_next = WAIT;
       end
       WAIT: begin
-        if (xfer_done) begin
-          state_next = xfer_error ? ERROR1 : IDLE;
+        if (xfer_done & xfer_error) begin
+          state_next = ERROR1;
+        end
+        if (xfer_done & ~xfer_error) begin
+          state_next = IDLE;
         end
       end
       default: begin

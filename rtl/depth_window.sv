@@ -1,0 +1,192 @@
+module depth_window (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+  input  logic                  start,
+  input  logic                  slide,
+  input  logic [3:0]            centre_slot,
+  input  logic [5:0]            centre_row,
+  input  logic [4:0]            column_inside,
+  output logic [3:0]            rd_request,
+  output logic [27:0]           rd_word,
+  input  logic [3:0]            rd_grant,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [255:0]          rd_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [4:0][4:0][15:0] depths,
+  output logic [4:0][4:0]       present
+);
+
+  // window geometry
+  logic [4:0][1:0] column_bank;
+  logic [4:0][1:0] column_word;
+  logic [4:0][5:0] window_row;
+  logic [4:0]      row_inside;
+  logic [4:0][4:0] fetch;
+
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      logic [3:0] slot;
+      slot = centre_slot + 4'd14 + 4'(j);
+      column_bank[j] = slot[1:0];
+      column_word[j] = slot[3:2];
+    end
+    for (int i = 0; i < 5; i++) begin
+      window_row[i] = centre_row + 6'd62 + 6'(i);
+    end
+    row_inside[0] = centre_row >= 6'd2;
+    row_inside[1] = centre_row != 6'd0;
+    row_inside[2] = 1'b1;
+    row_inside[3] = centre_row != 6'd63;
+    row_inside[4] = centre_row <= 6'd61;
+    for (int i = 0; i < 5; i++) begin
+      for (int j = 0; j < 5; j++) begin
+        fetch[i][j] = column_inside[j] & row_inside[i] & (~slide | (i == 4));
+      end
+    end
+  end
+
+  // read requests, one queue per bank
+  logic [4:0][4:0] pending;
+  logic [3:0][2:0] request_row;
+  logic [3:0][2:0] request_column;
+  logic [3:0]      request_half;
+  logic [3:0]      bank_load;
+  logic [3:0]      bank_found;
+  logic [3:0][2:0] found_row;
+  logic [3:0][2:0] found_column;
+  logic [4:0][4:0] taken;
+
+  always_comb begin
+    taken = '0;
+    for (int b = 0; b < 4; b++) begin
+      bank_load[b] = ~rd_request[b] | rd_grant[b];
+      bank_found[b] = 1'b0;
+      found_row[b] = 3'd0;
+      found_column[b] = 3'd0;
+      for (int i = 4; i >= 0; i--) begin
+        for (int j = 4; j >= 0; j--) begin
+          if (pending[i][j] && column_bank[j] == 2'(b)) begin
+            bank_found[b] = 1'b1;
+            found_row[b] = 3'(i);
+            found_column[b] = 3'(j);
+          end
+        end
+      end
+      if (bank_load[b] && bank_found[b]) begin
+        taken[found_row[b]][found_column[b]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= '0;
+      rd_request <= '0;
+    end else begin
+      if (start) begin
+        pending <= fetch;
+      end else begin
+        pending <= pending & ~taken;
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (bank_load[b]) begin
+          rd_request[b] <= bank_found[b];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (bank_load[b]) begin
+        request_row[b] <= found_row[b];
+        request_column[b] <= found_column[b];
+        request_half[b] <= window_row[found_row[b]][0];
+        rd_word[7*b +: 7] <= {column_word[found_column[b]], window_row[found_row[b]][5:1]};
+      end
+    end
+  end
+
+  // reads in flight, data three cycles after the grant
+  logic [3:0][2:0]      flight_valid;
+  logic [3:0][2:0][2:0] flight_row;
+  logic [3:0][2:0][2:0] flight_column;
+  logic [3:0][2:0]      flight_half;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flight_valid <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        flight_valid[b] <= {flight_valid[b][1:0], rd_request[b] & rd_grant[b]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      flight_row[b] <= {flight_row[b][1:0], request_row[b]};
+      flight_column[b] <= {flight_column[b][1:0], request_column[b]};
+      flight_half[b] <= {flight_half[b][1:0], request_half[b]};
+    end
+  end
+
+  // returned depths by window column
+  logic [4:0]       column_hit;
+  logic [4:0][2:0]  column_row;
+  logic [4:0][15:0] column_depth;
+  logic [4:0][4:0]  write;
+
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      logic [1:0] bank;
+      bank = column_bank[j];
+      column_hit[j] = flight_valid[bank][2] & (flight_column[bank][2] == 3'(j));
+      column_row[j] = flight_row[bank][2];
+      column_depth[j] = rd_data[64*bank + 32*flight_half[bank][2] +: 16];
+    end
+    for (int i = 0; i < 5; i++) begin
+      for (int j = 0; j < 5; j++) begin
+        write[i][j] = column_hit[j] & (column_row[j] == 3'(i));
+      end
+    end
+  end
+
+  // window registers
+  logic window_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (start | (|write)),
+    .test_enable (scan_en),
+    .gclk        (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    for (int i = 0; i < 5; i++) begin
+      for (int j = 0; j < 5; j++) begin
+        if (start) begin
+          if (slide && i < 4) begin
+            depths[i][j] <= depths[i+1][j];
+          end else begin
+            depths[i][j] <= 16'd0;
+          end
+        end else if (write[i][j]) begin
+          depths[i][j] <= column_depth[j];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      present <= '0;
+    end else if (start) begin
+      present <= ~fetch;
+    end else begin
+      present <= present | write;
+    end
+  end
+
+endmodule

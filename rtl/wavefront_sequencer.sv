@@ -1,0 +1,319 @@
+module wavefront_sequencer (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        run_start,
+  input  logic [15:0] cfg_col_scale,
+  input  logic [16:0] closed_seq,
+  input  logic        end_valid,
+  input  logic [16:0] end_count,
+  input  logic        window_ready,
+  input  logic        knn_ready,
+  input  logic        pixel_sent,
+  output logic        step_start,
+  output logic        in_step,
+  output logic [5:0]  step_cycle,
+  output logic [3:0]  target_slot,
+  output logic [5:0]  target_row,
+  output logic        target_first,
+  output logic        target_last,
+  output logic        target_active,
+  output logic        target_closed,
+  output logic [7:0]  l1_address,
+  output logic        l2_active,
+  output logic [1:0]  l2_slot,
+  output logic [5:0]  l2_row,
+  output logic        l2_first,
+  output logic        l2_last,
+  output logic        l3_active,
+  output logic [1:0]  l3_slot,
+  output logic [5:0]  l3_row,
+  output logic        l3_first,
+  output logic        l3_last,
+  output logic        class_active,
+  output logic [16:0] class_seq,
+  output logic [5:0]  class_row,
+  output logic        knn_active,
+  output logic [16:0] knn_seq,
+  output logic [5:0]  knn_row,
+  output logic [15:0] knn_column,
+  output logic        issue_valid,
+  output logic [5:0]  issue_word,
+  output logic [1:0]  issue_layer,
+  output logic [3:0]  issue_tap,
+  output logic [3:0]  issue_group,
+  output logic        issue_first,
+  output logic        issue_last,
+  output logic [16:0] freed_seq,
+  output logic        be_idle
+);
+
+  localparam logic [8:0] LAG_2 = 9'd66;
+  localparam logic [8:0] LAG_3 = 9'd132;
+  localparam logic [8:0] LAG_CLASS = 9'd133;
+  localparam logic [8:0] LAG_KNN = 9'd264;
+
+  // a earlier than b, modulo 2^17
+  function automatic logic precedes(input logic [16:0] a, input logic [16:0] b);
+    return 17'(a - b) >= 17'h10000;
+  endfunction
+
+  logic        running;
+  logic        busy;
+  logic [5:0]  cycle;
+  logic [8:0]  lead;
+  logic        step_end;
+  logic        done;
+  logic [15:0] last_column;
+
+  logic [16:0] l1_seq;
+  logic [5:0]  l1_row;
+  logic [15:0] l1_column;
+  logic [16:0] l2_seq;
+  logic [15:0] l2_column;
+  logic [16:0] l3_seq;
+  logic [15:0] l3_column;
+  logic [15:0] knn_column_q;
+
+  logic        l1_now;
+  logic        l1_active;
+  logic        l2_now;
+  logic        l3_now;
+  logic        class_now;
+  logic        knn_now;
+  logic        l1_q;
+  logic        l2_q;
+  logic        l3_q;
+  logic        class_q;
+  logic        knn_q;
+
+  assign last_column = cfg_col_scale - 16'd1;
+  assign step_end = busy & (cycle == 6'd63);
+  assign in_step = busy | step_start;
+  assign step_cycle = cycle;
+
+  // units in the run
+  assign l1_now = running & ~(end_valid & ~precedes(l1_seq, end_count));
+  assign l2_now = (lead >= LAG_2) & ~(end_valid & ~precedes(l2_seq, end_count));
+  assign l3_now = (lead >= LAG_3) & ~(end_valid & ~precedes(l3_seq, end_count));
+  assign class_now = (lead >= LAG_CLASS) & ~(end_valid & ~precedes(class_seq, end_count));
+  assign knn_now = (lead >= LAG_KNN) & ~(end_valid & ~precedes(knn_seq, end_count));
+
+  // layer-1 target of the next step
+  assign target_slot = l1_seq[3:0];
+  assign target_row = l1_row;
+  assign target_first = l1_column == 16'd0;
+  assign target_last = l1_column == last_column;
+  assign target_active = l1_now;
+  assign target_closed = ~precedes(closed_seq, l1_seq + 17'd1) & (target_last | ~precedes(closed_seq, l1_seq + 17'd2));
+
+  // the kNN centre passes the last pixel of a stopped run
+  assign done = end_valid & (knn_seq == end_count);
+  assign step_start = running & ~busy & ~done & window_ready & knn_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running <= 1'b0;
+      busy <= 1'b0;
+      cycle <= 6'd0;
+    end else if (run_start) begin
+      running <= 1'b1;
+      busy <= 1'b0;
+      cycle <= 6'd0;
+    end else begin
+      if (done & ~busy)
+        running <= 1'b0;
+      if (step_start)
+        busy <= 1'b1;
+      else if (step_end)
+        busy <= 1'b0;
+      if (in_step)
+        cycle <= cycle + 6'd1;
+    end
+  end
+
+  // pixel trackers: layer 1 moves at step start, the others at step end
+  always_ff @(posedge clk) begin
+    if (rst | run_start) begin
+      lead <= 9'd0;
+      l1_seq <= 17'd0;
+      l1_row <= 6'd0;
+      l1_column <= 16'd0;
+      l2_seq <= 17'd0;
+      l2_row <= 6'd0;
+      l2_column <= 16'd0;
+      l3_seq <= 17'd0;
+      l3_row <= 6'd0;
+      l3_column <= 16'd0;
+      class_seq <= 17'd0;
+      class_row <= 6'd0;
+      knn_seq <= 17'd0;
+      knn_row <= 6'd0;
+      knn_column_q <= 16'd0;
+    end else begin
+      if (step_start) begin
+        l1_row <= l1_row + 6'd1;
+        if (l1_row == 6'd63) begin
+          l1_seq <= l1_seq + 17'd1;
+          l1_column <= target_last ? 16'd0 : l1_column + 16'd1;
+        end
+      end
+      if (step_end) begin
+        if (lead != LAG_KNN)
+          lead <= lead + 9'd1;
+        if (lead >= LAG_2) begin
+          l2_row <= l2_row + 6'd1;
+          if (l2_row == 6'd63) begin
+            l2_seq <= l2_seq + 17'd1;
+            l2_column <= l2_last ? 16'd0 : l2_column + 16'd1;
+          end
+        end
+        if (lead >= LAG_3) begin
+          l3_row <= l3_row + 6'd1;
+          if (l3_row == 6'd63) begin
+            l3_seq <= l3_seq + 17'd1;
+            l3_column <= l3_last ? 16'd0 : l3_column + 16'd1;
+          end
+        end
+        class_seq <= l3_seq;
+        class_row <= l3_row;
+        if (lead >= LAG_KNN) begin
+          knn_row <= knn_row + 6'd1;
+          if (knn_row == 6'd63) begin
+            knn_seq <= knn_seq + 17'd1;
+            knn_column_q <= (knn_column_q == last_column) ? 16'd0 : knn_column_q + 16'd1;
+          end
+        end
+      end
+    end
+  end
+
+  assign l2_slot = l2_seq[1:0];
+  assign l2_first = l2_column == 16'd0;
+  assign l2_last = l2_column == last_column;
+  assign l3_slot = l3_seq[1:0];
+  assign l3_first = l3_column == 16'd0;
+  assign l3_last = l3_column == last_column;
+  assign knn_column = knn_column_q;
+
+  // unit flags of the running step
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l1_q <= 1'b0;
+      l2_q <= 1'b0;
+      l3_q <= 1'b0;
+      class_q <= 1'b0;
+      knn_q <= 1'b0;
+    end else if (step_start) begin
+      l1_q <= l1_now;
+      l2_q <= l2_now;
+      l3_q <= l3_now;
+      class_q <= class_now;
+      knn_q <= knn_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_start)
+      l1_address <= {l1_seq[1:0], l1_row};
+  end
+
+  assign l1_active = step_start ? l1_now : l1_q;
+  assign l2_active = step_start ? l2_now : l2_q;
+  assign l3_active = step_start ? l3_now : l3_q;
+  assign class_active = step_start ? class_now : class_q;
+  assign knn_active = step_start ? knn_now : knn_q;
+
+  // multiply issue: weight word equals the step cycle
+  logic [5:0] position;
+
+  always_comb begin
+    if (cycle < 6'd18) begin
+      issue_layer = 2'd0;
+      position = cycle;
+    end else if (cycle < 6'd36) begin
+      issue_layer = 2'd1;
+      position = cycle - 6'd18;
+    end else if (cycle < 6'd54) begin
+      issue_layer = 2'd2;
+      position = cycle - 6'd36;
+    end else begin
+      issue_layer = 2'd3;
+      position = cycle - 6'd54;
+    end
+    if (issue_layer == 2'd3) begin
+      issue_tap = 4'd0;
+      issue_group = 4'd6 + 4'(position[1:0]);
+      issue_first = 1'b1;
+      issue_last = 1'b1;
+    end else if (position >= 6'd9) begin
+      issue_tap = 4'(position - 6'd9);
+      issue_group = {1'b0, issue_layer, 1'b1};
+      issue_first = issue_tap == 4'd0;
+      issue_last = issue_tap == 4'd8;
+    end else begin
+      issue_tap = position[3:0];
+      issue_group = {1'b0, issue_layer, 1'b0};
+      issue_first = issue_tap == 4'd0;
+      issue_last = issue_tap == 4'd8;
+    end
+    case (issue_layer)
+      2'd0: issue_valid = l1_active;
+      2'd1: issue_valid = l2_active;
+      2'd2: issue_valid = l3_active;
+      default: issue_valid = class_active;
+    endcase
+    issue_valid = issue_valid & in_step & (cycle < 6'd58);
+  end
+
+  assign issue_word = cycle;
+
+  // released columns and idle
+  logic        free_pending;
+  logic        free_seen_busy;
+  logic [16:0] free_value;
+  logic [22:0] pixel_count;
+  logic        last_sent;
+
+  assign last_sent = pixel_sent & end_valid & (pixel_count == {end_count - 17'd1, 6'd63});
+
+  always_ff @(posedge clk) begin
+    if (rst | run_start) begin
+      free_pending <= 1'b0;
+      free_seen_busy <= 1'b0;
+      free_value <= 17'd0;
+      pixel_count <= 23'd0;
+    end else begin
+      if (pixel_sent)
+        pixel_count <= pixel_count + 23'd1;
+      if (step_start & knn_now & (knn_row == 6'd63)) begin
+        free_pending <= 1'b1;
+        free_seen_busy <= 1'b0;
+        free_value <= knn_seq - 17'd1;
+      end else if (free_pending) begin
+        if (~knn_ready)
+          free_seen_busy <= 1'b1;
+        else if (free_seen_busy)
+          free_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      freed_seq <= 17'd0;
+      be_idle <= 1'b1;
+    end else if (run_start) begin
+      freed_seq <= 17'd0;
+      be_idle <= 1'b0;
+    end else if (last_sent) begin
+      freed_seq <= end_count;
+      be_idle <= 1'b1;
+    end else begin
+      if (free_pending & free_seen_busy & knn_ready & precedes(freed_seq, free_value))
+        freed_seq <= free_value;
+      if (end_valid & (end_count == 17'd0))
+        be_idle <= 1'b1;
+    end
+  end
+
+endmodule
