@@ -302,8 +302,9 @@ module backend #(
 
   // requantised channels collect into one pixel word
   always_ff @(posedge clk) begin
-    if (result_valid)
-      collect[8*result_channel[2:0] +: 8] <= result_value;
+    for (int channel = 0; channel < 7; channel++)
+      if (result_valid & (result_channel[2:0] == 3'(channel)))
+        collect[8*channel +: 8] <= result_value;
   end
 
   always_ff @(posedge clk) begin

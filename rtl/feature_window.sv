@@ -52,7 +52,9 @@ module feature_window (
       request[j] = need[j] & target_closed & ~granted[j];
       if (request[j]) begin
         read_request[column[j][1:0]] = 1'b1;
-        read_word[7*column[j][1:0] +: 7] = {column[j][3:2], word_index};
+        for (int b = 0; b < 4; b++)
+          if (column[j][1:0] == 2'(b))
+            read_word[7*b +: 7] = {column[j][3:2], word_index};
       end
     end
   end

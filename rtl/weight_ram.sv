@@ -54,7 +54,9 @@ module weight_ram (
 
   always_comb begin
     merged = read_data;
-    merged[32*wt_addr[2:0] +: 32] = wt_wdata;
+    for (int word = 0; word < 8; word++)
+      if (wt_addr[2:0] == 3'(word))
+        merged[32*word +: 32] = wt_wdata;
     selected = read_data[32*wt_addr[2:0] +: 32];
   end
 

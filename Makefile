@@ -1,0 +1,154 @@
+NUM_THREADS ?= 8
+DESIGN_JSON ?= design.json
+OUT ?= build/algoma_rip
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_SDC ?= constraints/func.sdc
+DIE_AREA ?=
+SIGNOFF_CONFIG ?= signoff/algoma_rip.toml
+
+# abc hangs under a long TMPDIR
+export TMPDIR := /tmp/algoma_rip
+export NUM_THREADS DESIGN_JSON OUT PLATFORM_DIR FLOW_SDC DIE_AREA
+
+OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+STAMPS = $(OUT)/stamps
+LOGS = $(OUT)/logs
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+SETUP = flow/setup.tcl
+REPORTS = flow/report_loop.tcl flow/report_units.tcl
+
+.PHONY: all ci model-test bench-signoff synth floorplan grid gplace place cts route eco final views signoff ci-flow \
+	check-ci check-early check-floorplan check-floorplan-bad clean FORCE
+.DELETE_ON_ERROR:
+
+all: final views
+
+# a stage reruns when the content of its inputs changes, not their dates
+define stamp
+	@mkdir -p $(STAMPS) $(LOGS) $(OUT)/reports $(TMPDIR)
+	@{ sha256sum $(2); echo '$(3)'; } > $(STAMPS)/$(1).new
+	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; then rm $(STAMPS)/$(1).new; else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; fi
+endef
+
+SYNTH_INPUTS = $(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl
+FLOORPLAN_INPUTS = $(OUT)/1_synth.v $(SETUP) flow/scan.tcl flow/floorplan.tcl $(FLOW_SDC)
+GRID_INPUTS = $(OUT)/2_floorplan.odb $(SETUP) flow/pdn.tcl
+GPLACE_INPUTS = $(OUT)/3_pdn.odb $(SETUP) flow/scan.tcl flow/gplace.tcl $(REPORTS) $(FLOW_SDC)
+PLACE_INPUTS = $(OUT)/4_gplace.odb $(SETUP) flow/place.tcl $(REPORTS) $(FLOW_SDC)
+CTS_INPUTS = $(OUT)/5_place.odb $(SETUP) flow/cts.tcl $(REPORTS) $(FLOW_SDC)
+ROUTE_INPUTS = $(OUT)/6_cts.odb $(SETUP) flow/route.tcl $(REPORTS) $(FLOW_SDC)
+ECO_INPUTS = $(OUT)/7_route.odb $(SETUP) flow/eco.tcl $(REPORTS) $(FLOW_SDC)
+FINAL_INPUTS = $(OUT)/8_eco.odb $(SETUP) flow/final.tcl $(FLOW_SDC)
+
+$(STAMPS)/synth.sha: $(SYNTH_INPUTS) FORCE
+	$(call stamp,synth,$(SYNTH_INPUTS))
+$(STAMPS)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(DIE_AREA))
+$(STAMPS)/grid.sha: $(GRID_INPUTS) FORCE
+	$(call stamp,grid,$(GRID_INPUTS))
+$(STAMPS)/gplace.sha: $(GPLACE_INPUTS) FORCE
+	$(call stamp,gplace,$(GPLACE_INPUTS))
+$(STAMPS)/place.sha: $(PLACE_INPUTS) FORCE
+	$(call stamp,place,$(PLACE_INPUTS))
+$(STAMPS)/cts.sha: $(CTS_INPUTS) FORCE
+	$(call stamp,cts,$(CTS_INPUTS))
+$(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
+	$(call stamp,route,$(ROUTE_INPUTS))
+$(STAMPS)/eco.sha: $(ECO_INPUTS) FORCE
+	$(call stamp,eco,$(ECO_INPUTS))
+$(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
+	$(call stamp,final,$(FINAL_INPUTS))
+
+# the landing test: model, bench and mutants by signoff, then the flow through global placement
+ci: model-test bench-signoff ci-flow
+
+model-test:
+	python3 model/test_model.py
+
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/signoff
+
+# stages
+$(OUT)/1_synth.v: $(STAMPS)/synth.sha
+	yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl > /dev/null
+$(OUT)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(OPENROAD) -log $(LOGS)/2_floorplan.log flow/floorplan.tcl > /dev/null
+$(OUT)/3_pdn.odb: $(STAMPS)/grid.sha
+	$(OPENROAD) -log $(LOGS)/3_pdn.log flow/pdn.tcl > /dev/null
+$(OUT)/4_gplace.odb: $(STAMPS)/gplace.sha
+	$(OPENROAD) -log $(LOGS)/4_gplace.log flow/gplace.tcl > /dev/null
+$(OUT)/5_place.odb: $(STAMPS)/place.sha
+	$(OPENROAD) -log $(LOGS)/5_place.log flow/place.tcl > /dev/null
+$(OUT)/6_cts.odb: $(STAMPS)/cts.sha
+	$(OPENROAD) -log $(LOGS)/6_cts.log flow/cts.tcl > /dev/null
+$(OUT)/7_route.odb: $(STAMPS)/route.sha
+	$(OPENROAD) -log $(LOGS)/7_route.log flow/route.tcl > /dev/null
+$(OUT)/8_eco.odb: $(STAMPS)/eco.sha
+	$(OPENROAD) -log $(LOGS)/8_eco.log flow/eco.tcl > /dev/null
+$(OUT)/9_final.odb: $(STAMPS)/final.sha
+	$(OPENROAD) -log $(LOGS)/9_final.log flow/final.tcl > /dev/null
+
+synth: $(OUT)/1_synth.v
+floorplan: $(OUT)/2_floorplan.odb
+grid: $(OUT)/3_pdn.odb
+gplace: $(OUT)/4_gplace.odb
+place: $(OUT)/5_place.odb
+cts: $(OUT)/6_cts.odb
+route: $(OUT)/7_route.odb
+eco: $(OUT)/8_eco.odb
+final: $(OUT)/9_final.odb
+
+# hand-off views: GDS, LEF, Liberty per corner in its own session, netlist, SPEF and SDC
+VIEWS = $(OUT)/views
+CELL_LEFS = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS = $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+views: $(OUT)/9_final.gds $(VIEWS)/algoma_rip.lef $(VIEWS)/algoma_rip_slow.lib $(VIEWS)/algoma_rip_fast.lib
+
+$(OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --reference-dir $(abspath $(OUT)) > $(LOGS)/klayout_tech.log
+
+# the macros have no layout in the kit, so their cells stay empty
+$(OUT)/9_final.gds: $(OUT)/9_final.odb $(OUT)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=algoma_rip -rd in_def=$(OUT)/9_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(OUT)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/9_gds.log 2>&1
+
+$(VIEWS)/algoma_rip.lef: $(OUT)/9_final.odb flow/views.tcl
+	VIEW=lef $(OPENROAD) -log $(LOGS)/views_lef.log flow/views.tcl > /dev/null
+$(VIEWS)/algoma_rip_%.lib: $(OUT)/9_final.odb flow/views.tcl
+	VIEW=$* $(OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null
+
+# sign-off, then the project's own checks
+signoff: final views
+	signoff run $(SIGNOFF_CONFIG)
+	ODB=$(OUT)/9_final.odb $(OPENROAD) -log $(LOGS)/check_floorplan_final.log scripts/check_floorplan.tcl
+
+# flow checks through global placement, as in CI
+ci-flow: check-ci check-early check-floorplan check-floorplan-bad
+
+# the shift mode's gated registers read as unclocked in OpenSTA, so this check reads the functional mode; --early covers both
+check-ci: $(OUT)/4_gplace.odb
+	ODB=$< CHECK_SDC=constraints/func.sdc $(OPENROAD) -log $(LOGS)/check_ci.log flow/check_ci.tcl > /dev/null \
+	  || { grep -E "^FAIL" $(LOGS)/check_ci.log; exit 1; }
+	@grep -E "^PASS" $(LOGS)/check_ci.log
+
+check-early: $(OUT)/4_gplace.odb
+	signoff run $(SIGNOFF_CONFIG) --early $<
+
+check-floorplan: $(OUT)/4_gplace.odb
+	ODB=$< $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null || { grep -E "FAIL|Error" $(LOGS)/check_floorplan.log; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(LOGS)/check_floorplan.log | tail -1
+
+# the check must fail on a floorplan with a pin on the wrong side and a turned macro
+check-floorplan-bad: $(OUT)/4_gplace.odb
+	@if ODB=$< CASE=tests/cases/floorplan_bad.tcl $(OPENROAD) -log $(LOGS)/check_floorplan_bad.log scripts/check_floorplan.tcl > /dev/null; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@grep -q "FAIL pin_side" $(LOGS)/check_floorplan_bad.log && grep -q "FAIL macro_orientation" $(LOGS)/check_floorplan_bad.log
+	@echo "check_floorplan failed the bad floorplan as expected"
+
+clean:
+	rm -rf $(OUT) build/signoff/algoma_rip build/signoff/algoma_rip.early
