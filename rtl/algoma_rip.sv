@@ -201,7 +201,14 @@ module algoma_rip (
   // stream port gates
   assign pt_tready = pt_tready_int & ~core_rst;
   assign px_tvalid = px_tvalid_int & ~core_rst;
-  assign cnt_pixel = px_tvalid & px_tready;
+
+  // the pixel count takes the port's late ready through a register
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      cnt_pixel <= 1'b0;
+    else
+      cnt_pixel <= px_tvalid & px_tready;
+  end
 
   // chains are stitched after placement
   assign scan_out = 8'd0;

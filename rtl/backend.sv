@@ -30,6 +30,7 @@ module backend #(
   output logic [31:0]  wt_rdata
 );
 
+  logic pixel_sent_q;
   // wavefront
   logic        step_start;
   logic        in_step;
@@ -68,6 +69,14 @@ module backend #(
   logic        issue_first;
   logic        issue_last;
 
+  // the port's late ready goes through a register before the pixel count
+  always_ff @(posedge clk) begin
+    if (rst)
+      pixel_sent_q <= 1'b0;
+    else
+      pixel_sent_q <= px_tvalid & px_tready;
+  end
+
   wavefront_sequencer u_sequencer (
     .clk           (clk),
     .rst           (rst),
@@ -78,7 +87,7 @@ module backend #(
     .end_count     (end_count),
     .window_ready  (window_ready),
     .knn_ready     (knn_ready),
-    .pixel_sent    (px_tvalid & px_tready),
+    .pixel_sent    (pixel_sent_q),
     .step_start    (step_start),
     .in_step       (in_step),
     .step_cycle    (step_cycle),

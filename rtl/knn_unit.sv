@@ -31,6 +31,7 @@ module knn_unit (
   output logic         px_tlast
 );
 
+  logic [15:0] col_scale_q;
   typedef enum logic [2:0] {
     STATE_IDLE,
     STATE_SELECT,
@@ -101,14 +102,19 @@ module knn_unit (
     end
   end
 
+  // local copy of the static column count, to keep the configuration register's wire out of the border compares
+  always_ff @(posedge clk) begin
+    col_scale_q <= cfg_col_scale;
+  end
+
   // image borders of the window columns
   always_comb begin
     column_inside[0] = centre_column >= 16'd2;
     column_inside[1] = centre_column != 16'd0;
     column_inside[2] = 1'b1;
-    column_inside[3] = {1'b0, centre_column} + 17'd1 < {1'b0, cfg_col_scale};
-    column_inside[4] = {1'b0, centre_column} + 17'd2 < {1'b0, cfg_col_scale};
-    centre_last = (centre_row == 6'd63) & ({1'b0, centre_column} + 17'd1 == {1'b0, cfg_col_scale});
+    column_inside[3] = {1'b0, centre_column} + 17'd1 < {1'b0, col_scale_q};
+    column_inside[4] = {1'b0, centre_column} + 17'd2 < {1'b0, col_scale_q};
+    centre_last = (centre_row == 6'd63) & ({1'b0, centre_column} + 17'd1 == {1'b0, col_scale_q});
   end
 
   depth_window u_depth (

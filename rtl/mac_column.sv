@@ -12,8 +12,7 @@ module mac_column (
 
   logic               column_clk;
   logic signed [15:0] product [8];
-  logic signed [16:0] pair [4];
-  logic signed [16:0] pair_q [4];
+  logic signed [15:0] product_q [8];
   logic signed [18:0] total;
   logic signed [18:0] total_q;
 
@@ -24,21 +23,23 @@ module mac_column (
     .gclk        (column_clk)
   );
 
-  // products and pair sums
+  // products alone, because the activations arrive over a long broadcast wire
   always_comb begin
     for (int i = 0; i < 8; i++)
       product[i] = $signed(activation[8*i +: 8]) * $signed(weights[8*i +: 8]);
-    for (int m = 0; m < 4; m++)
-      pair[m] = 17'(product[2*m]) + 17'(product[2*m+1]);
   end
 
   always_ff @(posedge column_clk) begin
     if (multiply)
-      pair_q <= pair;
+      product_q <= product;
   end
 
   // adder tree
-  assign total = 19'(pair_q[0]) + 19'(pair_q[1]) + 19'(pair_q[2]) + 19'(pair_q[3]);
+  always_comb begin
+    total = 19'd0;
+    for (int i = 0; i < 8; i++)
+      total = total + 19'(product_q[i]);
+  end
 
   always_ff @(posedge column_clk) begin
     if (add)

@@ -92,10 +92,9 @@ module requantizer #(
     end
   end
 
-  // stage 2: two 32x8 partial products
+  // stage 2: four 32x4 partial products
   logic                valid_2;
-  logic signed [40:0]  low_2;
-  logic signed [40:0]  high_2;
+  logic signed [36:0]  nibble_2 [4];
   logic [5:0]          channel_2;
   logic [4:0]          shift_2;
   logic                relu_2;
@@ -109,11 +108,36 @@ module requantizer #(
 
   always_ff @(posedge clk) begin
     if (valid_1) begin
-      low_2 <= acc_1 * $signed({1'b0, scale_1[7:0]});
-      high_2 <= acc_1 * $signed({1'b0, scale_1[15:8]});
+      for (int n = 0; n < 4; n++)
+        nibble_2[n] <= acc_1 * $signed({1'b0, scale_1[4*n +: 4]});
       channel_2 <= channel_1;
       shift_2 <= shift_1;
       relu_2 <= relu_1;
+    end
+  end
+
+  // stage 2b: two 32x8 partial products
+  logic                valid_2b;
+  logic signed [40:0]  low_2;
+  logic signed [40:0]  high_2;
+  logic [5:0]          channel_2b;
+  logic [4:0]          shift_2b;
+  logic                relu_2b;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      valid_2b <= 1'b0;
+    else
+      valid_2b <= valid_2;
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_2) begin
+      low_2 <= 41'(nibble_2[0]) + (41'(nibble_2[1]) <<< 4);
+      high_2 <= 41'(nibble_2[2]) + (41'(nibble_2[3]) <<< 4);
+      channel_2b <= channel_2;
+      shift_2b <= shift_2;
+      relu_2b <= relu_2;
     end
   end
 
@@ -128,15 +152,15 @@ module requantizer #(
     if (rst)
       valid_3 <= 1'b0;
     else
-      valid_3 <= valid_2;
+      valid_3 <= valid_2b;
   end
 
   always_ff @(posedge clk) begin
-    if (valid_2) begin
+    if (valid_2b) begin
       product_3 <= 48'(low_2) + (48'(high_2) <<< 8);
-      channel_3 <= channel_2;
-      shift_3 <= shift_2;
-      relu_3 <= relu_2;
+      channel_3 <= channel_2b;
+      shift_3 <= shift_2b;
+      relu_3 <= relu_2b;
     end
   end
 

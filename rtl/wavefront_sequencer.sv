@@ -86,7 +86,10 @@ module wavefront_sequencer (
   logic        class_q;
   logic        knn_q;
 
-  assign last_column = cfg_col_scale - 16'd1;
+  // the configuration is static while running, so a registered copy near the sequencer serves
+  always_ff @(posedge clk) begin
+    last_column <= cfg_col_scale - 16'd1;
+  end
   assign step_end = busy & (cycle == 6'd63);
   assign in_step = busy | step_start;
   assign step_cycle = cycle;
