@@ -17,7 +17,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(D
 SETUP = flow/setup.tcl
 REPORTS = flow/report_loop.tcl flow/report_units.tcl
 
-.PHONY: all ci model-test bench-signoff synth floorplan grid gplace place cts route eco final views signoff ci-flow \
+.PHONY: all ci model-test bench-signoff picture synth floorplan grid gplace place cts route eco final views signoff ci-flow \
 	check-ci check-early check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
@@ -149,6 +149,11 @@ check-floorplan-bad: $(OUT)/4_gplace.odb
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	@grep -q "FAIL pin_side" $(LOGS)/check_floorplan_bad.log && grep -q "FAIL macro_orientation" $(LOGS)/check_floorplan_bad.log
 	@echo "check_floorplan failed the bad floorplan as expected"
+
+# placement picture for the README, coloured by unit
+picture: $(OUT)/4_gplace.odb scripts/layout_picture.py
+	ODB=$< DEF=$(OUT)/4_gplace.def $(OPENROAD) -log $(LOGS)/write_def.log flow/write_def.tcl > /dev/null
+	python3 scripts/layout_picture.py $(OUT)/4_gplace.def doc/placement.png
 
 clean:
 	rm -rf $(OUT) build/signoff/algoma_rip build/signoff/algoma_rip.early

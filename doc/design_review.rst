@@ -101,12 +101,13 @@ First review
        about 70% before buffers
      - high
      - Bands resized to 0-10, 10-35 and 35-57%
-     - open: trial placement density map
+     - open: run r3 shows the placer not keeping the bands, and the density
+       map has not been read
    * - B3
      - 5,000 um2 cannot hold about 6,500 flip-flops
      - medium
      - 0.3 um2 per scan flop and 0.09 um2 per other cell
-     - first synthesis count and area, runs/
+     - run r1 (10,118 um2 of cells at synthesis, 11,734 placed in run r3)
    * - B4
      - Macro inputs need 50 ps of hold at every corner, about five buffers
        on each of about 988 inputs

@@ -1,0 +1,3 @@
+source flow/setup.tcl
+read_db $::env(ODB)
+write_def $::env(DEF)
