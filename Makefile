@@ -1,4 +1,7 @@
 NUM_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME PYTHON_EXE
 DESIGN_JSON ?= design.json
 OUT ?= build/algoma_rip
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7

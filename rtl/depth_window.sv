@@ -46,6 +46,18 @@ module depth_window (
     end
   end
 
+  // bank of each window column, registered off the request path, so centre_slot
+  // must settle one cycle before start
+  logic [3:0][4:0] bank_columns;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      for (int j = 0; j < 5; j++) begin
+        bank_columns[b][j] <= column_bank[j] == 2'(b);
+      end
+    end
+  end
+
   // read requests, one queue per bank
   logic [4:0][4:0] pending;
   logic [3:0][2:0] request_row;
@@ -66,7 +78,7 @@ module depth_window (
       found_column[b] = 3'd0;
       for (int i = 4; i >= 0; i--) begin
         for (int j = 4; j >= 0; j--) begin
-          if (pending[i][j] && column_bank[j] == 2'(b)) begin
+          if (pending[i][j] && bank_columns[b][j]) begin
             bank_found[b] = 1'b1;
             found_row[b] = 3'(i);
             found_column[b] = 3'(j);

@@ -66,7 +66,7 @@ module knn_select (
   // distance to the centre
   logic [16:0] above;
   logic [15:0] below;
-  logic        distance_valid;
+  logic        eligible;
   logic [15:0] distance;
   logic [2:0]  distance_row;
   logic [2:0]  distance_column;
@@ -74,11 +74,24 @@ module knn_select (
   assign above = {1'b0, candidate_depth} - {1'b0, depths[2][2]};
   assign below = depths[2][2] - candidate_depth;
 
+  // the cutoff test compares the depth with the bounds dc - cutoff and dc + cutoff,
+  // to keep a second compare out of the insertion cycle
+  logic [16:0] upper_bound;
+  logic [16:0] lower_bound;
+  logic        inside_cutoff;
+
+  always_ff @(posedge clk) begin
+    upper_bound <= {1'b0, depths[2][2]} + {1'b0, cutoff};
+    lower_bound <= {1'b0, depths[2][2]} - {1'b0, cutoff};
+  end
+
+  assign inside_cutoff = ({1'b0, candidate_depth} <= upper_bound) & (lower_bound[16] | (candidate_depth >= lower_bound[15:0]));
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      distance_valid <= 1'b0;
+      eligible <= 1'b0;
     end else begin
-      distance_valid <= candidate_valid & ~candidate_centre & (candidate_depth != 16'd0);
+      eligible <= candidate_valid & ~candidate_centre & (candidate_depth != 16'd0) & inside_cutoff;
     end
   end
 
@@ -90,11 +103,9 @@ module knn_select (
 
   // insertion into the sorted list of five
   logic [4:0][15:0] voter_distance;
-  logic             eligible;
   logic [4:0]       nearer;
 
   always_comb begin
-    eligible = distance_valid & (distance <= cutoff);
     for (int e = 0; e < 5; e++) begin
       nearer[e] = eligible & (~voter_valid[e] | (distance < voter_distance[e]));
     end
@@ -139,7 +150,7 @@ module knn_select (
     end else if (start) begin
       done <= 1'b0;
     end else begin
-      done <= ~scanning & ~candidate_valid & ~distance_valid;
+      done <= ~scanning & ~candidate_valid & ~eligible;
     end
   end
 

@@ -207,7 +207,7 @@ module knn_unit (
           end
         end
         STATE_SELECT: begin
-          // labels of this step's pixel land by cycle 31, the write register adds one
+          // a label written in cycle 31 is stored at the end of cycle 32, so reads start at cycle 33
           if (select_done && step_cycle[5]) begin
             state <= STATE_LABELS;
           end
