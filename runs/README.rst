@@ -44,3 +44,12 @@ a record says otherwise.
      - 0.099
      - not routed
      - 11,734
+   * - r4 first clock tree
+     - 1d30938 (RTL), 864439a (flow)
+     - clock tree
+     - -156.9
+     - -90,853
+     - 14.7
+     - 0.099
+     - not routed
+     - 11,734 before hold buffers

@@ -19,7 +19,9 @@ array, pink the requantiser, green the kNN, brown control, dark grey the
 macros.
 
 The block is **not signed off**. It has been synthesised and placed at full
-size. The clock tree, routing and hold repair have not been run.
+size, and a first clock tree has been built (run r4), which misses its
+latency and skew targets and loses setup to -156.9 ps. Routing has not been
+run.
 
 ## Targets and results
 
@@ -27,7 +29,7 @@ size. The clock tree, routing and hold repair have not been run.
 |---|---|---|---|
 | core clock at SS | 937.5 ps, setup slack >= 0 | +3.6 ps placed, ideal clocks, TNS 0 | r3, 1d30938 |
 | fabric clock at SS | 2.5 ns | +651 ps placed | r3, 1d30938 |
-| hold at SS and FF | >= 0 | -16.2 ps before any hold repair | r3, 1d30938 |
+| hold at SS and FF | >= 0 | +14.7 ps after hold repair at the tree, unrouted | r4, 1d30938 |
 | forwarding loop, every path positive at SS | no exception | +33.7 ps worst of 276 registers, placed | r3, 1d30938 |
 | point throughput | at most 1000 cycles per 1000 points | 1000 | bench `test=workload`, 1d30938 |
 | column time | at most 26,000 cycles | 4,161 | bench `test=workload`, 1d30938 |
@@ -36,7 +38,7 @@ size. The clock tree, routing and hold repair have not been run.
 | SLVT share | at most 25% of cells | 0.8% | r3, 1d30938 |
 | static IR drop | at most 2% per rail | not measured | |
 | routing, DRC, LVS, antennas | clean | not routed | |
-| clock insertion and skew | under 350 ps, under 50 ps, ports within 30 ps | no tree built | |
+| clock insertion and skew | under 350 ps, under 50 ps, ports within 30 ps | 528 ps and 348 ps, first tree | r4, 1d30938 |
 
 ## Status
 
@@ -48,9 +50,10 @@ placed setup met at SS.
 
 Open, each listed in `signoff/pending`:
 
-- clock tree, hold repair, routing, extraction, GDS and the hand-off views
-  are scripted but have not run, so no sign-off figure exists beyond
-  placement;
+- the first clock tree misses insertion (528 ps) and skew (348 ps), and
+  setup after it is -156.9 ps (run r4);
+- routing, extraction, GDS and the hand-off views are scripted but have not
+  run, so no sign-off figure exists;
 - `COLUMNS` is 4, though 2 would come nearer the planned 50,000 cells; the
   two-column schedule is not built (run r1);
 - the placer does not keep the planned bands for control and the kNN
