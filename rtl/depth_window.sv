@@ -20,9 +20,9 @@ module depth_window (
   // window geometry
   logic [4:0][1:0] column_bank;
   logic [4:0][1:0] column_word;
-  logic [4:0][5:0] window_row;
+  logic [29:0]     window_row;
   logic [4:0]      row_inside;
-  logic [4:0][4:0] fetch;
+  logic [24:0]     fetch;
 
   always_comb begin
     for (int j = 0; j < 5; j++) begin
@@ -32,7 +32,7 @@ module depth_window (
       column_word[j] = slot[3:2];
     end
     for (int i = 0; i < 5; i++) begin
-      window_row[i] = centre_row + 6'd62 + 6'(i);
+      window_row[6*i +: 6] = centre_row + 6'd62 + 6'(i);
     end
     row_inside[0] = centre_row >= 6'd2;
     row_inside[1] = centre_row != 6'd0;
@@ -41,25 +41,25 @@ module depth_window (
     row_inside[4] = centre_row <= 6'd61;
     for (int i = 0; i < 5; i++) begin
       for (int j = 0; j < 5; j++) begin
-        fetch[i][j] = column_inside[j] & row_inside[i] & (~slide | (i == 4));
+        fetch[5*i + j] = column_inside[j] & row_inside[i] & (~slide | (i == 4));
       end
     end
   end
 
   // bank of each window column, registered off the request path, so centre_slot
   // must settle one cycle before start
-  logic [3:0][4:0] bank_columns;
+  logic [19:0] bank_columns;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       for (int j = 0; j < 5; j++) begin
-        bank_columns[b][j] <= column_bank[j] == 2'(b);
+        bank_columns[5*b + j] <= column_bank[j] == 2'(b);
       end
     end
   end
 
   // read requests, one queue per bank
-  logic [4:0][4:0] pending;
+  logic [24:0]     pending;
   logic [3:0][2:0] request_row;
   logic [3:0][2:0] request_column;
   logic [3:0]      request_half;
@@ -67,7 +67,7 @@ module depth_window (
   logic [3:0]      bank_found;
   logic [3:0][2:0] found_row;
   logic [3:0][2:0] found_column;
-  logic [4:0][4:0] taken;
+  logic [24:0]     taken;
 
   always_comb begin
     taken = '0;
@@ -78,15 +78,19 @@ module depth_window (
       found_column[b] = 3'd0;
       for (int i = 4; i >= 0; i--) begin
         for (int j = 4; j >= 0; j--) begin
-          if (pending[i][j] && bank_columns[b][j]) begin
+          if (pending[5*i + j] && bank_columns[5*b + j]) begin
             bank_found[b] = 1'b1;
             found_row[b] = 3'(i);
             found_column[b] = 3'(j);
           end
         end
       end
-      if (bank_load[b] && bank_found[b]) begin
-        taken[found_row[b]][found_column[b]] = 1'b1;
+      for (int i = 0; i < 5; i++) begin
+        for (int j = 0; j < 5; j++) begin
+          if (bank_load[b] && bank_found[b] && found_row[b] == 3'(i) && found_column[b] == 3'(j)) begin
+            taken[5*i + j] = 1'b1;
+          end
+        end
       end
     end
   end
@@ -114,33 +118,33 @@ module depth_window (
       if (bank_load[b]) begin
         request_row[b] <= found_row[b];
         request_column[b] <= found_column[b];
-        request_half[b] <= window_row[found_row[b]][0];
-        rd_word[7*b +: 7] <= {column_word[found_column[b]], window_row[found_row[b]][5:1]};
+        request_half[b] <= window_row[6*found_row[b]];
+        rd_word[7*b +: 7] <= {column_word[found_column[b]], window_row[6*found_row[b] + 1 +: 5]};
       end
     end
   end
 
   // reads in flight, data three cycles after the grant
-  logic [3:0][2:0]      flight_valid;
-  logic [3:0][2:0][2:0] flight_row;
-  logic [3:0][2:0][2:0] flight_column;
-  logic [3:0][2:0]      flight_half;
+  logic [11:0] flight_valid;
+  logic [35:0] flight_row;
+  logic [35:0] flight_column;
+  logic [11:0] flight_half;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       flight_valid <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        flight_valid[b] <= {flight_valid[b][1:0], rd_request[b] & rd_grant[b]};
+        flight_valid[3*b +: 3] <= {flight_valid[3*b +: 2], rd_request[b] & rd_grant[b]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      flight_row[b] <= {flight_row[b][1:0], request_row[b]};
-      flight_column[b] <= {flight_column[b][1:0], request_column[b]};
-      flight_half[b] <= {flight_half[b][1:0], request_half[b]};
+      flight_row[9*b +: 9] <= {flight_row[9*b +: 6], request_row[b]};
+      flight_column[9*b +: 9] <= {flight_column[9*b +: 6], request_column[b]};
+      flight_half[3*b +: 3] <= {flight_half[3*b +: 2], request_half[b]};
     end
   end
 
@@ -148,25 +152,26 @@ module depth_window (
   logic [4:0]       column_hit;
   logic [4:0][2:0]  column_row;
   logic [4:0][15:0] column_depth;
-  logic [4:0][4:0]  write;
+  logic [24:0]      write;
 
   always_comb begin
     for (int j = 0; j < 5; j++) begin
       logic [1:0] bank;
       bank = column_bank[j];
-      column_hit[j] = flight_valid[bank][2] & (flight_column[bank][2] == 3'(j));
-      column_row[j] = flight_row[bank][2];
-      column_depth[j] = rd_data[64*bank + 32*flight_half[bank][2] +: 16];
+      column_hit[j] = flight_valid[3*bank + 2] & (flight_column[9*bank + 6 +: 3] == 3'(j));
+      column_row[j] = flight_row[9*bank + 6 +: 3];
+      column_depth[j] = rd_data[64*bank + 32*flight_half[3*bank + 2] +: 16];
     end
     for (int i = 0; i < 5; i++) begin
       for (int j = 0; j < 5; j++) begin
-        write[i][j] = column_hit[j] & (column_row[j] == 3'(i));
+        write[5*i + j] = column_hit[j] & (column_row[j] == 3'(i));
       end
     end
   end
 
   // window registers
-  logic window_clk;
+  logic         window_clk;
+  logic [399:0] window_depths;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -180,16 +185,18 @@ module depth_window (
       for (int j = 0; j < 5; j++) begin
         if (start) begin
           if (slide && i < 4) begin
-            depths[i][j] <= depths[i+1][j];
+            window_depths[16*(5*i + j) +: 16] <= window_depths[16*(5*i + j + 5) +: 16];
           end else begin
-            depths[i][j] <= 16'd0;
+            window_depths[16*(5*i + j) +: 16] <= 16'd0;
           end
-        end else if (write[i][j]) begin
-          depths[i][j] <= column_depth[j];
+        end else if (write[5*i + j]) begin
+          window_depths[16*(5*i + j) +: 16] <= column_depth[j];
         end
       end
     end
   end
+
+  assign depths = window_depths;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -17,7 +17,13 @@ module knn_select (
   logic [2:0] scan_column;
   logic       issue;
 
-  assign issue = scanning & present[2][2] & present[scan_row][scan_column];
+  // row first, then column, because icarus takes a signal index in the last select only
+  logic [4:0]       scan_present;
+  logic [4:0][15:0] scan_depths;
+
+  assign scan_present = present[scan_row];
+  assign scan_depths = depths[scan_row];
+  assign issue = scanning & present[2][2] & scan_present[scan_column];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -58,7 +64,7 @@ module knn_select (
 
   always_ff @(posedge clk) begin
     candidate_centre <= (scan_row == 3'd2) & (scan_column == 3'd2);
-    candidate_depth <= depths[scan_row][scan_column];
+    candidate_depth <= scan_depths[scan_column];
     candidate_row <= scan_row;
     candidate_column <= scan_column;
   end

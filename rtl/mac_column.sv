@@ -11,8 +11,8 @@ module mac_column (
 );
 
   logic               column_clk;
-  logic signed [15:0] product [8];
-  logic signed [15:0] product_q [8];
+  logic [7:0][15:0]   product;
+  logic [7:0][15:0]   product_q;
   logic signed [18:0] total;
   logic signed [18:0] total_q;
 
@@ -38,7 +38,7 @@ module mac_column (
   always_comb begin
     total = 19'd0;
     for (int i = 0; i < 8; i++)
-      total = total + 19'(product_q[i]);
+      total = total + 19'($signed(product_q[i]));
   end
 
   always_ff @(posedge column_clk) begin
