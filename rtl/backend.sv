@@ -77,14 +77,31 @@ module backend #(
       pixel_sent_q <= px_tvalid & px_tready;
   end
 
+  // the run's end reaches the back end through a register beside the sequencer: ring control lies
+  // across the die, and its end count feeds every unit's run test; the copy is cleared with the run
+  // start, as ring control clears its own, so the back end sees the ring's end one cycle late and never
+  // an old run's end
+  logic        end_valid_q;
+  logic [16:0] end_count_q;
+
+  always_ff @(posedge clk) begin
+    if (rst | run_start) begin
+      end_valid_q <= 1'b0;
+      end_count_q <= 17'd0;
+    end else begin
+      end_valid_q <= end_valid;
+      end_count_q <= end_count;
+    end
+  end
+
   wavefront_sequencer u_sequencer (
     .clk           (clk),
     .rst           (rst),
     .run_start     (run_start),
     .cfg_col_scale (cfg_col_scale),
     .closed_seq    (closed_seq),
-    .end_valid     (end_valid),
-    .end_count     (end_count),
+    .end_valid     (end_valid_q),
+    .end_count     (end_count_q),
     .window_ready  (window_ready),
     .knn_ready     (knn_ready),
     .pixel_sent    (pixel_sent_q),

@@ -35,6 +35,7 @@ module pixel_output (
   );
 
   assign px_tdata = {17'd0, beat_out[46:0]};
-  assign px_tlast = beat_out[47];
+  // the last flag is a control output, held low while no beat is offered
+  assign px_tlast = px_tvalid & beat_out[47];
 
 endmodule

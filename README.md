@@ -58,8 +58,6 @@ Open, each listed in `signoff/pending`:
   two-column schedule is not built (run r1);
 - the placer does not keep the planned bands for control and the kNN
   (run r3);
-- the four-state reset simulation (`scripts/xcheck.sh`) fails: `px_tlast`
-  is unknown after reset while `px_tvalid` is low;
 - surviving mutants: the scan-mode reset bypass in `rst_sync`, the reset
   value of a ring bank's write enable, the array's add enable and the read
   enable of an idle bank, none of which the bench observes;
