@@ -338,18 +338,16 @@ module backend #(
       layer3 <= completed;
   end
 
-  // activations
+  // activations, registered in each column of the array
   logic [63:0] activation;
 
-  always_ff @(posedge clk) begin
-    if (operand_valid) begin
-      case (operand_layer)
-        2'd0: activation <= features;
-        2'd1: activation <= layer2_pixel;
-        2'd2: activation <= layer3_pixel;
-        default: activation <= layer3;
-      endcase
-    end
+  always_comb begin
+    case (operand_layer)
+      2'd0: activation = features;
+      2'd1: activation = layer2_pixel;
+      2'd2: activation = layer3_pixel;
+      default: activation = layer3;
+    endcase
   end
 
   // weights and array
@@ -379,6 +377,7 @@ module backend #(
     .clk        (clk),
     .rst        (rst),
     .scan_en    (scan_en),
+    .load       (operand_valid),
     .valid      (multiply_valid),
     .first      (multiply_first),
     .last       (multiply_last),

@@ -4,6 +4,7 @@ module conv_array #(
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  scan_en,
+  input  logic                  load,
   input  logic                  valid,
   input  logic                  first,
   input  logic                  last,
@@ -48,6 +49,7 @@ module conv_array #(
     mac_column u_column (
       .clk        (clk),
       .scan_en    (scan_en),
+      .load       (load),
       .multiply   (valid),
       .add        (add),
       .accumulate (accumulate),

@@ -1,6 +1,7 @@
 module mac_column (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        load,
   input  logic        multiply,
   input  logic        add,
   input  logic        accumulate,
@@ -11,6 +12,7 @@ module mac_column (
 );
 
   logic               column_clk;
+  logic [63:0]        activation_q;
   logic [7:0][15:0]   product;
   logic [7:0][15:0]   product_q;
   logic signed [18:0] total;
@@ -23,10 +25,16 @@ module mac_column (
     .gclk        (column_clk)
   );
 
-  // products alone, because the activations arrive over a long broadcast wire
+  // each column keeps its own copy of the activations, so that no broadcast wire lies ahead of the multipliers
+  always_ff @(posedge clk) begin
+    if (load)
+      activation_q <= activation;
+  end
+
+  // products alone
   always_comb begin
     for (int i = 0; i < 8; i++)
-      product[i] = $signed(activation[8*i +: 8]) * $signed(weights[8*i +: 8]);
+      product[i] = $signed(activation_q[8*i +: 8]) * $signed(weights[8*i +: 8]);
   end
 
   always_ff @(posedge column_clk) begin

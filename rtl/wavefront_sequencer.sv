@@ -66,6 +66,8 @@ module wavefront_sequencer (
   logic [15:0] last_column;
 
   logic [16:0] l1_seq;
+  logic [16:0] l1_seq_plus1;
+  logic [16:0] l1_seq_plus2;
   logic [5:0]  l1_row;
   logic [15:0] l1_column;
   logic [16:0] l2_seq;
@@ -74,6 +76,22 @@ module wavefront_sequencer (
   logic [15:0] l3_column;
   logic [15:0] knn_column_q;
 
+  logic        l1_end;
+  logic        l2_end;
+  logic        l3_end;
+  logic        class_end;
+  logic        knn_end;
+  logic        done_q;
+  logic        end_valid_seen;
+  logic [16:0] end_count_seen;
+  logic        end_changed;
+  logic        l2_move;
+  logic        l3_move;
+  logic        knn_move;
+  logic [16:0] l2_seq_after;
+  logic [16:0] l3_seq_after;
+  logic [16:0] class_seq_after;
+  logic [16:0] knn_seq_after;
   logic        l1_now;
   logic        l1_active;
   logic        l2_now;
@@ -94,12 +112,45 @@ module wavefront_sequencer (
   assign in_step = busy | step_start;
   assign step_cycle = cycle;
 
-  // units in the run
-  assign l1_now = running & ~(end_valid & ~precedes(l1_seq, end_count));
-  assign l2_now = (lead >= LAG_2) & ~(end_valid & ~precedes(l2_seq, end_count));
-  assign l3_now = (lead >= LAG_3) & ~(end_valid & ~precedes(l3_seq, end_count));
-  assign class_now = (lead >= LAG_CLASS) & ~(end_valid & ~precedes(class_seq, end_count));
-  assign knn_now = (lead >= LAG_KNN) & ~(end_valid & ~precedes(knn_seq, end_count));
+  // end tests, registered against the sequences each unit holds after the edge; they lag a change of
+  // the run's end by one cycle, so no step starts and the run does not stop in that cycle
+  assign l2_move = step_end & (lead >= LAG_2) & (l2_row == 6'd63);
+  assign l3_move = step_end & (lead >= LAG_3) & (l3_row == 6'd63);
+  assign knn_move = step_end & (lead >= LAG_KNN) & (knn_row == 6'd63);
+  assign l2_seq_after = l2_move ? l2_seq + 17'd1 : l2_seq;
+  assign l3_seq_after = l3_move ? l3_seq + 17'd1 : l3_seq;
+  assign class_seq_after = step_end ? l3_seq : class_seq;
+  assign knn_seq_after = knn_move ? knn_seq + 17'd1 : knn_seq;
+  assign end_changed = (end_valid != end_valid_seen) | (end_count != end_count_seen);
+
+  always_ff @(posedge clk) begin
+    if (rst | run_start) begin
+      l1_end <= 1'b0;
+      l2_end <= 1'b0;
+      l3_end <= 1'b0;
+      class_end <= 1'b0;
+      knn_end <= 1'b0;
+      done_q <= 1'b0;
+      end_valid_seen <= 1'b0;
+      end_count_seen <= 17'd0;
+    end else begin
+      l1_end <= step_start | (end_valid & ~precedes(l1_seq, end_count));
+      l2_end <= end_valid & ~precedes(l2_seq_after, end_count);
+      l3_end <= end_valid & ~precedes(l3_seq_after, end_count);
+      class_end <= end_valid & ~precedes(class_seq_after, end_count);
+      knn_end <= end_valid & ~precedes(knn_seq_after, end_count);
+      done_q <= end_valid & (knn_seq_after == end_count);
+      end_valid_seen <= end_valid;
+      end_count_seen <= end_count;
+    end
+  end
+
+  // units in the run; layer 1 reads as idle in the cycle after its step starts, while l1_seq moves
+  assign l1_now = running & ~l1_end;
+  assign l2_now = (lead >= LAG_2) & ~l2_end;
+  assign l3_now = (lead >= LAG_3) & ~l3_end;
+  assign class_now = (lead >= LAG_CLASS) & ~class_end;
+  assign knn_now = (lead >= LAG_KNN) & ~knn_end;
 
   // layer-1 target of the next step
   assign target_slot = l1_seq[3:0];
@@ -107,11 +158,11 @@ module wavefront_sequencer (
   assign target_first = l1_column == 16'd0;
   assign target_last = l1_column == last_column;
   assign target_active = l1_now;
-  assign target_closed = ~precedes(closed_seq, l1_seq + 17'd1) & (target_last | ~precedes(closed_seq, l1_seq + 17'd2));
+  assign target_closed = ~precedes(closed_seq, l1_seq_plus1) & (target_last | ~precedes(closed_seq, l1_seq_plus2));
 
   // the kNN centre passes the last pixel of a stopped run
-  assign done = end_valid & (knn_seq == end_count);
-  assign step_start = running & ~busy & ~done & window_ready & knn_ready;
+  assign done = done_q & ~end_changed;
+  assign step_start = running & ~busy & ~done & ~end_changed & window_ready & knn_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -139,6 +190,8 @@ module wavefront_sequencer (
     if (rst | run_start) begin
       lead <= 9'd0;
       l1_seq <= 17'd0;
+      l1_seq_plus1 <= 17'd1;
+      l1_seq_plus2 <= 17'd2;
       l1_row <= 6'd0;
       l1_column <= 16'd0;
       l2_seq <= 17'd0;
@@ -156,7 +209,9 @@ module wavefront_sequencer (
       if (step_start) begin
         l1_row <= l1_row + 6'd1;
         if (l1_row == 6'd63) begin
-          l1_seq <= l1_seq + 17'd1;
+          l1_seq <= l1_seq_plus1;
+          l1_seq_plus1 <= l1_seq_plus2;
+          l1_seq_plus2 <= l1_seq_plus2 + 17'd1;
           l1_column <= target_last ? 16'd0 : l1_column + 16'd1;
         end
       end
