@@ -91,3 +91,29 @@ reason = "acknowledge fields are held from before the acknowledge rises until th
 [power]
 sources.VDD = [["M9", 10.76, 21.8], ["M9", 53.96, 21.8], ["M9", 97.16, 21.8], ["M9", 140.36, 21.8], ["M9", 183.56, 21.8], ["M9", 226.76, 21.8], ["M9", 269.96, 21.8], ["M9", 313.16, 21.8], ["M9", 10.76, 65.4], ["M9", 53.96, 65.4], ["M9", 97.16, 65.4], ["M9", 140.36, 65.4], ["M9", 183.56, 65.4], ["M9", 226.76, 65.4], ["M9", 269.96, 65.4], ["M9", 313.16, 65.4]]
 sources.VSS = [["M9", 29.16, 21.8], ["M9", 72.36, 21.8], ["M9", 115.56, 21.8], ["M9", 158.76, 21.8], ["M9", 201.96, 21.8], ["M9", 245.16, 21.8], ["M9", 288.36, 21.8], ["M9", 331.56, 21.8], ["M9", 29.16, 65.4], ["M9", 72.36, 65.4], ["M9", 115.56, 65.4], ["M9", 158.76, 65.4], ["M9", 201.96, 65.4], ["M9", 245.16, 65.4], ["M9", 288.36, 65.4], ["M9", 331.56, 65.4]]
+
+# coverage exclusions, code that no legal input reaches
+[[coverage.exclude]]
+module = "ahb_subordinate"
+text = ["default: begin"]
+reason = "the data-phase state is loaded only with its five named codes, from reset on, so the default arm never runs"
+
+[[coverage.exclude]]
+module = "bridge_core"
+text = ["default: begin"]
+reason = "the state is loaded only with IDLE, BUSY or DONE, so the fourth code and the default arm never occur"
+
+[[coverage.exclude]]
+module = "bridge_fabric"
+text = ["default: begin"]
+reason = "the state is loaded only with IDLE, HOLD or REQUEST, so the fourth code and the default arm never occur"
+
+[[coverage.exclude]]
+module = "control_registers"
+text = ["end else if (~(is_control | is_status | is_config | is_errors | is_counter)) begin"]
+reason = "the AHB subordinate answers ERROR to every unmapped address itself and starts no bridge transfer, so each read that reaches the core decodes to a register"
+
+[[coverage.exclude]]
+module = "wavefront_sequencer"
+text = ["else if (free_seen_busy)"]
+reason = "the step start that sets free_pending also takes the kNN out of idle, so knn_ready is low in the first pending cycle and free_seen_busy is always set before knn_ready returns"
