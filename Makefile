@@ -6,7 +6,8 @@ DESIGN_JSON ?= design.json
 OUT ?= build/algoma_rip
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_SDC ?= constraints/func.sdc
-DIE_AREA ?=
+# the outline frozen with the RTL: 353.16 x 88.29 um, 4:1 at 53% from the synthesised netlist with scan
+DIE_AREA ?= 0 0 353.16 88.29
 SIGNOFF_CONFIG ?= signoff/algoma_rip.toml
 
 # abc hangs under a long TMPDIR
@@ -20,7 +21,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(D
 SETUP = flow/setup.tcl
 REPORTS = flow/report_loop.tcl flow/report_units.tcl
 
-.PHONY: all ci model-test bench-signoff picture synth floorplan grid gplace place cts route eco final views signoff ci-flow \
+.PHONY: all ci model-test bench-signoff picture synth floorplan grid gplace place cts groute route eco final views signoff ci-flow \
 	check-ci check-early check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
@@ -39,7 +40,8 @@ GRID_INPUTS = $(OUT)/2_floorplan.odb $(SETUP) flow/pdn.tcl
 GPLACE_INPUTS = $(OUT)/3_pdn.odb $(SETUP) flow/scan.tcl flow/gplace.tcl $(REPORTS) $(FLOW_SDC)
 PLACE_INPUTS = $(OUT)/4_gplace.odb $(SETUP) flow/place.tcl $(REPORTS) $(FLOW_SDC)
 CTS_INPUTS = $(OUT)/5_place.odb $(SETUP) flow/cts.tcl $(REPORTS) $(FLOW_SDC)
-ROUTE_INPUTS = $(OUT)/6_cts.odb $(SETUP) flow/route.tcl $(REPORTS) $(FLOW_SDC)
+GROUTE_INPUTS = $(OUT)/6_cts.odb $(SETUP) flow/groute.tcl $(REPORTS) $(FLOW_SDC)
+ROUTE_INPUTS = $(OUT)/7_1_groute.odb $(SETUP) flow/route.tcl $(REPORTS) $(FLOW_SDC)
 ECO_INPUTS = $(OUT)/7_route.odb $(SETUP) flow/eco.tcl $(REPORTS) $(FLOW_SDC)
 FINAL_INPUTS = $(OUT)/8_eco.odb $(SETUP) flow/final.tcl $(FLOW_SDC)
 
@@ -55,6 +57,8 @@ $(STAMPS)/place.sha: $(PLACE_INPUTS) FORCE
 	$(call stamp,place,$(PLACE_INPUTS))
 $(STAMPS)/cts.sha: $(CTS_INPUTS) FORCE
 	$(call stamp,cts,$(CTS_INPUTS))
+$(STAMPS)/groute.sha: $(GROUTE_INPUTS) FORCE
+	$(call stamp,groute,$(GROUTE_INPUTS))
 $(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
 	$(call stamp,route,$(ROUTE_INPUTS))
 $(STAMPS)/eco.sha: $(ECO_INPUTS) FORCE
@@ -69,7 +73,7 @@ model-test:
 	python3 model/test_model.py
 
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/signoff
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/signoff
 
 # stages
 $(OUT)/1_synth.v: $(STAMPS)/synth.sha
@@ -84,6 +88,8 @@ $(OUT)/5_place.odb: $(STAMPS)/place.sha
 	$(OPENROAD) -log $(LOGS)/5_place.log flow/place.tcl > /dev/null
 $(OUT)/6_cts.odb: $(STAMPS)/cts.sha
 	$(OPENROAD) -log $(LOGS)/6_cts.log flow/cts.tcl > /dev/null
+$(OUT)/7_1_groute.odb: $(STAMPS)/groute.sha
+	$(OPENROAD) -log $(LOGS)/7_1_groute.log flow/groute.tcl > /dev/null
 $(OUT)/7_route.odb: $(STAMPS)/route.sha
 	$(OPENROAD) -log $(LOGS)/7_route.log flow/route.tcl > /dev/null
 $(OUT)/8_eco.odb: $(STAMPS)/eco.sha
@@ -97,6 +103,7 @@ grid: $(OUT)/3_pdn.odb
 gplace: $(OUT)/4_gplace.odb
 place: $(OUT)/5_place.odb
 cts: $(OUT)/6_cts.odb
+groute: $(OUT)/7_1_groute.odb
 route: $(OUT)/7_route.odb
 eco: $(OUT)/8_eco.odb
 final: $(OUT)/9_final.odb

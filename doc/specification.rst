@@ -456,6 +456,12 @@ can take a pixel. Steps whose pixels lie before the start of the run, or
 after the last column of a stopped run, do no work in that unit. A column of
 the image takes 4,096 cycles when nothing waits.
 
+The back end learns the end of a stopped run through a register of its own,
+one cycle after ring control sets it, and registers each unit's test against
+it. No step starts in the cycle in which the end changes, because the tests
+then still hold the old value. Each array column loads its own copy of the
+activations in the cycle before the multiply.
+
 kNN refinement
 --------------
 
@@ -533,8 +539,23 @@ Outline
 ~~~~~~~
 
 The outline is a 4:1 rectangle at 53% starting utilisation, from the
-synthesised netlist with scan and the macros. Until RTL freeze the
-floorplan computes it from the netlist.
+synthesised netlist with scan and the macros. It was fixed at RTL freeze
+(commit 7c29055) from that netlist: 11,409 um2 of cells with scan and
+4,084 um2 of macros give 52.9% in the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Die width
+     - Die height
+     - Die area
+     - Core
+   * - 353.16 um
+     - 88.29 um
+     - 31,180.5 um2
+     - 2.16 um inside each edge
+
+The floorplan takes the outline from ``DIE_AREA`` in the Makefile.
 
 Placement
 ~~~~~~~~~

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 load_stage $out/5_place.odb
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # clock wires estimated on M5, where the tree is routed, and not at the platform's average
@@ -35,14 +36,39 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 50 "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off the tree"
 
-# tree builder set-up
-set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+# tree builder set-up: SLVT buffers, a BUFx24 root and 80 um between buffers bring the far east end of the
+# 4:1 die under 350 ps at SS, where LVT buffers at the default spacing gave 418
+set buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -buf_list $buffers -root_buf BUFx24_ASAP7_75t_SL -distance_between_buffers 80 \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
   -balance_levels -obstruction_aware -apply_ndr none -repair_clock_nets
 
+# each macro gets a buffer of its own beside its clock pin, fed from the input of the partner's leaf buffer,
+# so that it arrives with the partner's leaf and neither loads that leaf nor waits behind it
+set macro_index 0
 foreach {iterm partner} $macro_clocks {
-  $iterm connect [[$partner findITerm CLK] getNet]
+  set leaf [[$partner findITerm CLK] getNet]
+  set driver ""
+  foreach other [$leaf getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    $iterm connect $leaf
+    utl::warn FLW 51 "cts: [[$iterm getInst] getName] joins the leaf net [$leaf getName] directly"
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$driver getMaster] macro_clock_buffer_$macro_index]
+  set net [odb::dbNet_create $block macro_clock_$macro_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set pin [$iterm getBBox]
+  $buffer setLocation [expr {[$pin xMin] - 3 * $dbu}] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  incr macro_index
 }
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -1,15 +1,79 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
 load_stage $out/7_route.odb
+set block [ord::get_db_block]
 
-# parasitics of the routed design at both corners
+# timing of the routed design at both corners, from extracted parasitics
 define_process_corner -ext_model_index 0 slow
 define_process_corner -ext_model_index 1 fast
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_stage 8_eco_before
 
-# no change is scripted yet: the stage reports and passes the database on
+# cells as routed, so that only new, resized or moved cells get new wires
+proc cell_state {} {
+  set state {}
+  foreach inst [$::block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+remove_fillers
+set before [cell_state]
+
+# sizing and buffering on the extracted design, setup first, then hold at the fast corner
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -max_utilization 85 -skip_buffer_removal -skip_gate_cloning
+unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
+repair_timing -hold -hold_margin 5 -max_utilization 90
+apply_dont_use $dont_use_patterns
+
+# only new and resized cells move in legalisation
+set repaired [cell_state]
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $repaired $name] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# new wires for every net on a changed cell
+set after [cell_state]
+set touched {}
+dict for {name state} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 60 "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental
+if {[dict size $touched]} {
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $out/reports/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L]
+check_placement -verbose
+
 set stage 8_eco
 save_stage $stage
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_stage $stage
 source flow/report_loop.tcl
 source flow/report_units.tcl

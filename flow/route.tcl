@@ -1,24 +1,14 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage $out/6_cts.odb
+load_stage $out/7_1_groute.odb
 
-# global routing with the upper layers held back for the clock and long nets
+# the guides are those of the stage before
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.2
-global_route -congestion_iterations 50 -congestion_report_file $out/reports/7_congestion.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
-detailed_placement
-global_route -start_incremental
-global_route -end_incremental
-repair_antennas -iterations 5 -ratio_margin 30
-
-# detailed routing on the same layers
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $out/reports/7_route_drc.rpt -droute_end_iter 64
+  -output_drc $out/reports/7_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# the kit's technology LEF carries no antenna rules, so this check has nothing to find and no diode cell exists
+check_antennas -report_file $out/reports/7_2_antenna.rpt
 
 # fill
 filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
@@ -27,4 +17,9 @@ check_placement -verbose
 
 set stage 7_route
 save_stage $stage
+define_process_corner -ext_model_index 0 slow
+define_process_corner -ext_model_index 1 fast
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_stage $stage
+source flow/report_loop.tcl
+source flow/report_units.tcl

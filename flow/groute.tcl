@@ -1,0 +1,29 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_stage $out/6_cts.odb
+
+# global routing with the lower layers held back for pin access
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.2
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/7_1_congestion.rpt -verbose
+
+# repair on the routed estimate, then route the changes
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -max_utilization 80
+unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
+repair_timing -hold -hold_margin 10 -max_utilization 85
+apply_dont_use $dont_use_patterns
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+
+set stage 7_1_groute
+save_stage $stage
+estimate_parasitics -global_routing
+report_stage $stage
+source flow/report_loop.tcl
+source flow/report_units.tcl
