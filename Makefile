@@ -22,7 +22,7 @@ SETUP = flow/setup.tcl
 REPORTS = flow/report_loop.tcl flow/report_units.tcl
 
 .PHONY: all ci model-test bench-signoff picture synth floorplan grid gplace place cts groute route eco final views signoff ci-flow \
-	check-ci check-early check-floorplan check-floorplan-bad clean FORCE
+	check-ci check-early check-floorplan check-floorplan-bad check-clock check-clock-bad check-cells check-cells-bad check-loop check-loop-bad check-floorplan-final check-scan check-scan-bad check-xcheck clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views
@@ -133,9 +133,33 @@ $(VIEWS)/algoma_rip_%.lib: $(OUT)/9_final.odb flow/views.tcl
 	VIEW=$* $(OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null
 
 # sign-off, then the project's own checks
+# every check runs and each failure is printed; the target fails if any did
+OWN_CHECKS = check-floorplan-final check-scan check-scan-bad check-xcheck check-clock check-clock-bad \
+	check-cells check-cells-bad check-loop check-loop-bad
 signoff: final views
-	signoff run $(SIGNOFF_CONFIG)
-	ODB=$(OUT)/9_final.odb $(OPENROAD) -log $(LOGS)/check_floorplan_final.log scripts/check_floorplan.tcl
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+check-floorplan-final: $(OUT)/9_final.odb
+	ODB=$< $(OPENROAD) -log $(LOGS)/check_floorplan_final.log scripts/check_floorplan.tcl > /dev/null \
+	  || { grep -E "FAIL|Error" $(LOGS)/check_floorplan_final.log; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(LOGS)/check_floorplan_final.log | tail -1
+
+# a shift through every chain of the final netlist, and the same on a netlist with two links swapped
+check-scan: $(OUT)/9_final.odb
+	scripts/scan_shift.sh --full $<
+
+check-scan-bad: $(OUT)/9_final.odb
+	@if scripts/scan_shift.sh --bad $< > $(LOGS)/check_scan_bad.log 2>&1; then \
+	  echo "scan_shift passed a netlist with swapped links"; exit 1; fi
+	@grep "^SCAN FAIL" $(LOGS)/check_scan_bad.log | head -1
+	@echo "scan_shift failed the swapped links as expected"
+
+# no control output unknown after reset, in a four-state simulation of the RTL
+check-xcheck:
+	scripts/xcheck.sh
 
 # flow checks through global placement, as in CI
 ci-flow: check-ci check-early check-floorplan check-floorplan-bad
@@ -159,6 +183,47 @@ check-floorplan-bad: $(OUT)/4_gplace.odb
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	@grep -q "FAIL pin_side" $(LOGS)/check_floorplan_bad.log && grep -q "FAIL macro_orientation" $(LOGS)/check_floorplan_bad.log
 	@echo "check_floorplan failed the bad floorplan as expected"
+
+# clock targets of the plan at SS on the final design with its SPEF; CLOCK_INSERTION_PS, CLOCK_SKEW_PS and CLOCK_PORT_PS set other limits
+check-clock: $(OUT)/9_final.odb $(OUT)/views/algoma_rip.spef
+	ODB=$< SPEF=$(OUT)/views/algoma_rip.spef $(OPENROAD) -log $(LOGS)/check_clock.log scripts/clock_report.tcl > /dev/null \
+	  || { grep -E "^FAIL|Error" $(LOGS)/check_clock.log; exit 1; }
+	@grep -E "^(PASS|CLOCK)" $(LOGS)/check_clock.log
+
+# the check must fail on a port register two delay cells late
+check-clock-bad: $(OUT)/6_cts.odb
+	@if ODB=$< CASE=tests/cases/clock_late_port.tcl $(OPENROAD) -log $(LOGS)/check_clock_bad.log scripts/clock_report.tcl > /dev/null; then \
+	  echo "clock_report passed a late port register"; exit 1; fi
+	@grep -q "FAIL port_registers" $(LOGS)/check_clock_bad.log
+	@echo "clock_report failed the late port register as expected"
+
+# SLVT share on the final design, starting utilisation on the floorplan
+check-cells: $(OUT)/9_final.odb $(OUT)/2_floorplan.odb
+	ODB=$< FLOORPLAN_ODB=$(OUT)/2_floorplan.odb $(OPENROAD) -log $(LOGS)/check_cells.log scripts/cell_report.tcl > /dev/null \
+	  || { grep -E "^FAIL|Error" $(LOGS)/check_cells.log; exit 1; }
+	@grep -E "^(PASS|CELLS)" $(LOGS)/check_cells.log
+
+# the check must fail on a back end swapped to SLVT
+check-cells-bad: $(OUT)/6_cts.odb $(OUT)/2_floorplan.odb
+	@if ODB=$< FLOORPLAN_ODB=$(OUT)/2_floorplan.odb CASE=tests/cases/cells_slvt_backend.tcl $(OPENROAD) -log $(LOGS)/check_cells_bad.log scripts/cell_report.tcl > /dev/null; then \
+	  echo "cell_report passed an SLVT back end"; exit 1; fi
+	@grep -q "FAIL slvt_share" $(LOGS)/check_cells_bad.log
+	@echo "cell_report failed the SLVT back end as expected"
+
+# every path through the compare-select loop at SS on the routed design; LOOP_MARGIN_PS sets another bar
+check-loop: $(OUT)/9_final.odb $(OUT)/views/algoma_rip.spef
+	ODB=$< SPEF=$(OUT)/views/algoma_rip.spef $(OPENROAD) -log $(LOGS)/check_loop.log scripts/check_loop.tcl > /dev/null \
+	  || { grep -E "^FAIL|Error" $(LOGS)/check_loop.log; exit 1; }
+	@grep -E "^LOOP" $(LOGS)/check_loop.log
+
+# the check must fail when asked for a full period of slack
+check-loop-bad: $(OUT)/9_final.odb $(OUT)/views/algoma_rip.spef
+	@if ODB=$< SPEF=$(OUT)/views/algoma_rip.spef LOOP_MARGIN_PS=937.5 $(OPENROAD) -log $(LOGS)/check_loop_bad.log scripts/check_loop.tcl > /dev/null; then \
+	  echo "check_loop passed a bar of one period"; exit 1; fi
+	@grep -q "FAIL loop: worst slack" $(LOGS)/check_loop_bad.log
+	@echo "check_loop failed the bar of one period as expected"
+
+$(OUT)/views/algoma_rip.spef: $(OUT)/9_final.odb ;
 
 # placement picture for the README, coloured by unit
 picture: $(OUT)/4_gplace.odb scripts/layout_picture.py

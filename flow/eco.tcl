@@ -2,6 +2,7 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 load_stage $out/7_route.odb
 set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # timing of the routed design at both corners, from extracted parasitics
 define_process_corner -ext_model_index 0 slow
@@ -20,8 +21,27 @@ proc cell_state {} {
 remove_fillers
 set before [cell_state]
 
-# sizing and buffering on the extracted design, setup first, then hold at the fast corner
+# hold buffers that sit on failing setup paths come out first, so that hold repair places its delay where
+# setup allows: the earlier stages put some on a register output shared by a scan input and a long path
 global_route -start_incremental
+set late {}
+set late_nets {}
+foreach inst [get_cells -quiet hold*] {
+  if {[get_property [get_pins -of_objects $inst -filter "direction == output"] slack_max] < 0} {
+    lappend late [get_full_name $inst]
+    foreach iterm [[$block findInst [get_full_name $inst]] getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend late_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+utl::info FLW 61 "eco: [llength $late] hold buffers on failing setup paths removed"
+if {[llength $late]} {
+  remove_buffers {*}$late
+}
+
+# sizing and buffering on the extracted design, setup first, then hold at the fast corner
 repair_timing -setup -setup_margin 0 -max_utilization 85 -skip_buffer_removal -skip_gate_cloning
 unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5 -max_utilization 90
@@ -55,6 +75,12 @@ dict for {name state} $after {
     }
   }
 }
+foreach name $late_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -64,7 +90,7 @@ dict for {name net} $touched {
 utl::info FLW 60 "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 if {[dict size $touched]} {
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  detailed_route \
     -output_drc $out/reports/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \

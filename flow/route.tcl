@@ -4,7 +4,7 @@ load_stage $out/7_1_groute.odb
 
 # the guides are those of the stage before
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route \
   -output_drc $out/reports/7_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # the kit's technology LEF carries no antenna rules, so this check has nothing to find and no diode cell exists
