@@ -9,10 +9,12 @@ FLOW_SDC ?= constraints/func.sdc
 # the outline frozen with the RTL: 353.16 x 88.29 um, 4:1 at 53% from the synthesised netlist with scan
 DIE_AREA ?= 0 0 353.16 88.29
 SIGNOFF_CONFIG ?= signoff/algoma_rip.toml
+# ECO=0 passes the routed database to the final stage unchanged
+ECO ?= 1
 
 # abc hangs under a long TMPDIR
 export TMPDIR := /tmp/algoma_rip
-export NUM_THREADS DESIGN_JSON OUT PLATFORM_DIR FLOW_SDC DIE_AREA
+export NUM_THREADS DESIGN_JSON OUT PLATFORM_DIR FLOW_SDC DIE_AREA ECO
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 STAMPS = $(OUT)/stamps
@@ -42,7 +44,7 @@ PLACE_INPUTS = $(OUT)/4_gplace.odb $(SETUP) flow/place.tcl $(REPORTS) $(FLOW_SDC
 CTS_INPUTS = $(OUT)/5_place.odb $(SETUP) flow/cts.tcl $(REPORTS) $(FLOW_SDC)
 GROUTE_INPUTS = $(OUT)/6_cts.odb $(SETUP) flow/groute.tcl $(REPORTS) $(FLOW_SDC)
 ROUTE_INPUTS = $(OUT)/7_1_groute.odb $(SETUP) flow/route.tcl $(REPORTS) $(FLOW_SDC)
-ECO_INPUTS = $(OUT)/7_route.odb $(SETUP) flow/eco.tcl $(REPORTS) $(FLOW_SDC)
+ECO_INPUTS = $(OUT)/7_route.odb $(OUT)/7_route.spef $(SETUP) flow/eco.tcl $(REPORTS) $(FLOW_SDC)
 FINAL_INPUTS = $(OUT)/8_eco.odb $(SETUP) flow/final.tcl $(FLOW_SDC)
 
 $(STAMPS)/synth.sha: $(SYNTH_INPUTS) FORCE
@@ -62,7 +64,7 @@ $(STAMPS)/groute.sha: $(GROUTE_INPUTS) FORCE
 $(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
 	$(call stamp,route,$(ROUTE_INPUTS))
 $(STAMPS)/eco.sha: $(ECO_INPUTS) FORCE
-	$(call stamp,eco,$(ECO_INPUTS))
+	$(call stamp,eco,$(ECO_INPUTS),eco=$(ECO))
 $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
 	$(call stamp,final,$(FINAL_INPUTS))
 
@@ -224,6 +226,7 @@ check-loop-bad: $(OUT)/9_final.odb $(OUT)/views/algoma_rip.spef
 	@echo "check_loop failed the bar of one period as expected"
 
 $(OUT)/views/algoma_rip.spef: $(OUT)/9_final.odb ;
+$(OUT)/7_route.spef: $(OUT)/7_route.odb ;
 
 # placement picture for the README, coloured by unit
 picture: $(OUT)/4_gplace.odb scripts/layout_picture.py

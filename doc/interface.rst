@@ -228,7 +228,7 @@ Pixel beat
 
 Pixels leave in column order, rows 0 to 63 in each column, for every column
 0 to W-1 of each revolution, W being ``col_scale``. ``px_tlast`` is set on
-row 63 of column W-1. An empty pixel has depth 0 and its labels as the
+row 63 of column W-1, and is low whenever ``px_tvalid`` is low. An empty pixel has depth 0 and its labels as the
 network gives them.
 
 ``pt_tready`` and ``px_tvalid`` are low while the core is in reset. A pixel

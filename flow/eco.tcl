@@ -4,11 +4,17 @@ load_stage $out/7_route.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# timing of the routed design at both corners, from extracted parasitics
-define_process_corner -ext_model_index 0 slow
-define_process_corner -ext_model_index 1 fast
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# timing of the routed design at both corners, from the routing stage's SPEF, since an extraction in this
+# session would drop the router's patches before the database is saved
+read_spef $out/7_route.spef
 report_stage 8_eco_before
+
+# ECO=0 passes the routed database on unchanged
+if {[info exists ::env(ECO)] && $::env(ECO) eq "0"} {
+  utl::info FLW 62 "eco: skipped, the routed database passes on unchanged"
+  save_stage 8_eco
+  exit
+}
 
 # cells as routed, so that only new, resized or moved cells get new wires
 proc cell_state {} {
@@ -93,12 +99,13 @@ if {[dict size $touched]} {
   detailed_route \
     -output_drc $out/reports/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
-filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L]
+filler_placement [list FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL]
 check_placement -verbose
 
 set stage 8_eco
 save_stage $stage
+define_process_corner -ext_model_index 0 routed
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_stage $stage
 source flow/report_loop.tcl

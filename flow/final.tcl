@@ -13,5 +13,6 @@ file mkdir $out/views
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/views/algoma_rip.spef
+read_spef $out/views/algoma_rip.spef
 write_sdc -no_timestamp $out/views/algoma_rip.sdc
 report_stage $stage

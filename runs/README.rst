@@ -53,3 +53,30 @@ a record says otherwise.
      - 0.099
      - not routed
      - 11,734 before hold buffers
+   * - r5 placement at freeze
+     - 7c29055
+     - placement
+     - 6.1
+     - 0
+     - -15.0
+     - 0.0985
+     - not routed
+     - 11,409 at floorplan
+   * - r6 clock tree set-up
+     - 7c29055 (RTL), 98d23e6 (flow)
+     - tree builds only
+     - not timed
+     - not timed
+     - not timed
+     - 0.0985
+     - not routed
+     - 
+   * - r7 clock tree and global route
+     - 7c29055 (RTL), 98d23e6 (flow)
+     - global route
+     - -80.8
+     - -517.7
+     - 10.1
+     - 0
+     - not routed
+     - 17,026 with macros, 58%
