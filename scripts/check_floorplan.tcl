@@ -180,9 +180,35 @@ check loop_group [expr {$group ne "NULL" && [llength [$group getInsts]] > 0}] \
 check chain_setting [expr {[property flow_scan_chains] == 8 && [property flow_scan_core_chains] == 7}] \
   "[property flow_scan_chains] chains planned, [property flow_scan_core_chains] on core_clk"
 set seen {}
+# past the buffers, inverters and hold cells that repair puts on a scan link, searched breadth first
+proc scan_link_net {net} {
+  set queue [list $net]
+  for {set step 0} {$step < 256 && [llength $queue]} {incr step} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$current eq "NULL"} continue
+    foreach iterm [$current getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $current
+      }
+    }
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return $current
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $net
+}
+
 for {set index 0} {$index < 8} {incr index} {
   set port [$block findBTerm "scan_in\[$index\]"]
-  set net [$port getNet]
+  set net [scan_link_net [$port getNet]]
   set length 0
   set clocks {}
   set last ""
@@ -198,7 +224,7 @@ for {set index 0} {$index < 8} {incr index} {
     dict set seen [$next getName] $index
     dict set clocks [scan_clock_root [$next findITerm CLK]] 1
     set last [$next getName]
-    set net [[$next findITerm QN] getNet]
+    set net [scan_link_net [[$next findITerm QN] getNet]]
   }
   set ends [expr {$net ne "NULL" && [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$index\]"] >= 0}]
   set clock [expr {$index < 7 ? "core_clk" : "fab_clk"}]

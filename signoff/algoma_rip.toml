@@ -117,3 +117,19 @@ reason = "the AHB subordinate answers ERROR to every unmapped address itself and
 module = "wavefront_sequencer"
 text = ["else if (free_seen_busy)"]
 reason = "the step start that sets free_pending also takes the kNN out of idle, so knn_ready is low in the first pending cycle and free_seen_busy is always set before knn_ready returns"
+
+# ports that the formats leave unused
+[[allow]]
+what = "constant_output"
+names = ["px_tdata[47]", "px_tdata[48]", "px_tdata[49]", "px_tdata[50]", "px_tdata[51]", "px_tdata[52]", "px_tdata[53]", "px_tdata[54]", "px_tdata[55]", "px_tdata[56]", "px_tdata[57]", "px_tdata[58]", "px_tdata[59]", "px_tdata[60]", "px_tdata[61]", "px_tdata[62]", "px_tdata[63]"]
+reason = "bits 63:47 of the pixel beat are zero by the output format"
+
+[[allow]]
+what = "unread_input"
+names = ["pt_tdata[54]", "pt_tdata[55]", "pt_tdata[56]", "pt_tdata[57]", "pt_tdata[58]", "pt_tdata[59]", "pt_tdata[60]", "pt_tdata[61]", "pt_tdata[62]", "pt_tdata[63]"]
+reason = "bits 63:54 of the point beat are reserved and ignored by the input format"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "IDLE and BUSY get OKAY and NONSEQ and SEQ are served alike, so htrans[1] alone decides"
