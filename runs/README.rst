@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has a record in this folder. Figures are
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and ideal clocks unless
-a record says otherwise.
+a record says otherwise. The RTL was frozen at commit 7c29055 (run r5).
 
 .. list-table::
    :header-rows: 1
@@ -79,4 +79,13 @@ a record says otherwise.
      - 10.1
      - 0
      - not routed
+     - 17,026 with macros, 58%
+   * - r8 route and sign-off
+     - 7c29055 (RTL), 68a312f (flow)
+     - GDS, sign-off in groups
+     - -75.9 (sign-off)
+     - -5,808 (sign-off)
+     - -1.4 (sign-off, FF)
+     - 0
+     - 0 router violations; drc passes
      - 17,026 with macros, 58%
