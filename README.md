@@ -11,18 +11,16 @@ subordinate on the fabric clock holds the configuration, status and
 weights. The block is hardened flat in ASAP7 at 937.5 ps (1.067 GHz) as the
 level `algoma_rip`, with seven SRAM macros.
 
-![Placement of run r5, coloured by unit](doc/placement.png)
-
-Placement of the frozen RTL (run r5, 353.16 x 88.29 um). Red is the
-compare-select loop, orange the rest of ingest and the z-buffer, blue the
-back end, purple the array, pink the requantiser, green the kNN, brown
-control, dark grey the macros.
-
-The block is **not signed off**. The RTL is frozen at commit 7c29055 with the outline fixed, and the design has been routed to GDS with no router violations (run r8). The sign-off command has been run on it in six groups, and the routed design misses setup by 75.9 ps in the compare-select loop, among the open items below.
-
 ![Routed layout of run r8](doc/routed.png)
 
-Routed layout of run r8, from the GDS.
+Routed layout of run r8 (353.16 x 88.29 um), from the GDS.
+
+The block is **not signed off**. The RTL is frozen at commit 7c29055 with
+the outline fixed, and the design has been routed to GDS with no router
+violations (run r8). The sign-off command has been run on it in six
+groups. The routed design misses setup by 75.9 ps in the compare-select
+loop, with the other open items below. `doc/placement.png` shows the
+placement by unit (run r5).
 
 ## Targets and results
 
@@ -74,9 +72,11 @@ Closed: the specification and interface, the reference model and its
 cases, the full RTL (frozen), the self-checking testbench (twelve runs,
 15 s together), coverage (100% of lines and branches, five written
 exclusions), mutants (28 of 30 and 18 of 20 caught), the four-state reset
-simulation, the constraints for `func` and `shift`, the scan chains with
-their own shift simulation, and a clock tree that meets the plan's
-insertion, skew and port targets at SS (run r7).
+simulation, the constraints for `func` and `shift`, the eight scan chains
+(the shift simulation passes on the clock-tree database, whole netlist), the
+SLVT share and starting utilisation, and routing with no router violations.
+The clock tree met the plan's insertion, skew and port targets on the
+placement estimate (run r7), but not after routing.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -104,6 +104,9 @@ Open, each listed in `signoff/pending` with its figure:
 - the RTL check proves 9,658 of 11,709 registers against the RTL; 2,048
   are not matched by name (multi-dimensional arrays), 3 differ and 353 are
   undecided, not yet examined;
+- the scan shift simulation of the final netlist (`make check-scan`, the
+  whole netlist with its 414,018 filler cells) had not finished when this
+  was written; its chain check passed (eight chains, 11,728 flops);
 - the sign-off run was made in six groups side by side, not in one
   process, and `runs/signoff.csv` holds only the bench figures.
 
