@@ -49,8 +49,13 @@ read_slang {*}$slang_args {*}$sources
 setattr -unset init
 hierarchy -check -top $top
 
-# generic synthesis, module by module
-synth -top $top -run :fine
+# register arrays are mapped to flops word by word here, since the memory passes in synth widen a
+# small array into one word and its flops would then carry the name of word 0 for every bit
+yosys proc
+memory -nowiden -nordff
+
+# generic synthesis, module by module, with state machines left in their RTL encoding to keep their flop names
+synth -top $top -nofsm -run :fine
 opt -purge
 synth -top $top -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
