@@ -87,8 +87,10 @@ set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
 set_input_delay {*}$fab_edge 0 [get_ports fab_rst_n]
 # each reset port is asynchronous and feeds only its own synchroniser, so its path is bounded to one core period
 set_max_delay 937.5 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
-# no hold check on an asynchronous reset input
-set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
+# no hold check on an asynchronous reset input, but the flow repairs hold from it, since the shift mode times it
+if {![info exists ::scan_free] || !$::scan_free} {
+  set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
+}
 
 # clock domain crossings
 set sync_inputs [get_pins *u_sync*.stage1*/D]

@@ -54,8 +54,9 @@ set_output_delay {*}$fab_edge -min 0 $fab_outputs
 
 # clock domain crossings
 set sync_inputs [get_pins *u_sync*.stage1*/D]
-# the first stage of every two-flop synchroniser samples an asynchronous signal, so its path is bounded to one core period
-set_max_delay 937.5 -ignore_clock_latency -to $sync_inputs
+# the first stage of every two-flop synchroniser samples a register of the other clock, so that path is bounded to one core period
+# the reset ports, which the tester drives in step with the shift clock, keep their 3 ns budget
+set_max_delay 937.5 -ignore_clock_latency -from [all_registers] -to $sync_inputs
 # no hold check on a synchroniser's first stage
 set_false_path -hold -to $sync_inputs
 

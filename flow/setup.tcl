@@ -50,8 +50,8 @@ foreach {corner process} $corner_processes {
   }
 }
 
-# cells kept out of repair
-set dont_use_patterns {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SRAM}
+# cells kept out of repair; the scan flops may grow, since their x1 output is slow into a long wire
+set dont_use_patterns {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* *_ASAP7_75t_SRAM}
 proc apply_dont_use {patterns} {
   foreach pattern $patterns {
     set cells [get_lib_cells -quiet */$pattern]
@@ -75,7 +75,7 @@ proc load_stage {odb} {
   read_constraints
 }
 
-# the flow leaves scan_en and scan_mode free, so shift paths get hold repair too
+# the flow leaves scan_en free, so shift paths get hold repair too
 proc read_constraints {} {
   set ::scan_free 1
   read_sdc $::env(FLOW_SDC)
