@@ -592,10 +592,22 @@ the west edge on M4.
 Power
 ~~~~~
 
-The grid has M1 and M2 rails, M5 and M6 straps, M7 straps where vias must
-pass, and an M8 and M9 mesh whose M9 straps are the supply pins. Static drop
-is at most 2% per rail, with 1.5 mW per ring bank, 1.8 mW per tile and
-2.5 mW for the weight memory.
+The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at
+10.8 um where the vias from M6 to M8 pass, and an M8 and M9 mesh of 1.6 um
+straps with a pair every 5.4 um, whose M9 straps are the supply pins. M8 and
+M9 carry no signals, so the mesh is made dense to spread each bump's current
+before it reaches the thin lower layers. Each macro has M5 pairs of its own
+every 2.16 um across its M4 supply bars, because the core's M5 straps cross an
+8 um ring bank only once or twice.
+
+Static drop is at most 2% per rail, with 1.5 mW per ring bank, 1.8 mW per
+tile and 2.5 mW for the weight memory. The block is analysed under a bump
+array with a bump every 21.6 um along the block, supplies alternating, in
+two rows at y = 21.8 um and 65.4 um. A 14 um pad feeds the M9 straps of its
+own supply that lie under it, three for each ``VDD`` bump and two for each
+``VSS`` bump. A feed at a single point of one strap, as analysed before this
+grid, concentrated a bump's current in one 1.6 um strap and gave a drop of
+about 2% across the whole block (run r8).
 
 Clock, scan and cells
 ~~~~~~~~~~~~~~~~~~~~~
