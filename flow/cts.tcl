@@ -40,7 +40,7 @@ utl::info FLW 50 "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins tak
 # 4:1 die under 350 ps at SS, where LVT buffers at the default spacing gave 418
 set buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx24_ASAP7_75t_SL -distance_between_buffers 80 \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 35 \
   -balance_levels -obstruction_aware -apply_ndr none -repair_clock_nets
 
 # each macro gets a buffer of its own beside its clock pin, fed from the input of the partner's leaf buffer,

@@ -29,7 +29,6 @@ set before [cell_state]
 
 # hold buffers that sit on failing setup paths come out first, so that hold repair places its delay where
 # setup allows: the earlier stages put some on a register output shared by a scan input and a long path
-global_route -start_incremental
 set late {}
 set late_nets {}
 foreach inst [get_cells -quiet hold*] {
@@ -43,14 +42,47 @@ foreach inst [get_cells -quiet hold*] {
   }
 }
 utl::info FLW 61 "eco: [llength $late] hold buffers on failing setup paths removed"
+
+# their nets lose their wires and the buffers go before the incremental router starts, since it cannot join a
+# routed net to a moved pin (GRT-0703)
+foreach name [lsort -unique $late_nets] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 if {[llength $late]} {
   remove_buffers {*}$late
 }
+global_route -start_incremental
+
+# slew and capacitance first, since routed wires put some loads past the library's limits
+repair_design -slew_margin 10 -cap_margin 10
+
+# clock buffers whose routed leaves are slow at a register's clock pin take the largest size; 70 ps at SS
+# stands for the 60 ps that the clock-pin limit allows at TT
+set clock_drivers {}
+foreach pin [get_pins -quiet -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= 70} continue
+  set net [get_nets -quiet -of_objects $pin]
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    if {[string match BUF* [get_property [get_lib_cells -of_objects $cell] name]]} {
+      dict set clock_drivers [get_full_name $cell] 1
+    }
+  }
+}
+set largest [lindex [get_lib_cells */BUFx24_ASAP7_75t_SL] 0]
+foreach name [dict keys $clock_drivers] {
+  replace_cell [get_cells $name] $largest
+}
+utl::info FLW 63 "eco: [dict size $clock_drivers] clock buffers with slow leaves upsized"
 
 # sizing and buffering on the extracted design, setup first, then hold at the fast corner
 repair_timing -setup -setup_margin 0 -max_utilization 85 -skip_buffer_removal -skip_gate_cloning
 unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -max_utilization 90
+repair_timing -hold -hold_margin 10 -max_utilization 90
 apply_dont_use $dont_use_patterns
 
 # only new and resized cells move in legalisation

@@ -3,6 +3,9 @@ load_stage $out/4_gplace.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 
+# a buffer behind every data port, so that the outside sees one known pin
+buffer_ports -inputs -outputs
+
 # electrical repair, then legal placement
 repair_design -slew_margin 20 -cap_margin 20
 

@@ -67,8 +67,16 @@ Choice of ``COLUMNS``
 
 At 2 columns the array would shrink by about 10,500 cells, to about 72,000
 at synthesis, which is nearer the planned 50,000 placed cells than 4
-columns. Two columns need 116 multiply cycles a row step, so the row step
-would grow from 64 to 128 cycles and a column from 4,096 to 8,192 cycles,
-still inside the 26,000 allowed. That schedule is not built. ``COLUMNS``
-stays at 4 for now, and the choice is open until the two-column schedule
-has been synthesised and placed.
+columns but still 44% above them, since most of the excess lies outside the
+array (the kNN with its windows, the configuration registers and the
+requantiser). Two columns need 116 multiply cycles a row step, so the row
+step would grow from 64 to 128 cycles and a column from 4,096 to 8,192
+cycles, still inside the 26,000 allowed. That is another schedule for the
+sequencer, the requantiser and the label lag, a change of the architecture
+that would need its own review.
+
+``COLUMNS`` stays at 4, the planned value, and the RTL was frozen with it
+(commit 7c29055, run r5). The choice does not follow the rule of the
+nearest count to 50,000 cells. It keeps the planned schedule and its margin
+of 6.3 times on the column rate, and it trades about 13% of the cells
+against a second schedule that no run has tested.
