@@ -23,7 +23,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(D
 SETUP = flow/setup.tcl
 REPORTS = flow/report_loop.tcl flow/report_units.tcl
 
-.PHONY: all ci model-test bench-signoff picture synth floorplan grid gplace place cts groute route eco final views signoff ci-flow \
+.PHONY: all ci model-test bench-signoff picture synth floorplan grid gplace place cts groute route eco swap final views signoff ci-flow \
 	check-ci check-early check-floorplan check-floorplan-bad check-clock check-clock-bad check-cells check-cells-bad check-loop check-loop-bad check-floorplan-final check-scan check-scan-bad check-xcheck clean FORCE
 .DELETE_ON_ERROR:
 
@@ -44,8 +44,9 @@ PLACE_INPUTS = $(OUT)/4_gplace.odb $(SETUP) flow/place.tcl $(REPORTS) $(FLOW_SDC
 CTS_INPUTS = $(OUT)/5_place.odb $(SETUP) flow/cts.tcl $(REPORTS) $(FLOW_SDC)
 GROUTE_INPUTS = $(OUT)/6_cts.odb $(SETUP) flow/groute.tcl $(REPORTS) $(FLOW_SDC)
 ROUTE_INPUTS = $(OUT)/7_1_groute.odb $(SETUP) flow/route.tcl $(REPORTS) $(FLOW_SDC)
-ECO_INPUTS = $(OUT)/7_route.odb $(OUT)/7_route.spef $(SETUP) flow/eco.tcl $(REPORTS) $(FLOW_SDC)
-FINAL_INPUTS = $(OUT)/8_eco.odb $(SETUP) flow/final.tcl $(FLOW_SDC)
+ECO_INPUTS = $(OUT)/7_route.odb $(OUT)/7_route.spef $(SETUP) flow/eco.tcl $(FLOW_SDC)
+SWAP_INPUTS = $(OUT)/8_eco.odb $(SETUP) flow/extract.tcl flow/swap.tcl $(FLOW_SDC)
+FINAL_INPUTS = $(OUT)/8_2_swap.odb $(SETUP) flow/final.tcl $(REPORTS) $(FLOW_SDC)
 
 $(STAMPS)/synth.sha: $(SYNTH_INPUTS) FORCE
 	$(call stamp,synth,$(SYNTH_INPUTS))
@@ -65,6 +66,8 @@ $(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
 	$(call stamp,route,$(ROUTE_INPUTS))
 $(STAMPS)/eco.sha: $(ECO_INPUTS) FORCE
 	$(call stamp,eco,$(ECO_INPUTS),eco=$(ECO))
+$(STAMPS)/swap.sha: $(SWAP_INPUTS) FORCE
+	$(call stamp,swap,$(SWAP_INPUTS),eco=$(ECO))
 $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
 	$(call stamp,final,$(FINAL_INPUTS))
 
@@ -96,6 +99,9 @@ $(OUT)/7_route.odb: $(STAMPS)/route.sha
 	$(OPENROAD) -log $(LOGS)/7_route.log flow/route.tcl > /dev/null
 $(OUT)/8_eco.odb: $(STAMPS)/eco.sha
 	$(OPENROAD) -log $(LOGS)/8_eco.log flow/eco.tcl > /dev/null
+$(OUT)/8_2_swap.odb: $(STAMPS)/swap.sha
+	$(OPENROAD) -log $(LOGS)/8_1_extract.log flow/extract.tcl > /dev/null
+	$(OPENROAD) -log $(LOGS)/8_2_swap.log flow/swap.tcl > /dev/null
 $(OUT)/9_final.odb: $(STAMPS)/final.sha
 	$(OPENROAD) -log $(LOGS)/9_final.log flow/final.tcl > /dev/null
 
@@ -108,6 +114,7 @@ cts: $(OUT)/6_cts.odb
 groute: $(OUT)/7_1_groute.odb
 route: $(OUT)/7_route.odb
 eco: $(OUT)/8_eco.odb
+swap: $(OUT)/8_2_swap.odb
 final: $(OUT)/9_final.odb
 
 # hand-off views: GDS, LEF, Liberty per corner in its own session, netlist, SPEF and SDC

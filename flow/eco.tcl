@@ -4,8 +4,11 @@ load_stage $out/7_route.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# timing of the routed design at both corners, from the routing stage's SPEF, since an extraction in this
-# session would drop the router's patches before the database is saved
+# timing of the routed design at both corners from the routing stage's SPEF, since an extraction in this
+# session would drop the router's patches before the database is saved. Nets that the ECO changes fall
+# back to placement estimates, because as wire loads (EST-0027) they read 40 ps optimistic against a
+# fresh extraction.
+estimate_parasitics -placement
 read_spef $out/7_route.spef
 report_stage 8_eco_before
 
@@ -16,11 +19,13 @@ if {[info exists ::env(ECO)] && $::env(ECO) eq "0"} {
   exit
 }
 
-# cells as routed, so that only new, resized or moved cells get new wires
+# cells as routed, so that only new, resized or moved cells get new wires; a swap between threshold
+# flavours keeps the footprint and pins, so it keeps its wires too
 proc cell_state {} {
   set state {}
   foreach inst [$::block getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+    dict set state [$inst getName] [list $footprint [$inst getLocation] [$inst getOrient]]
   }
   return $state
 }
@@ -83,6 +88,7 @@ utl::info FLW 63 "eco: [dict size $clock_drivers] clock buffers with slow leaves
 repair_timing -setup -setup_margin 0 -max_utilization 85 -skip_buffer_removal -skip_gate_cloning
 unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -max_utilization 90
+repair_scan_hold eco 10
 apply_dont_use $dont_use_patterns
 
 # only new and resized cells move in legalisation
@@ -129,16 +135,12 @@ utl::info FLW 60 "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 if {[dict size $touched]} {
   detailed_route \
-    -output_drc $out/reports/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    -output_drc $out/reports/8_eco_drc.rpt -drc_report_iter_step 4 -droute_end_iter 64 -verbose 1
 }
 filler_placement [list FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL]
 check_placement -verbose
 
+# timing of the result is reported by the final stage, in a session of its own
 set stage 8_eco
 save_stage $stage
-define_process_corner -ext_model_index 0 routed
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_stage $stage
-source flow/report_loop.tcl
-source flow/report_units.tcl

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage $out/8_eco.odb
+load_stage $out/8_2_swap.odb
 
 set stage 9_final
 save_stage $stage
@@ -16,3 +16,5 @@ write_spef $out/views/algoma_rip.spef
 read_spef $out/views/algoma_rip.spef
 write_sdc -no_timestamp $out/views/algoma_rip.sdc
 report_stage $stage
+source flow/report_loop.tcl
+source flow/report_units.tcl

@@ -15,6 +15,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -max_utilization 80
 unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -max_utilization 85
+repair_scan_hold groute 10
 apply_dont_use $dont_use_patterns
 detailed_placement
 check_placement -verbose

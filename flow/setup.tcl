@@ -81,6 +81,21 @@ proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
 }
 
+# scan links that hold repair leaves short: the resizer will not buffer a flop output that also drives a
+# long functional path, so each such scan input gets a delay cell of its own (RSZ-0064)
+proc repair_scan_hold {prefix margin} {
+  set delay_cell [lindex [get_lib_cells */HB2xp67_ASAP7_75t_R] 0]
+  set index 0
+  foreach pin [get_pins -quiet -hierarchical */SI] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack >= $margin} continue
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name ${prefix}_scan_hold_$index \
+      -net_name ${prefix}_scan_hold_$index
+    incr index
+  }
+  utl::info FLW 64 "$prefix: $index scan inputs given a delay cell"
+}
+
 proc save_stage {name} {
   global_connect
   write_db $::out/$name.odb

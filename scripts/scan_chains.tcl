@@ -360,7 +360,8 @@ if {[info exists ::env(SCAN_NETLIST)] && $::env(SCAN_NETLIST) ne ""} {
   if {$::env(SCAN_CONE) eq "1"} {
     shift_cone
   }
-  write_verilog $::env(SCAN_NETLIST)
+  # fill and tap cells have no pins to simulate, and the routed design holds some 400,000 of them
+  write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $::env(SCAN_NETLIST)
 }
 
 if {$failures} {

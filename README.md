@@ -113,14 +113,17 @@ Open, each listed in `signoff/pending` with its figure:
 Known weaknesses, found by reading the design and by the mutant runs, not
 yet addressed:
 
-- three mutants survive, each acting where the specification defines
-  nothing visible: the reset value of a ring bank's write enable (every
-  core reset is followed by the clear of all banks), the array's add
-  enable stuck at 1 (the requantiser takes sums only on `done`), and an idle
-  bank's read enable stuck at 1 (read data is taken only one cycle after a
-  request). A fourth from the freeze commit, `l3_end` stuck at 0 in the
-  sequencer, lets layer 3 work on steps after the end of a stopped run with
-  no visible effect. None has a test that catches it;
+- four mutants survive and no bench run can catch them, since none changes
+  anything at the ports. Each was traced cycle by cycle and simulated
+  against the unmutated RTL with the port values compared every cycle over
+  24 runs: a ring bank's write enable leaving reset at 1 writes zeros to
+  word 0 before the clear that follows every core reset rewrites the whole
+  bank, and nothing reads the bank before that; the array's add enable
+  stuck at 1 only changes sums that the first tap of the next group
+  overwrites; `l3_end` stuck at 0 lets layer 3 work on steps after a run has
+  ended, whose results every later run rewrites before use; an idle bank's
+  read enable stuck at 1 changes read data only in cycles that no reader
+  samples;
 - the requantiser's input buffer reaches its full four groups on
   back-to-back steps, with no stall and no margin;
 - the step start is combinational from `knn_ready` and `window_ready` and
