@@ -5,10 +5,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # timing of the routed design at both corners from the routing stage's SPEF, since an extraction in this
-# session would drop the router's patches before the database is saved. Nets that the ECO changes fall
-# back to placement estimates, because as wire loads (EST-0027) they read 40 ps optimistic against a
-# fresh extraction.
-estimate_parasitics -placement
+# session would drop the router's patches before the database is saved
 read_spef $out/7_route.spef
 report_stage 8_eco_before
 
@@ -85,7 +82,10 @@ foreach name [dict keys $clock_drivers] {
 utl::info FLW 63 "eco: [dict size $clock_drivers] clock buffers with slow leaves upsized"
 
 # sizing and buffering on the extracted design, setup first, then hold at the fast corner
-repair_timing -setup -setup_margin 0 -max_utilization 85 -skip_buffer_removal -skip_gate_cloning
+# nets that the ECO changes are timed as wire loads (EST-0027), since a placement estimate beside the SPEF
+# stops the resizer (EST-0104); they read about 40 ps optimistic against a fresh extraction, so setup is
+# repaired to a 30 ps margin
+repair_timing -setup -setup_margin 30 -max_utilization 85 -skip_buffer_removal -skip_gate_cloning
 unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -max_utilization 90
 repair_scan_hold eco 10
