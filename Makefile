@@ -9,12 +9,14 @@ FLOW_SDC ?= constraints/func.sdc
 # the outline frozen with the RTL: 353.16 x 88.29 um, 4:1 at 53% from the synthesised netlist with scan
 DIE_AREA ?= 0 0 353.16 88.29
 SIGNOFF_CONFIG ?= signoff/algoma_rip.toml
-# ECO=0 passes the routed database to the final stage unchanged
-ECO ?= 1
+# ECO=1 repairs the routed database and routes the changes again, which took over an hour in detailed
+# routing alone; by default the routed database goes to the threshold swaps unchanged (SWAP=0 skips them too)
+ECO ?= 0
+SWAP ?= 1
 
 # abc hangs under a long TMPDIR
 export TMPDIR := /tmp/algoma_rip
-export NUM_THREADS DESIGN_JSON OUT PLATFORM_DIR FLOW_SDC DIE_AREA ECO
+export NUM_THREADS DESIGN_JSON OUT PLATFORM_DIR FLOW_SDC DIE_AREA ECO SWAP
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 STAMPS = $(OUT)/stamps
@@ -45,7 +47,7 @@ CTS_INPUTS = $(OUT)/5_place.odb $(SETUP) flow/cts.tcl $(REPORTS) $(FLOW_SDC)
 GROUTE_INPUTS = $(OUT)/6_cts.odb $(SETUP) flow/groute.tcl $(REPORTS) $(FLOW_SDC)
 ROUTE_INPUTS = $(OUT)/7_1_groute.odb $(SETUP) flow/route.tcl $(REPORTS) $(FLOW_SDC)
 ECO_INPUTS = $(OUT)/7_route.odb $(OUT)/7_route.spef $(SETUP) flow/eco.tcl $(FLOW_SDC)
-SWAP_INPUTS = $(OUT)/8_eco.odb $(SETUP) flow/extract.tcl flow/swap.tcl $(FLOW_SDC)
+SWAP_INPUTS = $(OUT)/8_eco.odb $(SETUP) flow/extract.tcl flow/swap.tcl flow/swap_apply.tcl $(FLOW_SDC)
 FINAL_INPUTS = $(OUT)/8_2_swap.odb $(SETUP) flow/final.tcl $(REPORTS) $(FLOW_SDC)
 
 $(STAMPS)/synth.sha: $(SYNTH_INPUTS) FORCE
@@ -67,7 +69,7 @@ $(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
 $(STAMPS)/eco.sha: $(ECO_INPUTS) FORCE
 	$(call stamp,eco,$(ECO_INPUTS),eco=$(ECO))
 $(STAMPS)/swap.sha: $(SWAP_INPUTS) FORCE
-	$(call stamp,swap,$(SWAP_INPUTS),eco=$(ECO))
+	$(call stamp,swap,$(SWAP_INPUTS),swap=$(SWAP))
 $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
 	$(call stamp,final,$(FINAL_INPUTS))
 
@@ -102,6 +104,7 @@ $(OUT)/8_eco.odb: $(STAMPS)/eco.sha
 $(OUT)/8_2_swap.odb: $(STAMPS)/swap.sha
 	$(OPENROAD) -log $(LOGS)/8_1_extract.log flow/extract.tcl > /dev/null
 	$(OPENROAD) -log $(LOGS)/8_2_swap.log flow/swap.tcl > /dev/null
+	$(OPENROAD) -log $(LOGS)/8_2_swap_apply.log flow/swap_apply.tcl > /dev/null
 $(OUT)/9_final.odb: $(STAMPS)/final.sha
 	$(OPENROAD) -log $(LOGS)/9_final.log flow/final.tcl > /dev/null
 

@@ -6,15 +6,17 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 read_spef $out/8_eco.spef
 report_stage 8_2_swap_before
 
-# ECO=0 passes the routed database on unchanged
-if {[info exists ::env(ECO)] && $::env(ECO) eq "0"} {
+# SWAP=0 passes the database on unchanged
+set swap_file [open $out/8_2_swaps.txt w]
+if {[info exists ::env(SWAP)] && $::env(SWAP) eq "0"} {
   utl::info FLW 65 "swap: skipped, the routed database passes on unchanged"
-  save_stage 8_2_swap
+  close $swap_file
   exit
 }
 
-# threshold swaps alone keep every pin and wire, so they are judged on the extracted routing itself;
-# the incremental router is started only because the resizer reports each swap to it
+# threshold swaps alone keep every pin and wire, so they are judged on the extracted routing itself. The
+# incremental router must run, since the resizer reports each swap to it, and it drops the wires of each
+# swapped cell's nets; so this session only chooses the swaps, and the next applies them to the database.
 global_route -start_incremental
 set masters {}
 foreach inst [$block getInsts] {
@@ -45,7 +47,12 @@ foreach name $swapped {
   }
 }
 utl::info FLW 66 "swap: [llength $swapped] cells changed threshold flavour, $reverted of them back for hold"
+report_stage 8_2_swap
 
-set stage 8_2_swap
-save_stage $stage
-report_stage $stage
+foreach name $swapped {
+  set master [[[$block findInst $name] getMaster] getName]
+  if {$master ne [dict get $masters $name]} {
+    puts $swap_file "$name $master"
+  }
+}
+close $swap_file
