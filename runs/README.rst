@@ -89,3 +89,21 @@ a record says otherwise. The RTL was frozen at commit 7c29055 (run r5).
      - 0
      - 0 router violations; drc passes
      - 17,026 with macros, 58%
+   * - r9 grid, ports and the ECO trial
+     - 7c29055 (RTL), 50e6353 (flow, old synthesis)
+     - detailed route
+     - -102.4 (flow, routed)
+     - -8,942.8
+     - -13.9
+     - 0
+     - 0 router violations
+     - 17,035 with macros, 58%
+   * - r10 renamed netlist to GDS
+     - 7c29055 (RTL), d0371fd (synthesis), 706ff5f (flow)
+     - GDS, sign-off in one process
+     - -10.9 (sign-off)
+     - -10.9 (sign-off)
+     - 0.6 (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 16,872 with macros, 58%
