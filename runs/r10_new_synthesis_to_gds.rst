@@ -138,7 +138,16 @@ pending rows for them, written for run r8, no longer had anything under
 them; the rows were removed. Static drop is 11.1 mV (1.59%) on VDD and
 10.3 mV (1.47%) on VSS at 65.3 mW, fed at 384 and 256 points. The rtl check
 proved every register, with 64 array accumulators resting on its random
-runs. Clock-pin slew at TT is 92.2 ps at three pins by ring bank 1's
+runs. A second run of ``--only rtl,ir,slack,clocks,electrical`` with the
+current pending list gave::
+
+   PASS  rtl          7 of 7 items passed, 513 s
+   OPEN  electrical   7 of 13 items passed, 584 s
+   OPEN  slack        35 of 36 items passed, 586 s
+   PASS  ir           2 of 2 items passed, 1035 s
+   OPEN  clocks       14 of 16 items passed, 1092 s
+
+Clock-pin slew at TT is 92.2 ps at three pins by ring bank 1's
 ``read_done``; the ECO's leaf-buffer upsizing was not run on this database.
 
 The one setup miss is the enable of the weight memory's input clock gate::
