@@ -279,13 +279,39 @@ which is why ``close_dist`` is limited to 1 to 4.
 Network
 -------
 
-The array has ``COLUMNS`` output-channel columns, 4 in this design. Each
+The array has ``COLUMNS`` output-channel columns, 2 in this design. Each
 cycle it multiplies the 8 INT8 activations of one pixel and one tap, shared
 by all columns, by 8 INT8 weights per column, and adds the sum into that
-column's INT32 accumulator. A 3x3 layer of 8 inputs and 8 outputs takes
-9 taps times 2 groups of 4 outputs, 18 cycles. The class layer (1x1, 8
-inputs, 16 outputs) takes 4 cycles. One row step is 64 cycles, of which 58
-are multiply work.
+column's INT32 accumulator. The schedule follows from ``COLUMNS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - At 2 columns
+   * - output groups of a 3x3 layer
+     - ``8 / COLUMNS``
+     - 4
+   * - cycles of a 3x3 layer (9 taps a group)
+     - ``72 / COLUMNS``
+     - 36
+   * - cycles of the class layer (1x1, one a group)
+     - ``16 / COLUMNS``
+     - 8
+   * - multiply cycles of a step
+     - ``232 / COLUMNS``
+     - 116
+   * - row step
+     - ``256 / COLUMNS``
+     - 128
+   * - groups of a step, numbered by the group code
+     - ``40 / COLUMNS``
+     - 20
+
+The schedule supports ``COLUMNS`` of 2 and 4, the values in the allowed
+range that divide the four outputs of a weight word. Other values are not
+supported. The functional result does not depend on ``COLUMNS``.
 
 Features
 ~~~~~~~~
@@ -400,17 +426,25 @@ Weights
 
 The weight memory is one ``fakeram7_64x256``: 64 words of 32 bytes, 2,048
 INT8 weights, of which words 0 to 57 are used. Word ``18 (L - 1) + 9 g + k``
-holds tap ``k`` of output group ``g`` (outputs ``4 g`` to ``4 g + 3``) of
-layer ``L``. Word ``54 + g`` holds outputs ``4 g`` to ``4 g + 3`` of the class
-layer. Within a word, byte ``8 j + i`` is the weight from input ``i`` to
-output ``4 g + j``. One word is read each multiply cycle, in the order of
-the words.
+holds tap ``k`` of outputs ``4 g`` to ``4 g + 3`` of layer ``L``. Word
+``54 + g`` holds outputs ``4 g`` to ``4 g + 3`` of the class layer. Within a
+word, byte ``8 j + i`` is the weight from input ``i`` to output ``4 g + j``.
+
+A word holds ``4 / COLUMNS`` output groups. The sequencer reads it once for
+each of them, with a part select that travels with the issue and gives the
+array the ``64 COLUMNS`` bits of its group. At two columns the words of a
+layer are read in the order 0 to 8 for outputs 0 and 1, 0 to 8 again for
+outputs 2 and 3, then 9 to 17 twice, so the memory makes 116 reads in a
+128-cycle step. The group code carried with each result has five bits and
+counts the step's groups, so output channel ``c`` of a result is
+``COLUMNS x group + column``.
 
 Wavefront
 ~~~~~~~~~
 
 Pixels are numbered in column-major order over the sequence,
-``P = 64 q + row``. Row step ``P`` does this work:
+``P = 64 q + row``. Row step ``P`` does this work, with the cycles given at
+two columns:
 
 .. list-table::
    :header-rows: 1
@@ -423,44 +457,69 @@ Pixels are numbered in column-major order over the sequence,
      - 0 to 5
    * - layer 1
      - ``P``
-     - 0 to 17
+     - 0 to 35
    * - layer 2
      - ``P - 66`` (column ``q - 1``, row ``r - 2``)
-     - 18 to 35
+     - 36 to 71
    * - layer 3
      - ``P - 132``
-     - 36 to 53
+     - 72 to 107
    * - class layer
      - ``P - 133``
-     - 54 to 57
+     - 108 to 115
    * - kNN centre
      - ``P - 264`` (column ``q - 4``, row ``r - 8``)
-     - 32 to 63
+     - depth reads from 1, label reads from 33
 
 Each layer lags the one before by two rows and the class layer lags layer 3
 by one, so every input a unit reads was written in an earlier step and the
-requantiser, tile write and tile read latencies stay hidden. The kNN needs
-labels up to row ``r + 2`` of column ``k + 2``, which the class layer
-finished in the step before. Layer 1 writes tile A at ``{q mod 4, row}``,
-layer 2 reads A and writes tile B, and layer 3 reads B. Each tile is a
-``fakeram_256x64`` holding four columns of 64 pixels of 8 channels. Reads
-and writes of one tile fall in different cycles of the step, so single-port
-macros serve. The class layer reads layer 3's last result from a register.
-One requantiser serves all channels, one a cycle, 40 a step, and the 16 class
-sums wait in a buffer ahead of it.
+requantiser, tile write and tile read latencies stay hidden. The lags are
+counted in rows and do not depend on ``COLUMNS``. The kNN needs labels up to
+row ``r + 2`` of column ``k + 2``, which the class layer finished in the step
+before. Layer 1 writes tile A at ``{q mod 4, row}``, layer 2 reads A and
+writes tile B, and layer 3 reads B. Each tile is a ``fakeram_256x64`` holding
+four columns of 64 pixels of 8 channels. A write takes the tile's single port
+in its cycle, and at two columns the writes fall near cycles 48 (tile A) and
+84 (tile B), well clear of the reads in cycles 0 to 5. The class layer reads
+layer 3's last result from a register, which the requantiser writes in cycle
+120, three cycles after the class layer loads its last operand. The testbench runs an
+assertion against a read and a write of one tile in the same cycle.
+
+One requantiser serves all channels, one a cycle, 40 a step. The groups of
+sums wait in a buffer ahead of it, and the eight class groups set its depth,
+since they arrive one a cycle and leave one every ``COLUMNS`` cycles. The
+buffer holds ``16 / COLUMNS + 1`` groups, 9 at two columns. Counted cycle by
+cycle over back-to-back steps, at most 5 groups wait at once (in cycle 121,
+with the last group of layer 3 and the class groups), a margin of 4 groups.
+The last class channel leaves the buffer in cycle 3 of the next step and its
+label is written in cycle 10, before the kNN's label reads from cycle 33.
+When the kNN's depth reads wait for ingest, its label reads can meet the
+class layer's label of the same step. That label is the pixel after the
+last one of the kNN's window (``P - 133`` against ``P - 134``) and is not
+read. In every testbench run, an assertion fires on
+a push into a full buffer and another on a label written inside the kNN's
+window while it is read.
 
 A step starts when its layer-1 column and the next column are closed (the
 next is not needed when the column is the last of its revolution), when the
-kNN's depth reads of the step before are done, and when the output buffer
-can take a pixel. Steps whose pixels lie before the start of the run, or
-after the last column of a stopped run, do no work in that unit. A column of
-the image takes 4,096 cycles when nothing waits.
+layer-1 window holds its words with no read in flight, when the kNN's depth
+reads of the step before are done, and when the output buffer can take a
+pixel. Steps whose pixels lie before the start of the run, or after the last
+column of a stopped run, do no work in that unit. A column of the image takes
+``64 x 256 / COLUMNS`` cycles when nothing waits, 8,192 at two columns.
+
+The step start is a register. It is set from the values that its terms take
+in the next cycle: the readiness flags of the window and the kNN, which rise
+only between step starts, and the run's end tests, taken from the value that
+the end register loads. Steps therefore follow each other with no idle
+cycle, as a combinational start would give, and an assertion checks the
+combinational terms in every cycle in which a step starts.
 
 The back end learns the end of a stopped run through a register of its own,
 one cycle after ring control sets it, and registers each unit's test against
-it. No step starts in the cycle in which the end changes, because the tests
-then still hold the old value. Each array column loads its own copy of the
-activations in the cycle before the multiply.
+it. No step starts in a cycle in which the end changes or is about to change,
+because the tests then still hold the old value. Each array column loads its
+own copy of the activations in the cycle before the multiply.
 
 kNN refinement
 --------------
@@ -630,7 +689,7 @@ Throughput
 ----------
 
 A 64-beam lidar at 20 Hz with 2,048 columns gives 26,000 cycles a column at
-937.5 ps. The row step of 64 cycles gives 4,096 cycles a column, a margin of
-6.3 times. Ingest takes one point a cycle, including back-to-back points on
-one pixel, so a column of 128 points (dual returns) takes 128 cycles of the
-4,096.
+937.5 ps. The row step of 128 cycles at two columns gives 8,192 cycles a
+column, a margin of 3.2 times. Ingest takes one point a cycle, including
+back-to-back points on one pixel, so a column of 128 points (dual returns)
+takes 128 cycles of the 8,192.

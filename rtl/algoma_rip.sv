@@ -32,7 +32,7 @@ module algoma_rip (
   output logic        ahb_hresp
 );
 
-  localparam int COLUMNS = 4;
+  localparam int COLUMNS = 2;
 
   logic core_rst;
   logic fab_rst;

@@ -1,5 +1,5 @@
 module backend #(
-  parameter int COLUMNS = 4
+  parameter int COLUMNS = 2
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -30,11 +30,14 @@ module backend #(
   output logic [31:0]  wt_rdata
 );
 
+  localparam int CYCLE_BITS = $clog2(256 / COLUMNS);
+  localparam int CLASS_START = 3 * 9 * 8 / COLUMNS;
+
   logic pixel_sent_q;
   // wavefront
   logic        step_start;
   logic        in_step;
-  logic [5:0]  step_cycle;
+  logic [CYCLE_BITS-1:0] step_cycle;
   logic [3:0]  target_slot;
   logic [5:0]  target_row;
   logic        target_first;
@@ -65,7 +68,8 @@ module backend #(
   logic [5:0]  issue_word;
   logic [1:0]  issue_layer;
   logic [3:0]  issue_tap;
-  logic [3:0]  issue_group;
+  logic [1:0]  issue_part;
+  logic [4:0]  issue_group;
   logic        issue_first;
   logic        issue_last;
 
@@ -94,7 +98,9 @@ module backend #(
     end
   end
 
-  wavefront_sequencer u_sequencer (
+  wavefront_sequencer #(
+    .COLUMNS (COLUMNS)
+  ) u_sequencer (
     .clk           (clk),
     .rst           (rst),
     .run_start     (run_start),
@@ -102,6 +108,8 @@ module backend #(
     .closed_seq    (closed_seq),
     .end_valid     (end_valid_q),
     .end_count     (end_count_q),
+    .end_valid_next (end_valid),
+    .end_count_next (end_count),
     .window_ready  (window_ready),
     .knn_ready     (knn_ready),
     .pixel_sent    (pixel_sent_q),
@@ -136,6 +144,7 @@ module backend #(
     .issue_word    (issue_word),
     .issue_layer   (issue_layer),
     .issue_tap     (issue_tap),
+    .issue_part    (issue_part),
     .issue_group   (issue_group),
     .issue_first   (issue_first),
     .issue_last    (issue_last),
@@ -150,9 +159,12 @@ module backend #(
   logic       operand_valid;
   logic [1:0] operand_layer;
   logic       multiply_valid;
-  logic [3:0] select_group;
-  logic [3:0] operand_group;
-  logic [3:0] multiply_group;
+  logic [4:0] select_group;
+  logic [4:0] operand_group;
+  logic [4:0] multiply_group;
+  logic [1:0] select_part;
+  logic [1:0] operand_part;
+  logic [1:0] multiply_part;
   logic       select_first;
   logic       operand_first;
   logic       multiply_first;
@@ -176,6 +188,9 @@ module backend #(
     select_layer <= issue_layer;
     select_tap <= issue_tap;
     select_group <= issue_group;
+    select_part <= issue_part;
+    operand_part <= select_part;
+    multiply_part <= operand_part;
     select_first <= issue_first;
     select_last <= issue_last;
     operand_layer <= select_layer;
@@ -264,7 +279,9 @@ module backend #(
   assign tile_a_write = result_valid & (result_channel == 6'd7);
   assign tile_b_write = result_valid & (result_channel == 6'd15);
 
-  tile_window u_window_a (
+  tile_window #(
+    .CYCLE_BITS (CYCLE_BITS)
+  ) u_window_a (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
@@ -295,7 +312,9 @@ module backend #(
     .read_data  (tile_a_data)
   );
 
-  tile_window u_window_b (
+  tile_window #(
+    .CYCLE_BITS (CYCLE_BITS)
+  ) u_window_b (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
@@ -326,6 +345,14 @@ module backend #(
     .read_data  (tile_b_data)
   );
 
+  // a tile write takes the port, so no read may fall in its cycle
+  always_ff @(posedge clk) begin
+    if (~rst) begin
+      assert (~(tile_a_read & tile_a_write)) else $error("tile A read lost to a write");
+      assert (~(tile_b_read & tile_b_write)) else $error("tile B read lost to a write");
+    end
+  end
+
   // requantised channels collect into one pixel word
   always_ff @(posedge clk) begin
     for (int channel = 0; channel < 7; channel++)
@@ -352,8 +379,9 @@ module backend #(
 
   // weights and array
   logic [255:0]          weights;
+  logic [64*COLUMNS-1:0] column_weights;
   logic                  sums_done;
-  logic [3:0]            sums_group;
+  logic [4:0]            sums_group;
   logic [32*COLUMNS-1:0] sums;
 
   weight_ram u_weights (
@@ -371,6 +399,9 @@ module backend #(
     .wt_rdata     (wt_rdata)
   );
 
+  // the outputs of one issue lie in one part of the weight word
+  assign column_weights = weights[64*COLUMNS*multiply_part +: 64*COLUMNS];
+
   conv_array #(
     .COLUMNS (COLUMNS)
   ) u_array (
@@ -383,7 +414,7 @@ module backend #(
     .last       (multiply_last),
     .group      (multiply_group),
     .activation (activation),
-    .weights    (weights[64*COLUMNS-1:0]),
+    .weights    (column_weights),
     .done       (sums_done),
     .done_group (sums_group),
     .sums       (sums)
@@ -414,7 +445,7 @@ module backend #(
     .clk             (clk),
     .rst             (rst),
     .cfg_class_count (cfg_class_count),
-    .capture         (in_step & (step_cycle == 6'd54) & class_active),
+    .capture         (in_step & (step_cycle == CYCLE_BITS'(CLASS_START)) & class_active),
     .capture_seq     (class_seq),
     .capture_row     (class_row),
     .score_valid     (result_valid & (result_channel >= 6'd24)),

@@ -1,5 +1,5 @@
 module conv_array #(
-  parameter int COLUMNS = 4
+  parameter int COLUMNS = 2
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -8,11 +8,11 @@ module conv_array #(
   input  logic                  valid,
   input  logic                  first,
   input  logic                  last,
-  input  logic [3:0]            group,
+  input  logic [4:0]            group,
   input  logic [63:0]           activation,
   input  logic [64*COLUMNS-1:0] weights,
   output logic                  done,
-  output logic [3:0]            done_group,
+  output logic [4:0]            done_group,
   output logic [32*COLUMNS-1:0] sums
 );
 
@@ -20,7 +20,7 @@ module conv_array #(
   logic       accumulate;
   logic [1:0] first_q;
   logic [2:0] last_q;
-  logic [3:0] group_q [3];
+  logic [4:0] group_q [3];
 
   // control follows the data by one stage each
   always_ff @(posedge clk) begin

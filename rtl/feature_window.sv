@@ -41,7 +41,8 @@ module feature_window (
   assign need[0] = target_active & read_row & ~target_first;
   assign need[1] = target_active & read_row;
   assign need[2] = target_active & read_row & ~target_last;
-  assign window_ready = &(~need | arrived);
+  // a read granted for a target that is no longer needed must land before the window moves on
+  assign window_ready = &(~need | arrived) & ~|{in_flight[0], in_flight[1], in_flight[2]};
 
   // columns q-1, q and q+1 sit in three different banks
   always_comb begin
@@ -74,6 +75,11 @@ module feature_window (
         in_flight[j] <= {in_flight[j][1:0], request[j] & read_grant[column[j][1:0]]};
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~rst & step_start)
+      assert (~|{in_flight[0], in_flight[1], in_flight[2]}) else $error("window moved with a read in flight");
   end
 
   // fetched words, three cycles after the grant

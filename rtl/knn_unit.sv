@@ -232,6 +232,16 @@ module knn_unit (
     end
   end
 
+  // a label written while the window's labels are read lies beyond the window's last pixel
+  logic [22:0] label_after_window;
+
+  assign label_after_window = {label_seq, label_row} - ({centre_seq, centre_row} + 23'd130);
+
+  always_ff @(posedge clk) begin
+    if (~rst & label_valid & (state == STATE_LABELS))
+      assert ((label_after_window != 23'd0) & ~label_after_window[22]) else $error("label written inside the window during its reads");
+  end
+
   knn_vote u_vote (
     .clk           (clk),
     .rst           (rst),

@@ -1,11 +1,11 @@
 module requantizer #(
-  parameter int COLUMNS = 4
+  parameter int COLUMNS = 2
 ) (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  scan_en,
   input  logic                  push,
-  input  logic [3:0]            push_group,
+  input  logic [4:0]            push_group,
   input  logic [32*COLUMNS-1:0] push_sums,
   input  logic [879:0]          cfg_quant,
   output logic                  result_valid,
@@ -13,17 +13,20 @@ module requantizer #(
   output logic [7:0]            result_value
 );
 
-  localparam int DEPTH = 4;
+  // the class groups arrive one a cycle and leave one every COLUMNS cycles
+  localparam int DEPTH = 16 / COLUMNS + 1;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int ELEMENT_BITS = COLUMNS > 1 ? $clog2(COLUMNS) : 1;
 
-  logic [32*COLUMNS-1:0] entry_sums [DEPTH];
-  logic [3:0]            entry_group [DEPTH];
-  logic [1:0]            write_pointer;
-  logic [1:0]            read_pointer;
-  logic [1:0]            element;
-  logic [2:0]            count;
-  logic                  pop;
-  logic                  pop_last;
-  logic [5:0]            pop_channel;
+  logic [32*COLUMNS-1:0]   entry_sums [DEPTH];
+  logic [4:0]              entry_group [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [ELEMENT_BITS-1:0] element;
+  logic [POINTER_BITS:0]   count;
+  logic                    pop;
+  logic                    pop_last;
+  logic [5:0]              pop_channel;
 
   // group buffer, one whole group per push
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
@@ -31,13 +34,13 @@ module requantizer #(
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (push & (write_pointer == 2'(e))),
+      .enable      (push & (write_pointer == POINTER_BITS'(e))),
       .test_enable (scan_en),
       .gclk        (entry_clk)
     );
 
     logic [32*COLUMNS-1:0] held_sums;
-    logic [3:0]            held_group;
+    logic [4:0]            held_group;
 
     assign entry_sums[e] = held_sums;
     assign entry_group[e] = held_group;
@@ -48,25 +51,30 @@ module requantizer #(
     end
   end
 
-  assign pop = count != 3'd0;
-  assign pop_last = pop & (element == 2'(COLUMNS - 1));
+  assign pop = count != '0;
+  assign pop_last = pop & (element == ELEMENT_BITS'(COLUMNS - 1));
   assign pop_channel = 6'(entry_group[read_pointer] * COLUMNS) + 6'(element);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
-      element <= 2'd0;
-      count <= 3'd0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      element <= '0;
+      count <= '0;
     end else begin
       if (push)
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       if (pop)
-        element <= pop_last ? 2'd0 : element + 2'd1;
+        element <= pop_last ? '0 : element + 1'b1;
       if (pop_last)
-        read_pointer <= read_pointer + 2'd1;
-      count <= count + 3'(push) - 3'(pop_last);
+        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      count <= count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop_last);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~rst & push)
+      assert ((count != (POINTER_BITS + 1)'(DEPTH)) | pop_last) else $error("requantiser group buffer overflow");
   end
 
   // stage 1: operand and channel parameters

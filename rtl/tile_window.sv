@@ -1,10 +1,12 @@
-module tile_window (
+module tile_window #(
+  parameter int CYCLE_BITS = 7
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
   input  logic        step_start,
   input  logic        in_step,
-  input  logic [5:0]  step_cycle,
+  input  logic [CYCLE_BITS-1:0] step_cycle,
   input  logic        active,
   input  logic [1:0]  slot,
   input  logic [5:0]  row,
@@ -36,15 +38,15 @@ module tile_window (
     read_column = 2'd0;
     read_top = 1'b0;
     case (step_cycle)
-      6'd0: read_column = 2'd0;
-      6'd1: read_column = 2'd1;
-      6'd2: read_column = 2'd2;
-      6'd3: {read_top, read_column} = {1'b1, 2'd0};
-      6'd4: {read_top, read_column} = {1'b1, 2'd1};
+      CYCLE_BITS'(0): read_column = 2'd0;
+      CYCLE_BITS'(1): read_column = 2'd1;
+      CYCLE_BITS'(2): read_column = 2'd2;
+      CYCLE_BITS'(3): {read_top, read_column} = {1'b1, 2'd0};
+      CYCLE_BITS'(4): {read_top, read_column} = {1'b1, 2'd1};
       default: {read_top, read_column} = {1'b1, 2'd2};
     endcase
     column_slot = slot + read_column - 2'd1;
-    read = in_step & active & (step_cycle < 6'd6) & in_image[read_column] & (read_top ? (row == 6'd0) : (row != 6'd63));
+    read = in_step & active & (step_cycle < CYCLE_BITS'(6)) & in_image[read_column] & (read_top ? (row == 6'd0) : (row != 6'd63));
     read_address = {column_slot, read_top ? 6'd0 : row + 6'd1};
   end
 

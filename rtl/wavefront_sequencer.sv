@@ -1,4 +1,7 @@
-module wavefront_sequencer (
+module wavefront_sequencer #(
+  parameter int COLUMNS = 2,
+  localparam int CYCLE_BITS = $clog2(256 / COLUMNS)
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        run_start,
@@ -6,12 +9,14 @@ module wavefront_sequencer (
   input  logic [16:0] closed_seq,
   input  logic        end_valid,
   input  logic [16:0] end_count,
+  input  logic        end_valid_next,
+  input  logic [16:0] end_count_next,
   input  logic        window_ready,
   input  logic        knn_ready,
   input  logic        pixel_sent,
   output logic        step_start,
   output logic        in_step,
-  output logic [5:0]  step_cycle,
+  output logic [CYCLE_BITS-1:0] step_cycle,
   output logic [3:0]  target_slot,
   output logic [5:0]  target_row,
   output logic        target_first,
@@ -40,7 +45,8 @@ module wavefront_sequencer (
   output logic [5:0]  issue_word,
   output logic [1:0]  issue_layer,
   output logic [3:0]  issue_tap,
-  output logic [3:0]  issue_group,
+  output logic [1:0]  issue_part,
+  output logic [4:0]  issue_group,
   output logic        issue_first,
   output logic        issue_last,
   output logic [16:0] freed_seq,
@@ -52,6 +58,13 @@ module wavefront_sequencer (
   localparam logic [8:0] LAG_CLASS = 9'd133;
   localparam logic [8:0] LAG_KNN = 9'd264;
 
+  // a 3x3 layer takes 9 taps for each group of COLUMNS outputs, the class layer one cycle a group;
+  // a weight word holds four outputs, so it serves 4 / COLUMNS groups in turn
+  localparam int PAIRS = 8 / COLUMNS;
+  localparam int PARTS = 4 / COLUMNS;
+  localparam int CLASS_GROUPS = 16 / COLUMNS;
+  localparam int STEP = 256 / COLUMNS;
+
   // a earlier than b, modulo 2^17
   function automatic logic precedes(input logic [16:0] a, input logic [16:0] b);
     return 17'(a - b) >= 17'h10000;
@@ -59,7 +72,7 @@ module wavefront_sequencer (
 
   logic        running;
   logic        busy;
-  logic [5:0]  cycle;
+  logic [CYCLE_BITS-1:0] cycle;
   logic [8:0]  lead;
   logic        step_end;
   logic        done;
@@ -108,7 +121,7 @@ module wavefront_sequencer (
   always_ff @(posedge clk) begin
     last_column <= cfg_col_scale - 16'd1;
   end
-  assign step_end = busy & (cycle == 6'd63);
+  assign step_end = busy & (cycle == CYCLE_BITS'(STEP - 1));
   assign in_step = busy | step_start;
   assign step_cycle = cycle;
 
@@ -162,17 +175,42 @@ module wavefront_sequencer (
 
   // the kNN centre passes the last pixel of a stopped run
   assign done = done_q & ~end_changed;
-  assign step_start = running & ~busy & ~done & ~end_changed & window_ready & knn_ready;
+
+  // The step start is a register, decided one cycle ahead from the values that the start's own terms
+  // take in the next cycle. The readiness flags only rise between step starts, and the run's end tests
+  // are taken from the value that the end register loads, so the start lands exactly where the
+  // combinational start would have, and back-to-back steps keep their pace.
+  logic start_next;
+  logic done_q_next;
+  logic end_changed_next;
+
+  assign done_q_next = end_valid & (knn_seq_after == end_count);
+  assign end_changed_next = (end_valid_next != end_valid) | (end_count_next != end_count);
+  assign start_next = running & ~(done & ~busy) & ~end_changed & ~end_changed_next & ~done_q_next
+                      & window_ready & knn_ready & ~step_start & (step_end | ~busy);
+
+  always_ff @(posedge clk) begin
+    if (rst | run_start)
+      step_start <= 1'b0;
+    else
+      step_start <= start_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (~rst & step_start)
+      assert (running & ~busy & ~done & ~end_changed & window_ready & knn_ready)
+        else $error("step start without its conditions");
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
       busy <= 1'b0;
-      cycle <= 6'd0;
+      cycle <= '0;
     end else if (run_start) begin
       running <= 1'b1;
       busy <= 1'b0;
-      cycle <= 6'd0;
+      cycle <= '0;
     end else begin
       if (done & ~busy)
         running <= 1'b0;
@@ -181,7 +219,7 @@ module wavefront_sequencer (
       else if (step_end)
         busy <= 1'b0;
       if (in_step)
-        cycle <= cycle + 6'd1;
+        cycle <= cycle + 1'b1;
     end
   end
 
@@ -281,49 +319,65 @@ module wavefront_sequencer (
   assign class_active = step_start ? class_now : class_q;
   assign knn_active = step_start ? knn_now : knn_q;
 
-  // multiply issue: weight word equals the step cycle
-  logic [5:0] position;
+  // multiply issue, one group of COLUMNS outputs and one tap a cycle, parked on the first issue between steps
+  logic       working;
+  logic [1:0] layer;
+  logic [3:0] group_in_layer;
+  logic [3:0] tap;
+  logic [5:0] word;
+  logic [1:0] part;
+  logic [4:0] group;
+  logic       last_group;
+  logic       next_word;
+
+  assign last_group = (layer == 2'd3) ? (group_in_layer == 4'(CLASS_GROUPS - 1)) : (group_in_layer == 4'(PAIRS - 1));
+  assign next_word = part == 2'(PARTS - 1);
+
+  always_ff @(posedge clk) begin
+    if (rst | run_start | step_end | (in_step & working & (layer == 2'd3) & last_group)) begin
+      working <= rst | run_start | step_end;
+      layer <= 2'd0;
+      group_in_layer <= 4'd0;
+      tap <= 4'd0;
+      word <= 6'd0;
+      part <= 2'd0;
+      group <= 5'd0;
+    end else if (in_step & working) begin
+      if ((layer != 2'd3) & (tap != 4'd8)) begin
+        tap <= tap + 4'd1;
+        word <= word + 6'd1;
+      end else begin
+        tap <= 4'd0;
+        group <= group + 5'd1;
+        part <= next_word ? 2'd0 : part + 2'd1;
+        if (next_word)
+          word <= word + 6'd1;
+        else if (layer != 2'd3)
+          word <= word - 6'd8;
+        group_in_layer <= last_group ? 4'd0 : group_in_layer + 4'd1;
+        if (last_group)
+          layer <= layer + 2'd1;
+      end
+    end
+  end
+
+  assign issue_layer = layer;
+  assign issue_tap = tap;
+  assign issue_word = word;
+  assign issue_part = part;
+  assign issue_group = group;
+  assign issue_first = (layer == 2'd3) | (tap == 4'd0);
+  assign issue_last = (layer == 2'd3) | (tap == 4'd8);
 
   always_comb begin
-    if (cycle < 6'd18) begin
-      issue_layer = 2'd0;
-      position = cycle;
-    end else if (cycle < 6'd36) begin
-      issue_layer = 2'd1;
-      position = cycle - 6'd18;
-    end else if (cycle < 6'd54) begin
-      issue_layer = 2'd2;
-      position = cycle - 6'd36;
-    end else begin
-      issue_layer = 2'd3;
-      position = cycle - 6'd54;
-    end
-    if (issue_layer == 2'd3) begin
-      issue_tap = 4'd0;
-      issue_group = 4'd6 + 4'(position[1:0]);
-      issue_first = 1'b1;
-      issue_last = 1'b1;
-    end else if (position >= 6'd9) begin
-      issue_tap = 4'(position - 6'd9);
-      issue_group = {1'b0, issue_layer, 1'b1};
-      issue_first = issue_tap == 4'd0;
-      issue_last = issue_tap == 4'd8;
-    end else begin
-      issue_tap = position[3:0];
-      issue_group = {1'b0, issue_layer, 1'b0};
-      issue_first = issue_tap == 4'd0;
-      issue_last = issue_tap == 4'd8;
-    end
-    case (issue_layer)
+    case (layer)
       2'd0: issue_valid = l1_active;
       2'd1: issue_valid = l2_active;
       2'd2: issue_valid = l3_active;
       default: issue_valid = class_active;
     endcase
-    issue_valid = issue_valid & in_step & (cycle < 6'd58);
+    issue_valid = issue_valid & in_step & working;
   end
-
-  assign issue_word = cycle;
 
   // released columns and idle
   logic        free_pending;
