@@ -6,8 +6,8 @@ DESIGN_JSON ?= design.json
 OUT ?= build/algoma_rip
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_SDC ?= constraints/func.sdc
-# the outline frozen with the RTL: 353.16 x 88.29 um, 4:1 at 53% from the synthesised netlist with scan
-DIE_AREA ?= 0 0 353.16 88.29
+# the outline frozen with the RTL at two columns: 340.20 x 85.05 um, 4:1 at 53% from the synthesised netlist with scan
+DIE_AREA ?= 0 0 340.20 85.05
 SIGNOFF_CONFIG ?= signoff/algoma_rip.toml
 # ECO=1 repairs the routed database and routes the changes again, which took over an hour in detailed
 # routing alone; by default the routed database goes to the threshold swaps unchanged (SWAP=0 skips them too)

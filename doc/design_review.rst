@@ -168,3 +168,89 @@ Second review
      - medium
      - Weight reads get ERROR unless idle, as weight writes do
      - ``test=config``
+
+Review of the two-column change
+-------------------------------
+
+``COLUMNS`` went from 4 to 2 after trial synthesis. The change was first
+reviewed by reading. Each row below was then tested: the case was run on the
+design and on a copy of it with the fault put back (local Verilator builds of
+commit 6ca99aa, with the one line changed), and the fault's copy failed where
+the row says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The requantiser's buffer of four groups has no full check. At two
+       columns the eight class groups arrive one a cycle and leave one every
+       two cycles, so groups 6 and 7 overwrite groups 2 and 3. With a
+       four-group buffer and no assertion the class-6 case gives label 0
+       where 6 is expected
+     - high
+     - The buffer holds ``16 / COLUMNS + 1`` groups (9), derived in the
+       specification with its peak of 5. An assertion fires on a push into a
+       full buffer. With four groups it fired in every run tried
+     - ``test=stream,case=class_buffer``, and the assertion in every run
+   * - T2
+     - The array took the low 128 bits of the weight word only, so outputs 2
+       and 3 used the weights of outputs 0 and 1. Put back, the case gives
+       label 2 where 12 is expected
+     - high
+     - The word is read once for each output pair, and a part select
+       travels with the issue to a select at the array's input
+     - ``test=stream,case=weight_halves``
+   * - T3
+     - A four-bit group code wraps at group 16, so class channels 32 to 39
+       never appear and no label is written. Put back, the case gives label 0
+       where 15 is expected
+     - high
+     - A five-bit group code from the sequencer to the requantiser
+     - ``test=stream,case=upper_classes``
+   * - T4
+     - The workload run paced points for a 4,096-cycle column, twice the
+       two-column rate, so its figures did not measure the plan
+     - low
+     - The testbench derives the pace from the row step (8,192 cycles)
+     - ``test=workload,case=workload`` (1000 cycles a kpoint, 8,192 column
+       cycles)
+   * - T5
+     - The step start was a combinational term of the window's and the
+       kNN's ready flags, with about 700 loads and several clock-gate
+       enables, and was the one setup miss of run r10
+     - medium
+     - The start is a register set one cycle ahead, from the values that
+       its terms take in the next cycle. An assertion checks the
+       combinational terms at every start
+     - every bench run (the assertion), ``column_cycles`` of 8,192 with
+       steps back to back
+   * - T6
+     - At four columns the buffer reached its full four groups on
+       back-to-back steps with no stall, so one more group would have been
+       lost unseen
+     - medium
+     - As T1: five groups at four columns, and the overflow assertion
+     - every bench run, also run once at four columns in a local copy
+   * - T7
+     - ``window_ready`` did not check reads still in flight, so a read
+       granted for a target that the run's end then dropped could land after
+       the window moved on
+     - low
+     - Ready waits for every read in flight. An assertion fires on a step
+       start with a read in flight
+     - every bench run (the assertion)
+   * - T8
+     - When the kNN's depth reads wait for ingest, its label reads can meet
+       the class layer's label of the same step. An assertion that no label
+       is written during the label reads fired in the workload run
+     - low
+     - None needed: that label is the pixel after the window's last one.
+       The assertion now fires only on a label written inside the window
+       while it is read
+     - every bench run (the assertion)

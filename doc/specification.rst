@@ -567,6 +567,61 @@ description.
 Size and floorplan
 ------------------
 
+Planned size
+~~~~~~~~~~~~
+
+The planned size is the count of the synthesised netlist at two columns,
+75,723 cells with 11,374 flip-flops and 13,411 um2 of cells and macros
+(``flow/synth.tcl`` on commit 6ca99aa). It replaces the estimate of about
+50,000 cells made before any synthesis. By the instance path of each cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+   * - kNN, label and depth windows, output
+     - 17,948
+     - 3,215
+   * - array (2 columns)
+     - 10,770
+     - 508
+   * - requantiser
+     - 10,212
+     - 1,087
+   * - configuration registers
+     - 10,104
+     - 1,546
+   * - tile windows A and B
+     - 6,994
+     - 1,304
+   * - layer-1 feature window
+     - 3,358
+     - 624
+   * - z-buffer
+     - 3,285
+     - 950
+   * - sequencer
+     - 2,534
+     - 369
+   * - projection
+     - 2,524
+     - 135
+   * - weight memory port
+     - 2,181
+     - 558
+   * - ring control
+     - 1,961
+     - 277
+   * - rest (back-end top, skid buffers, bridge, AHB, tile ports, argmax,
+       resets)
+     - 3,852
+     - 801
+   * - total
+     - 75,723
+     - 11,374
+
 Memories
 ~~~~~~~~
 
@@ -662,7 +717,7 @@ every 2.16 um across its M4 supply bars, because the core's M5 straps cross an
 Static drop is at most 2% per rail, with 1.5 mW per ring bank, 1.8 mW per
 tile and 2.5 mW for the weight memory. The block is analysed under a bump
 array with a bump every 21.6 um along the block, supplies alternating, in
-two rows at y = 21.8 um and 65.4 um. A 14 um pad feeds the M9 straps of its
+two rows 43.6 um apart about the die's middle (y = 20.7 um and 64.3 um). A 14 um pad feeds the M9 straps of its
 own supply that lie under it, three for each ``VDD`` bump and two for each
 ``VSS`` bump. A feed at a single point of one strap, as analysed before this
 grid, concentrated a bump's current in one 1.6 um strap and gave a drop of

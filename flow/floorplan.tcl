@@ -60,6 +60,19 @@ utl::info FLW 20 [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x
   $cell_area $macro_area $die_width $die_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
+# synthesis shares one tie cell among all constant bits of a kind, so each load gets its own here and the
+# placer puts it beside that load
+foreach tie_pin {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout [lindex [get_lib_pins */$tie_pin] 0]
+}
+set tie_cells 0
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    incr tie_cells
+  }
+}
+utl::info FLW 22 "floorplan: $tie_cells tie cells"
+
 # macros by master, in name order
 proc macros_of {master} {
   set found {}

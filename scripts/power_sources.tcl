@@ -5,10 +5,12 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# bump array: one bump every 21.6 um along the block, supplies alternating, in two rows
+# bump array: one bump every 21.6 um along the block, supplies alternating, in two rows 43.6 um apart
+# about the die's middle
 set bump_pitch 21.6
 set first_bump 10.8
-set rows {21.8 65.4}
+set middle [expr {[[$block getDieArea] yMax] / 2.0 / $dbu}]
+set rows [list [expr {$middle - 21.8}] [expr {$middle + 21.8}]]
 set pad 14.0
 set point 1.6
 
