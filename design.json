@@ -80,7 +80,7 @@
    "+test=stream +case=revolution",
    "+test=stream +case=requant_knn",
    "+test=stream +case=closedist4",
-   "+test=stream +case=colscale1",
+   "+test=stream +case=colscale1,class_buffer,weight_halves,upper_classes",
    "+test=backpressure +case=basic",
    "+test=core_reset +case=basic",
    "+test=fab_reset +case=basic",

@@ -1,3 +1,4 @@
+import copy
 import math
 import random
 import sys
@@ -116,14 +117,18 @@ def percentile(values, fraction):
 def random_network(rng, config, images):
     # weights random in -40..40, quantisation scaled so outputs spread over -128..127
     config.weights = [rng.randint(-40, 40) & 0xFF for _ in range(model.WEIGHT_BYTES)]
+    fit_scales(rng, config, images)
+
+
+def fit_scales(rng, config, images, reach=(80, 140), fraction=0.97, relu=True):
     inputs = [[[model.features(pixel) for pixel in column] for column in image] for image in images]
     for layer in (1, 2, 3):
         taps = model.layer_taps(config.weights, layer)
         sums = [model.convolve(x, taps) for x in inputs]
         words = []
         for output in range(model.CHANNELS):
-            peak = percentile([abs(pixel[output]) for image in sums for column in image for pixel in column], 0.97)
-            words.append(scaled_word(rng, rng.uniform(80, 140) / peak, relu=layer < 3))
+            peak = percentile([abs(pixel[output]) for image in sums for column in image for pixel in column], fraction)
+            words.append(scaled_word(rng, rng.uniform(*reach) / peak, relu=relu and layer < 3))
         config.quant[8 * (layer - 1):8 * layer] = words
         inputs = [model.quantise(image, words) for image in sums]
 
@@ -157,6 +162,40 @@ def tag_network(config):
         config.quant[24 + output] = quant_word(1, 6)
     config.weights = weights
     config.class_count = model.CLASSES
+
+
+def distinct_weights(rng):
+    # every byte of a word differs from the rest of its word and from the same byte of the
+    # other tap words of its group, so a word or half word read in the wrong place shows
+    values = [value for value in range(-40, 41) if value]
+    weights = []
+    for first_word in range(0, 64, 9):
+        taken = [set() for _ in range(32)]
+        for word in range(first_word, min(64, first_word + 9)):
+            chosen = []
+            for position in range(32):
+                value = rng.choice([value for value in values if value not in taken[position] and value not in chosen])
+                taken[position].add(value)
+                chosen.append(value)
+            weights += [value & 0xFF for value in chosen]
+    return weights
+
+
+def margin_network(config, winner, tag_weight=0):
+    # layers pass the features through, and class winner scores near 100 on every non-empty
+    # pixel while every other class stays below zero by its own amount
+    weights = [0] * model.WEIGHT_BYTES
+    identity_layers(weights, config.quant)
+    for output in range(model.CLASSES):
+        if output == winner:
+            set_class_weight(weights, output, 4, 100)
+            set_class_weight(weights, output, 5, 1)
+        else:
+            set_class_weight(weights, output, 4, -(6 + 4 * output))
+            set_class_weight(weights, output, 5, output % 5 - 2)
+            set_class_weight(weights, output, 7, tag_weight * (output % 3 - 1))
+        config.quant[24 + output] = quant_word(1, 6)
+    config.weights = weights
 
 
 def local_labeller(config):
@@ -267,6 +306,88 @@ def check_ring(config, beats, stop_index):
         base = max(0, reader - 7)
         assert sequence <= base + 14, f"point {index} at column {sequence} with open {open_column}"
         assert rev_start <= sequence < rev_start + width
+
+
+# faults of a two-column array, as configurations that give the faulty result
+
+def with_words(config, changes):
+    faulty = copy.deepcopy(config)
+    for word, data in changes.items():
+        faulty.weights[32 * word:32 * word + 32] = data
+    return faulty
+
+
+def word_data(config, word):
+    return config.weights[32 * word:32 * word + 32]
+
+
+def class_buffer_faults(config):
+    # an overwritten buffer entry requantises the sums of classes 12 to 15 as classes 4 to 7
+    return [
+        ("classes 4 to 7 take the sums of 12 to 15", with_words(config, {55: word_data(config, 57)})),
+        ("classes 4 to 7 score 0", with_words(config, {55: [0] * 32})),
+    ]
+
+
+def half_word_faults(config):
+    layers = [(f"layer {layer}", [[18 * (layer - 1) + 9 * group + tap for tap in range(9)] for group in (0, 1)])
+              for layer in (1, 2, 3)]
+    layers.append(("class layer", [[54 + group] for group in range(4)]))
+    faults = []
+    for name, groups in layers:
+        for group, words in enumerate(groups):
+            low = {word: word_data(config, word)[:16] * 2 for word in words}
+            high = {word: word_data(config, word)[16:] * 2 for word in words}
+            faults.append((f"{name} outputs {4 * group + 2} and {4 * group + 3} read the low half", with_words(config, low)))
+            faults.append((f"{name} outputs {4 * group} and {4 * group + 1} read the high half", with_words(config, high)))
+    return faults
+
+
+def upper_class_faults(config):
+    eight = copy.deepcopy(config)
+    eight.class_count = 8
+    return [
+        ("classes 8 to 15 dropped", eight),
+        ("classes 8 to 15 take the sums of 0 to 7", with_words(config, {56: word_data(config, 54), 57: word_data(config, 55)})),
+        ("classes 8 to 11 take the sums of 12 to 15", with_words(config, {56: word_data(config, 57)})),
+        ("classes 12 to 15 take the sums of 8 to 11", with_words(config, {57: word_data(config, 56)})),
+    ]
+
+
+def fault_changes(config, beats, stop_index, expected, faults):
+    changed = {}
+    for rule, faulty in faults:
+        pixels, _ = model.simulate(faulty, beats, stop_index)
+        changed[rule] = sum(a != b for a, b in zip(pixels, expected))
+    return changed
+
+
+def channel_spread(config, images, channels):
+    # share of non-empty pixels whose layer output saturates or is 0, worst channel of each layer
+    x = [[[model.features(pixel) for pixel in column] for column in image] for image in images]
+    filled = [(index, column, row) for index, image in enumerate(images)
+              for column in range(len(image)) for row in range(ROWS) if image[column][row] & 0xFFFF]
+    spread = []
+    for layer in (1, 2, 3):
+        words = config.quant[8 * (layer - 1):8 * layer]
+        x = [model.quantise(model.convolve(image, model.layer_taps(config.weights, layer)), words) for image in x]
+        saturated = max(sum(x[i][c][r][channel] in (-128, 127) for i, c, r in filled) for channel in channels)
+        zero = max(sum(x[i][c][r][channel] == 0 for i, c, r in filled) for channel in channels)
+        spread.append((saturated / len(filled), zero / len(filled)))
+    return spread
+
+
+def scatter(stream, view, rows, column, count, no_return=0.06):
+    rng = stream.rng
+    for _ in range(count):
+        row = rng.randrange(ROWS)
+        if rng.random() < no_return:
+            stream.point(column, rows[row], 0)
+            continue
+        first = scene_point(stream, view, column, rows[row], row)
+        if rng.random() < 0.1:
+            second = max(1, min(0xFFFF, first + rng.randint(-200, 2000)))
+            stream.point(column, rows[row], second, view[1][column][row], view[2][column][row])
 
 
 # cases
@@ -595,6 +716,97 @@ def colscale1():
     return config, stream, stream.stop_after(0.5), "two columns a revolution"
 
 
+def class_buffer():
+    rng = random.Random(808)
+    width = 10
+    config = Config(col_scale=width, close_dist=2, knn_cutoff=200, class_count=12)
+    config.row_table = rng.sample(range(ROWS), ROWS)
+    margin_network(config, 6, tag_weight=1)
+    rows = inverse(config.row_table)
+    stream = Stream(rng, width)
+    stream.synchronise(5)
+    for revolution in range(2):
+        view = scene(rng, width)
+        for column in range(width):
+            scatter(stream, view, rows, column, rng.randint(25, 45))
+        stream.end_revolution()
+    stop = stream.stop_after(0.5)
+
+    pixels, _ = model.simulate(config, stream.beats, stop)
+    for data, _ in pixels:
+        pixel = model.split_pixel(data)
+        assert pixel["empty"] or pixel["label"] == 6, pixel
+    return config, stream, stop, "class 6 of 12 wins every non-empty pixel by a wide margin"
+
+
+def weight_halves():
+    rng = random.Random(909)
+    width = 10
+    config = Config(col_scale=width, close_dist=2, knn_cutoff=160, class_count=16)
+    config.row_table = rng.sample(range(ROWS), ROWS)
+    rows = inverse(config.row_table)
+    stream = Stream(rng, width)
+    stream.synchronise(5)
+    for revolution in range(2):
+        view = scene(rng, width)
+        for column in range(width):
+            scatter(stream, view, rows, column, rng.randint(50, 70), no_return=0.03)
+        stream.end_revolution()
+    stop = stream.stop_after(0.5)
+
+    # no relu, and a wider reach, so that few outputs of any channel saturate or sit at 0
+    images, _ = model.ingest(config, stream.beats, stop)
+    config.weights = distinct_weights(rng)
+    fit_scales(rng, config, images, reach=(60, 90), fraction=0.99, relu=False)
+    for layer, (saturated, zero) in enumerate(channel_spread(config, images, (2, 3, 6, 7)), 1):
+        print(f"  weight_halves layer {layer}, outputs 2, 3, 6 and 7: at most {saturated:.1%} saturated, {zero:.1%} at 0")
+        assert saturated < 0.05 and zero < 0.1, (saturated, zero)
+    return config, stream, stop, "weights distinct in every byte of a word and of a tap group, no relu"
+
+
+def upper_classes():
+    rng = random.Random(1010)
+    width = 10
+    config = Config(col_scale=width, close_dist=2, knn_cutoff=120)
+    tag_network(config)
+    # shift 5 rather than 6 doubles the margin between neighbouring classes
+    for output in range(model.CLASSES):
+        config.quant[24 + output] = quant_word(1, 5)
+    config.row_table = rng.sample(range(ROWS), ROWS)
+    rows = inverse(config.row_table)
+
+    stream = Stream(rng, width)
+    stream.synchronise(5)
+    for revolution in range(2):
+        depth, intensity, tag = scene(rng, width)
+        background = [rng.choice((12, 15)) for _ in range(width)]
+        classes = [[background[column]] * ROWS for column in range(width)]
+        for _ in range(width):
+            label = rng.randint(8, 15)
+            first_column = rng.randrange(width)
+            first_row = rng.randrange(ROWS - 6)
+            for column in range(first_column, min(width, first_column + rng.randint(1, 3))):
+                for row in range(first_row, min(ROWS, first_row + rng.randint(3, 10))):
+                    classes[column][row] = label
+        for column in range(width):
+            tag[column] = [16 * label + rng.randint(-2, 2) for label in classes[column]]
+        view = (depth, intensity, tag)
+        for column in range(width):
+            scatter(stream, view, rows, column, rng.randint(30, 50))
+        stream.end_revolution()
+    stop = stream.stop_after(0.5)
+
+    # the network label of a non-empty pixel is the class its tag was made for
+    pixels, _ = model.simulate(config, stream.beats, stop)
+    images, _ = model.ingest(config, stream.beats, stop)
+    stored = [pixel for image in images for column in image for pixel in column]
+    for (data, _), pixel in zip(pixels, stored):
+        if pixel & 0xFFFF:
+            tag = (pixel >> 24) & 0xFF
+            assert model.split_pixel(data)["label"] == round(tag / 16), (tag, model.split_pixel(data))
+    return config, stream, stop, "16 classes, labels 8 to 15 with 12 and 15 the most common"
+
+
 CASE_BUILDERS = {
     "basic": basic,
     "workload": workload,
@@ -603,11 +815,23 @@ CASE_BUILDERS = {
     "requant_knn": requant_knn,
     "closedist4": closedist4,
     "colscale1": colscale1,
+    "class_buffer": class_buffer,
+    "weight_halves": weight_halves,
+    "upper_classes": upper_classes,
 }
 
 RANDOM_NETWORK = {"basic", "workload", "revolution", "closedist4", "colscale1"}
 
 SENSITIVE = {"requant_knn": REQUANT_RULES + KNN_RULES}
+
+FAULTS = {
+    "class_buffer": class_buffer_faults,
+    "weight_halves": half_word_faults,
+    "upper_classes": upper_class_faults,
+}
+
+# one label on every non-empty pixel leaves the kNN nothing to change
+ONE_LABEL = {"class_buffer"}
 
 
 # files
@@ -634,13 +858,21 @@ def build(name):
     assert counters["points_admitted"] + counters["points_no_return"] + counters["points_late"] == len(beats) - marks[0] - 1
 
     labels = Counter(model.split_pixel(data)["label"] for data, _ in pixels)
+    filled_labels = Counter(model.split_pixel(data)["label"] for data, _ in pixels if not model.split_pixel(data)["empty"])
     refined = sum(model.split_pixel(data)["label"] != model.split_pixel(data)["refined"] for data, _ in pixels)
-    assert len(labels) >= 3 and max(labels.values()) < 0.85 * len(pixels), labels
-    assert refined > 0
+    if name not in ONE_LABEL:
+        assert len(labels) >= 3 and max(labels.values()) < 0.85 * len(pixels), labels
+        assert refined > 0
 
     changed = sensitivity(config, beats, stop, pixels)
     for rule in SENSITIVE.get(name, ()):
         assert changed[rule] > 0, (name, rule)
+
+    # every fault must change at least a tenth of the non-empty pixels
+    filled = sum(filled_labels.values())
+    faults = fault_changes(config, beats, stop, pixels, FAULTS[name](config)) if name in FAULTS else {}
+    for rule, count in faults.items():
+        assert count >= 0.1 * filled, (name, rule, count, filled)
 
     folder = CASES / name
     folder.mkdir(parents=True, exist_ok=True)
@@ -661,8 +893,11 @@ def build(name):
         "stop": stop,
         "synchronising": marks[0] + 1,
         "labels": len(labels),
+        "histogram": sorted(filled_labels.items()),
+        "empty_histogram": sorted((labels - filled_labels).items()),
         "refined": refined,
         "changed": changed,
+        "faults": faults,
         "summary": summary,
     }
 
@@ -745,6 +980,10 @@ def main(names):
               f"late {counters['points_late']}, revolutions {counters['revolutions']}, errors {counters['errors']}, "
               f"labels {result['labels']}, refined {result['refined']}")
         print("  changed by rule: " + ", ".join(f"{rule} {count}" for rule, count in result["changed"].items()))
+        print("  labels of non-empty pixels: " + ", ".join(f"{label} {count}" for label, count in result["histogram"]))
+        print("  labels of empty pixels: " + ", ".join(f"{label} {count}" for label, count in result["empty_histogram"]))
+        if result["faults"]:
+            print("  changed by fault: " + ", ".join(f"{rule} {count}" for rule, count in result["faults"].items()))
     if not names:
         write_readme(results)
 

@@ -90,8 +90,8 @@ reason = "acknowledge fields are held from before the acknowledge rises until th
 # bumps every 21.6 um along the block, supplies alternating, in two rows; each 14 um pad feeds the M9 straps of
 # its supply that lie under it, so the points tile those straps over the pad; written by scripts/power_sources.tcl
 [power]
-sources.VDD = [["M9", 16.16, 16.20], ["M9", 16.16, 17.80], ["M9", 16.16, 19.40], ["M9", 16.16, 21.00], ["M9", 16.16, 22.60], ["M9", 16.16, 24.20], ["M9", 16.16, 25.80], ["M9", 16.16, 27.40], ["M9", 16.16, 59.80], ["M9", 16.16, 61.40], ["M9", 16.16, 63.00], ["M9", 16.16, 64.60], ["M9", 16.16, 66.20], ["M9", 16.16, 67.80], ["M9", 16.16, 69.40], ["M9", 16.16, 71.00], ["M9", 5.36, 16.20], ["M9", 5.36, 17.80], ["M9", 5.36, 19.40], ["M9", 5.36, 21.00], ["M9", 5.36, 22.60], ["M9", 5.36, 24.20], ["M9", 5.36, 25.80], ["M9", 5.36, 27.40], ["M9", 5.36, 59.80], ["M9", 5.36, 61.40], ["M9", 5.36, 63.00], ["M9", 5.36, 64.60], ["M9", 5.36, 66.20], ["M9", 5.36, 67.80], ["M9", 5.36, 69.40], ["M9", 5.36, 71.00], ["M9", 10.76, 16.20], ["M9", 10.76, 17.80], ["M9", 10.76, 19.40], ["M9", 10.76, 21.00], ["M9", 10.76, 22.60], ["M9", 10.76, 24.20], ["M9", 10.76, 25.80], ["M9", 10.76, 27.40], ["M9", 10.76, 59.80], ["M9", 10.76, 61.40], ["M9", 10.76, 63.00], ["M9", 10.76, 64.60], ["M9", 10.76, 66.20], ["M9", 10.76, 67.80], ["M9", 10.76, 69.40], ["M9", 10.76, 71.00], ["M9", 48.56, 16.20], ["M9", 48.56, 17.80], ["M9", 48.56, 19.40], ["M9", 48.56, 21.00], ["M9", 48.56, 22.60], ["M9", 48.56, 24.20], ["M9", 48.56, 25.80], ["M9", 48.56, 27.40], ["M9", 48.56, 59.80], ["M9", 48.56, 61.40], ["M9", 48.56, 63.00], ["M9", 48.56, 64.60], ["M9", 48.56, 66.20], ["M9", 48.56, 67.80], ["M9", 48.56, 69.40], ["M9", 48.56, 71.00], ["M9", 53.96, 16.20], ["M9", 53.96, 17.80], ["M9", 53.96, 19.40], ["M9", 53.96, 21.00], ["M9", 53.96, 22.60], ["M9", 53.96, 24.20], ["M9", 53.96, 25.80], ["M9", 53.96, 27.40], ["M9", 53.96, 59.80], ["M9", 53.96, 61.40], ["M9", 53.96, 63.00], ["M9", 53.96, 64.60], ["M9", 53.96, 66.20], ["M9", 53.96, 67.80], ["M9", 53.96, 69.40], ["M9", 53.96, 71.00], ["M9", 59.36, 16.20], ["M9", 59.36, 17.80], ["M9", 59.36, 19.40], ["M9", 59.36, 21.00], ["M9", 59.36, 22.60], ["M9", 59.36, 24.20], ["M9", 59.36, 25.80], ["M9", 59.36, 27.40], ["M9", 59.36, 59.80], ["M9", 59.36, 61.40], ["M9", 59.36, 63.00], ["M9", 59.36, 64.60], ["M9", 59.36, 66.20], ["M9", 59.36, 67.80], ["M9", 59.36, 69.40], ["M9", 59.36, 71.00], ["M9", 102.56, 16.20], ["M9", 102.56, 17.80], ["M9", 102.56, 19.40], ["M9", 102.56, 21.00], ["M9", 102.56, 22.60], ["M9", 102.56, 24.20], ["M9", 102.56, 25.80], ["M9", 102.56, 27.40], ["M9", 102.56, 59.80], ["M9", 102.56, 61.40], ["M9", 102.56, 63.00], ["M9", 102.56, 64.60], ["M9", 102.56, 66.20], ["M9", 102.56, 67.80], ["M9", 102.56, 69.40], ["M9", 102.56, 71.00], ["M9", 91.76, 16.20], ["M9", 91.76, 17.80], ["M9", 91.76, 19.40], ["M9", 91.76, 21.00], ["M9", 91.76, 22.60], ["M9", 91.76, 24.20], ["M9", 91.76, 25.80], ["M9", 91.76, 27.40], ["M9", 91.76, 59.80], ["M9", 91.76, 61.40], ["M9", 91.76, 63.00], ["M9", 91.76, 64.60], ["M9", 91.76, 66.20], ["M9", 91.76, 67.80], ["M9", 91.76, 69.40], ["M9", 91.76, 71.00], ["M9", 97.16, 16.20], ["M9", 97.16, 17.80], ["M9", 97.16, 19.40], ["M9", 97.16, 21.00], ["M9", 97.16, 22.60], ["M9", 97.16, 24.20], ["M9", 97.16, 25.80], ["M9", 97.16, 27.40], ["M9", 97.16, 59.80], ["M9", 97.16, 61.40], ["M9", 97.16, 63.00], ["M9", 97.16, 64.60], ["M9", 97.16, 66.20], ["M9", 97.16, 67.80], ["M9", 97.16, 69.40], ["M9", 97.16, 71.00], ["M9", 134.96, 16.20], ["M9", 134.96, 17.80], ["M9", 134.96, 19.40], ["M9", 134.96, 21.00], ["M9", 134.96, 22.60], ["M9", 134.96, 24.20], ["M9", 134.96, 25.80], ["M9", 134.96, 27.40], ["M9", 134.96, 59.80], ["M9", 134.96, 61.40], ["M9", 134.96, 63.00], ["M9", 134.96, 64.60], ["M9", 134.96, 66.20], ["M9", 134.96, 67.80], ["M9", 134.96, 69.40], ["M9", 134.96, 71.00], ["M9", 140.36, 16.20], ["M9", 140.36, 17.80], ["M9", 140.36, 19.40], ["M9", 140.36, 21.00], ["M9", 140.36, 22.60], ["M9", 140.36, 24.20], ["M9", 140.36, 25.80], ["M9", 140.36, 27.40], ["M9", 140.36, 59.80], ["M9", 140.36, 61.40], ["M9", 140.36, 63.00], ["M9", 140.36, 64.60], ["M9", 140.36, 66.20], ["M9", 140.36, 67.80], ["M9", 140.36, 69.40], ["M9", 140.36, 71.00], ["M9", 145.76, 16.20], ["M9", 145.76, 17.80], ["M9", 145.76, 19.40], ["M9", 145.76, 21.00], ["M9", 145.76, 22.60], ["M9", 145.76, 24.20], ["M9", 145.76, 25.80], ["M9", 145.76, 27.40], ["M9", 145.76, 59.80], ["M9", 145.76, 61.40], ["M9", 145.76, 63.00], ["M9", 145.76, 64.60], ["M9", 145.76, 66.20], ["M9", 145.76, 67.80], ["M9", 145.76, 69.40], ["M9", 145.76, 71.00], ["M9", 178.16, 16.20], ["M9", 178.16, 17.80], ["M9", 178.16, 19.40], ["M9", 178.16, 21.00], ["M9", 178.16, 22.60], ["M9", 178.16, 24.20], ["M9", 178.16, 25.80], ["M9", 178.16, 27.40], ["M9", 178.16, 59.80], ["M9", 178.16, 61.40], ["M9", 178.16, 63.00], ["M9", 178.16, 64.60], ["M9", 178.16, 66.20], ["M9", 178.16, 67.80], ["M9", 178.16, 69.40], ["M9", 178.16, 71.00], ["M9", 183.56, 16.20], ["M9", 183.56, 17.80], ["M9", 183.56, 19.40], ["M9", 183.56, 21.00], ["M9", 183.56, 22.60], ["M9", 183.56, 24.20], ["M9", 183.56, 25.80], ["M9", 183.56, 27.40], ["M9", 183.56, 59.80], ["M9", 183.56, 61.40], ["M9", 183.56, 63.00], ["M9", 183.56, 64.60], ["M9", 183.56, 66.20], ["M9", 183.56, 67.80], ["M9", 183.56, 69.40], ["M9", 183.56, 71.00], ["M9", 188.96, 16.20], ["M9", 188.96, 17.80], ["M9", 188.96, 19.40], ["M9", 188.96, 21.00], ["M9", 188.96, 22.60], ["M9", 188.96, 24.20], ["M9", 188.96, 25.80], ["M9", 188.96, 27.40], ["M9", 188.96, 59.80], ["M9", 188.96, 61.40], ["M9", 188.96, 63.00], ["M9", 188.96, 64.60], ["M9", 188.96, 66.20], ["M9", 188.96, 67.80], ["M9", 188.96, 69.40], ["M9", 188.96, 71.00], ["M9", 221.36, 16.20], ["M9", 221.36, 17.80], ["M9", 221.36, 19.40], ["M9", 221.36, 21.00], ["M9", 221.36, 22.60], ["M9", 221.36, 24.20], ["M9", 221.36, 25.80], ["M9", 221.36, 27.40], ["M9", 221.36, 59.80], ["M9", 221.36, 61.40], ["M9", 221.36, 63.00], ["M9", 221.36, 64.60], ["M9", 221.36, 66.20], ["M9", 221.36, 67.80], ["M9", 221.36, 69.40], ["M9", 221.36, 71.00], ["M9", 226.76, 16.20], ["M9", 226.76, 17.80], ["M9", 226.76, 19.40], ["M9", 226.76, 21.00], ["M9", 226.76, 22.60], ["M9", 226.76, 24.20], ["M9", 226.76, 25.80], ["M9", 226.76, 27.40], ["M9", 226.76, 59.80], ["M9", 226.76, 61.40], ["M9", 226.76, 63.00], ["M9", 226.76, 64.60], ["M9", 226.76, 66.20], ["M9", 226.76, 67.80], ["M9", 226.76, 69.40], ["M9", 226.76, 71.00], ["M9", 232.16, 16.20], ["M9", 232.16, 17.80], ["M9", 232.16, 19.40], ["M9", 232.16, 21.00], ["M9", 232.16, 22.60], ["M9", 232.16, 24.20], ["M9", 232.16, 25.80], ["M9", 232.16, 27.40], ["M9", 232.16, 59.80], ["M9", 232.16, 61.40], ["M9", 232.16, 63.00], ["M9", 232.16, 64.60], ["M9", 232.16, 66.20], ["M9", 232.16, 67.80], ["M9", 232.16, 69.40], ["M9", 232.16, 71.00], ["M9", 264.56, 16.20], ["M9", 264.56, 17.80], ["M9", 264.56, 19.40], ["M9", 264.56, 21.00], ["M9", 264.56, 22.60], ["M9", 264.56, 24.20], ["M9", 264.56, 25.80], ["M9", 264.56, 27.40], ["M9", 264.56, 59.80], ["M9", 264.56, 61.40], ["M9", 264.56, 63.00], ["M9", 264.56, 64.60], ["M9", 264.56, 66.20], ["M9", 264.56, 67.80], ["M9", 264.56, 69.40], ["M9", 264.56, 71.00], ["M9", 269.96, 16.20], ["M9", 269.96, 17.80], ["M9", 269.96, 19.40], ["M9", 269.96, 21.00], ["M9", 269.96, 22.60], ["M9", 269.96, 24.20], ["M9", 269.96, 25.80], ["M9", 269.96, 27.40], ["M9", 269.96, 59.80], ["M9", 269.96, 61.40], ["M9", 269.96, 63.00], ["M9", 269.96, 64.60], ["M9", 269.96, 66.20], ["M9", 269.96, 67.80], ["M9", 269.96, 69.40], ["M9", 269.96, 71.00], ["M9", 275.36, 16.20], ["M9", 275.36, 17.80], ["M9", 275.36, 19.40], ["M9", 275.36, 21.00], ["M9", 275.36, 22.60], ["M9", 275.36, 24.20], ["M9", 275.36, 25.80], ["M9", 275.36, 27.40], ["M9", 275.36, 59.80], ["M9", 275.36, 61.40], ["M9", 275.36, 63.00], ["M9", 275.36, 64.60], ["M9", 275.36, 66.20], ["M9", 275.36, 67.80], ["M9", 275.36, 69.40], ["M9", 275.36, 71.00], ["M9", 307.76, 16.20], ["M9", 307.76, 17.80], ["M9", 307.76, 19.40], ["M9", 307.76, 21.00], ["M9", 307.76, 22.60], ["M9", 307.76, 24.20], ["M9", 307.76, 25.80], ["M9", 307.76, 27.40], ["M9", 307.76, 59.80], ["M9", 307.76, 61.40], ["M9", 307.76, 63.00], ["M9", 307.76, 64.60], ["M9", 307.76, 66.20], ["M9", 307.76, 67.80], ["M9", 307.76, 69.40], ["M9", 307.76, 71.00], ["M9", 313.16, 16.20], ["M9", 313.16, 17.80], ["M9", 313.16, 19.40], ["M9", 313.16, 21.00], ["M9", 313.16, 22.60], ["M9", 313.16, 24.20], ["M9", 313.16, 25.80], ["M9", 313.16, 27.40], ["M9", 313.16, 59.80], ["M9", 313.16, 61.40], ["M9", 313.16, 63.00], ["M9", 313.16, 64.60], ["M9", 313.16, 66.20], ["M9", 313.16, 67.80], ["M9", 313.16, 69.40], ["M9", 313.16, 71.00], ["M9", 318.56, 16.20], ["M9", 318.56, 17.80], ["M9", 318.56, 19.40], ["M9", 318.56, 21.00], ["M9", 318.56, 22.60], ["M9", 318.56, 24.20], ["M9", 318.56, 25.80], ["M9", 318.56, 27.40], ["M9", 318.56, 59.80], ["M9", 318.56, 61.40], ["M9", 318.56, 63.00], ["M9", 318.56, 64.60], ["M9", 318.56, 66.20], ["M9", 318.56, 67.80], ["M9", 318.56, 69.40], ["M9", 318.56, 71.00]]
-sources.VSS = [["M9", 29.76, 16.20], ["M9", 29.76, 17.80], ["M9", 29.76, 19.40], ["M9", 29.76, 21.00], ["M9", 29.76, 22.60], ["M9", 29.76, 24.20], ["M9", 29.76, 25.80], ["M9", 29.76, 27.40], ["M9", 29.76, 59.80], ["M9", 29.76, 61.40], ["M9", 29.76, 63.00], ["M9", 29.76, 64.60], ["M9", 29.76, 66.20], ["M9", 29.76, 67.80], ["M9", 29.76, 69.40], ["M9", 29.76, 71.00], ["M9", 35.16, 16.20], ["M9", 35.16, 17.80], ["M9", 35.16, 19.40], ["M9", 35.16, 21.00], ["M9", 35.16, 22.60], ["M9", 35.16, 24.20], ["M9", 35.16, 25.80], ["M9", 35.16, 27.40], ["M9", 35.16, 59.80], ["M9", 35.16, 61.40], ["M9", 35.16, 63.00], ["M9", 35.16, 64.60], ["M9", 35.16, 66.20], ["M9", 35.16, 67.80], ["M9", 35.16, 69.40], ["M9", 35.16, 71.00], ["M9", 72.96, 16.20], ["M9", 72.96, 17.80], ["M9", 72.96, 19.40], ["M9", 72.96, 21.00], ["M9", 72.96, 22.60], ["M9", 72.96, 24.20], ["M9", 72.96, 25.80], ["M9", 72.96, 27.40], ["M9", 72.96, 59.80], ["M9", 72.96, 61.40], ["M9", 72.96, 63.00], ["M9", 72.96, 64.60], ["M9", 72.96, 66.20], ["M9", 72.96, 67.80], ["M9", 72.96, 69.40], ["M9", 72.96, 71.00], ["M9", 78.36, 16.20], ["M9", 78.36, 17.80], ["M9", 78.36, 19.40], ["M9", 78.36, 21.00], ["M9", 78.36, 22.60], ["M9", 78.36, 24.20], ["M9", 78.36, 25.80], ["M9", 78.36, 27.40], ["M9", 78.36, 59.80], ["M9", 78.36, 61.40], ["M9", 78.36, 63.00], ["M9", 78.36, 64.60], ["M9", 78.36, 66.20], ["M9", 78.36, 67.80], ["M9", 78.36, 69.40], ["M9", 78.36, 71.00], ["M9", 116.16, 16.20], ["M9", 116.16, 17.80], ["M9", 116.16, 19.40], ["M9", 116.16, 21.00], ["M9", 116.16, 22.60], ["M9", 116.16, 24.20], ["M9", 116.16, 25.80], ["M9", 116.16, 27.40], ["M9", 116.16, 59.80], ["M9", 116.16, 61.40], ["M9", 116.16, 63.00], ["M9", 116.16, 64.60], ["M9", 116.16, 66.20], ["M9", 116.16, 67.80], ["M9", 116.16, 69.40], ["M9", 116.16, 71.00], ["M9", 121.56, 16.20], ["M9", 121.56, 17.80], ["M9", 121.56, 19.40], ["M9", 121.56, 21.00], ["M9", 121.56, 22.60], ["M9", 121.56, 24.20], ["M9", 121.56, 25.80], ["M9", 121.56, 27.40], ["M9", 121.56, 59.80], ["M9", 121.56, 61.40], ["M9", 121.56, 63.00], ["M9", 121.56, 64.60], ["M9", 121.56, 66.20], ["M9", 121.56, 67.80], ["M9", 121.56, 69.40], ["M9", 121.56, 71.00], ["M9", 159.36, 16.20], ["M9", 159.36, 17.80], ["M9", 159.36, 19.40], ["M9", 159.36, 21.00], ["M9", 159.36, 22.60], ["M9", 159.36, 24.20], ["M9", 159.36, 25.80], ["M9", 159.36, 27.40], ["M9", 159.36, 59.80], ["M9", 159.36, 61.40], ["M9", 159.36, 63.00], ["M9", 159.36, 64.60], ["M9", 159.36, 66.20], ["M9", 159.36, 67.80], ["M9", 159.36, 69.40], ["M9", 159.36, 71.00], ["M9", 164.76, 16.20], ["M9", 164.76, 17.80], ["M9", 164.76, 19.40], ["M9", 164.76, 21.00], ["M9", 164.76, 22.60], ["M9", 164.76, 24.20], ["M9", 164.76, 25.80], ["M9", 164.76, 27.40], ["M9", 164.76, 59.80], ["M9", 164.76, 61.40], ["M9", 164.76, 63.00], ["M9", 164.76, 64.60], ["M9", 164.76, 66.20], ["M9", 164.76, 67.80], ["M9", 164.76, 69.40], ["M9", 164.76, 71.00], ["M9", 202.56, 16.20], ["M9", 202.56, 17.80], ["M9", 202.56, 19.40], ["M9", 202.56, 21.00], ["M9", 202.56, 22.60], ["M9", 202.56, 24.20], ["M9", 202.56, 25.80], ["M9", 202.56, 27.40], ["M9", 202.56, 59.80], ["M9", 202.56, 61.40], ["M9", 202.56, 63.00], ["M9", 202.56, 64.60], ["M9", 202.56, 66.20], ["M9", 202.56, 67.80], ["M9", 202.56, 69.40], ["M9", 202.56, 71.00], ["M9", 207.96, 16.20], ["M9", 207.96, 17.80], ["M9", 207.96, 19.40], ["M9", 207.96, 21.00], ["M9", 207.96, 22.60], ["M9", 207.96, 24.20], ["M9", 207.96, 25.80], ["M9", 207.96, 27.40], ["M9", 207.96, 59.80], ["M9", 207.96, 61.40], ["M9", 207.96, 63.00], ["M9", 207.96, 64.60], ["M9", 207.96, 66.20], ["M9", 207.96, 67.80], ["M9", 207.96, 69.40], ["M9", 207.96, 71.00], ["M9", 245.76, 16.20], ["M9", 245.76, 17.80], ["M9", 245.76, 19.40], ["M9", 245.76, 21.00], ["M9", 245.76, 22.60], ["M9", 245.76, 24.20], ["M9", 245.76, 25.80], ["M9", 245.76, 27.40], ["M9", 245.76, 59.80], ["M9", 245.76, 61.40], ["M9", 245.76, 63.00], ["M9", 245.76, 64.60], ["M9", 245.76, 66.20], ["M9", 245.76, 67.80], ["M9", 245.76, 69.40], ["M9", 245.76, 71.00], ["M9", 251.16, 16.20], ["M9", 251.16, 17.80], ["M9", 251.16, 19.40], ["M9", 251.16, 21.00], ["M9", 251.16, 22.60], ["M9", 251.16, 24.20], ["M9", 251.16, 25.80], ["M9", 251.16, 27.40], ["M9", 251.16, 59.80], ["M9", 251.16, 61.40], ["M9", 251.16, 63.00], ["M9", 251.16, 64.60], ["M9", 251.16, 66.20], ["M9", 251.16, 67.80], ["M9", 251.16, 69.40], ["M9", 251.16, 71.00], ["M9", 288.96, 16.20], ["M9", 288.96, 17.80], ["M9", 288.96, 19.40], ["M9", 288.96, 21.00], ["M9", 288.96, 22.60], ["M9", 288.96, 24.20], ["M9", 288.96, 25.80], ["M9", 288.96, 27.40], ["M9", 288.96, 59.80], ["M9", 288.96, 61.40], ["M9", 288.96, 63.00], ["M9", 288.96, 64.60], ["M9", 288.96, 66.20], ["M9", 288.96, 67.80], ["M9", 288.96, 69.40], ["M9", 288.96, 71.00], ["M9", 294.36, 16.20], ["M9", 294.36, 17.80], ["M9", 294.36, 19.40], ["M9", 294.36, 21.00], ["M9", 294.36, 22.60], ["M9", 294.36, 24.20], ["M9", 294.36, 25.80], ["M9", 294.36, 27.40], ["M9", 294.36, 59.80], ["M9", 294.36, 61.40], ["M9", 294.36, 63.00], ["M9", 294.36, 64.60], ["M9", 294.36, 66.20], ["M9", 294.36, 67.80], ["M9", 294.36, 69.40], ["M9", 294.36, 71.00], ["M9", 332.16, 16.20], ["M9", 332.16, 17.80], ["M9", 332.16, 19.40], ["M9", 332.16, 21.00], ["M9", 332.16, 22.60], ["M9", 332.16, 24.20], ["M9", 332.16, 25.80], ["M9", 332.16, 27.40], ["M9", 332.16, 59.80], ["M9", 332.16, 61.40], ["M9", 332.16, 63.00], ["M9", 332.16, 64.60], ["M9", 332.16, 66.20], ["M9", 332.16, 67.80], ["M9", 332.16, 69.40], ["M9", 332.16, 71.00], ["M9", 337.56, 16.20], ["M9", 337.56, 17.80], ["M9", 337.56, 19.40], ["M9", 337.56, 21.00], ["M9", 337.56, 22.60], ["M9", 337.56, 24.20], ["M9", 337.56, 25.80], ["M9", 337.56, 27.40], ["M9", 337.56, 59.80], ["M9", 337.56, 61.40], ["M9", 337.56, 63.00], ["M9", 337.56, 64.60], ["M9", 337.56, 66.20], ["M9", 337.56, 67.80], ["M9", 337.56, 69.40], ["M9", 337.56, 71.00]]
+sources.VDD = [["M9", 16.16, 15.12], ["M9", 16.16, 16.72], ["M9", 16.16, 18.32], ["M9", 16.16, 19.92], ["M9", 16.16, 21.52], ["M9", 16.16, 23.12], ["M9", 16.16, 24.72], ["M9", 16.16, 26.32], ["M9", 16.16, 58.73], ["M9", 16.16, 60.33], ["M9", 16.16, 61.93], ["M9", 16.16, 63.53], ["M9", 16.16, 65.12], ["M9", 16.16, 66.73], ["M9", 16.16, 68.33], ["M9", 16.16, 69.93], ["M9", 5.36, 15.12], ["M9", 5.36, 16.72], ["M9", 5.36, 18.32], ["M9", 5.36, 19.92], ["M9", 5.36, 21.52], ["M9", 5.36, 23.12], ["M9", 5.36, 24.72], ["M9", 5.36, 26.32], ["M9", 5.36, 58.73], ["M9", 5.36, 60.33], ["M9", 5.36, 61.93], ["M9", 5.36, 63.53], ["M9", 5.36, 65.12], ["M9", 5.36, 66.73], ["M9", 5.36, 68.33], ["M9", 5.36, 69.93], ["M9", 10.76, 15.12], ["M9", 10.76, 16.72], ["M9", 10.76, 18.32], ["M9", 10.76, 19.92], ["M9", 10.76, 21.52], ["M9", 10.76, 23.12], ["M9", 10.76, 24.72], ["M9", 10.76, 26.32], ["M9", 10.76, 58.73], ["M9", 10.76, 60.33], ["M9", 10.76, 61.93], ["M9", 10.76, 63.53], ["M9", 10.76, 65.12], ["M9", 10.76, 66.73], ["M9", 10.76, 68.33], ["M9", 10.76, 69.93], ["M9", 48.56, 15.12], ["M9", 48.56, 16.72], ["M9", 48.56, 18.32], ["M9", 48.56, 19.92], ["M9", 48.56, 21.52], ["M9", 48.56, 23.12], ["M9", 48.56, 24.72], ["M9", 48.56, 26.32], ["M9", 48.56, 58.73], ["M9", 48.56, 60.33], ["M9", 48.56, 61.93], ["M9", 48.56, 63.53], ["M9", 48.56, 65.12], ["M9", 48.56, 66.73], ["M9", 48.56, 68.33], ["M9", 48.56, 69.93], ["M9", 53.96, 15.12], ["M9", 53.96, 16.72], ["M9", 53.96, 18.32], ["M9", 53.96, 19.92], ["M9", 53.96, 21.52], ["M9", 53.96, 23.12], ["M9", 53.96, 24.72], ["M9", 53.96, 26.32], ["M9", 53.96, 58.73], ["M9", 53.96, 60.33], ["M9", 53.96, 61.93], ["M9", 53.96, 63.53], ["M9", 53.96, 65.12], ["M9", 53.96, 66.73], ["M9", 53.96, 68.33], ["M9", 53.96, 69.93], ["M9", 59.36, 15.12], ["M9", 59.36, 16.72], ["M9", 59.36, 18.32], ["M9", 59.36, 19.92], ["M9", 59.36, 21.52], ["M9", 59.36, 23.12], ["M9", 59.36, 24.72], ["M9", 59.36, 26.32], ["M9", 59.36, 58.73], ["M9", 59.36, 60.33], ["M9", 59.36, 61.93], ["M9", 59.36, 63.53], ["M9", 59.36, 65.12], ["M9", 59.36, 66.73], ["M9", 59.36, 68.33], ["M9", 59.36, 69.93], ["M9", 102.56, 15.12], ["M9", 102.56, 16.72], ["M9", 102.56, 18.32], ["M9", 102.56, 19.92], ["M9", 102.56, 21.52], ["M9", 102.56, 23.12], ["M9", 102.56, 24.72], ["M9", 102.56, 26.32], ["M9", 102.56, 58.73], ["M9", 102.56, 60.33], ["M9", 102.56, 61.93], ["M9", 102.56, 63.53], ["M9", 102.56, 65.12], ["M9", 102.56, 66.73], ["M9", 102.56, 68.33], ["M9", 102.56, 69.93], ["M9", 91.76, 15.12], ["M9", 91.76, 16.72], ["M9", 91.76, 18.32], ["M9", 91.76, 19.92], ["M9", 91.76, 21.52], ["M9", 91.76, 23.12], ["M9", 91.76, 24.72], ["M9", 91.76, 26.32], ["M9", 91.76, 58.73], ["M9", 91.76, 60.33], ["M9", 91.76, 61.93], ["M9", 91.76, 63.53], ["M9", 91.76, 65.12], ["M9", 91.76, 66.73], ["M9", 91.76, 68.33], ["M9", 91.76, 69.93], ["M9", 97.16, 15.12], ["M9", 97.16, 16.72], ["M9", 97.16, 18.32], ["M9", 97.16, 19.92], ["M9", 97.16, 21.52], ["M9", 97.16, 23.12], ["M9", 97.16, 24.72], ["M9", 97.16, 26.32], ["M9", 97.16, 58.73], ["M9", 97.16, 60.33], ["M9", 97.16, 61.93], ["M9", 97.16, 63.53], ["M9", 97.16, 65.12], ["M9", 97.16, 66.73], ["M9", 97.16, 68.33], ["M9", 97.16, 69.93], ["M9", 134.96, 15.12], ["M9", 134.96, 16.72], ["M9", 134.96, 18.32], ["M9", 134.96, 19.92], ["M9", 134.96, 21.52], ["M9", 134.96, 23.12], ["M9", 134.96, 24.72], ["M9", 134.96, 26.32], ["M9", 134.96, 58.73], ["M9", 134.96, 60.33], ["M9", 134.96, 61.93], ["M9", 134.96, 63.53], ["M9", 134.96, 65.12], ["M9", 134.96, 66.73], ["M9", 134.96, 68.33], ["M9", 134.96, 69.93], ["M9", 140.36, 15.12], ["M9", 140.36, 16.72], ["M9", 140.36, 18.32], ["M9", 140.36, 19.92], ["M9", 140.36, 21.52], ["M9", 140.36, 23.12], ["M9", 140.36, 24.72], ["M9", 140.36, 26.32], ["M9", 140.36, 58.73], ["M9", 140.36, 60.33], ["M9", 140.36, 61.93], ["M9", 140.36, 63.53], ["M9", 140.36, 65.12], ["M9", 140.36, 66.73], ["M9", 140.36, 68.33], ["M9", 140.36, 69.93], ["M9", 145.76, 15.12], ["M9", 145.76, 16.72], ["M9", 145.76, 18.32], ["M9", 145.76, 19.92], ["M9", 145.76, 21.52], ["M9", 145.76, 23.12], ["M9", 145.76, 24.72], ["M9", 145.76, 26.32], ["M9", 145.76, 58.73], ["M9", 145.76, 60.33], ["M9", 145.76, 61.93], ["M9", 145.76, 63.53], ["M9", 145.76, 65.12], ["M9", 145.76, 66.73], ["M9", 145.76, 68.33], ["M9", 145.76, 69.93], ["M9", 178.16, 15.12], ["M9", 178.16, 16.72], ["M9", 178.16, 18.32], ["M9", 178.16, 19.92], ["M9", 178.16, 21.52], ["M9", 178.16, 23.12], ["M9", 178.16, 24.72], ["M9", 178.16, 26.32], ["M9", 178.16, 58.73], ["M9", 178.16, 60.33], ["M9", 178.16, 61.93], ["M9", 178.16, 63.53], ["M9", 178.16, 65.12], ["M9", 178.16, 66.73], ["M9", 178.16, 68.33], ["M9", 178.16, 69.93], ["M9", 183.56, 15.12], ["M9", 183.56, 16.72], ["M9", 183.56, 18.32], ["M9", 183.56, 19.92], ["M9", 183.56, 21.52], ["M9", 183.56, 23.12], ["M9", 183.56, 24.72], ["M9", 183.56, 26.32], ["M9", 183.56, 58.73], ["M9", 183.56, 60.33], ["M9", 183.56, 61.93], ["M9", 183.56, 63.53], ["M9", 183.56, 65.12], ["M9", 183.56, 66.73], ["M9", 183.56, 68.33], ["M9", 183.56, 69.93], ["M9", 188.96, 15.12], ["M9", 188.96, 16.72], ["M9", 188.96, 18.32], ["M9", 188.96, 19.92], ["M9", 188.96, 21.52], ["M9", 188.96, 23.12], ["M9", 188.96, 24.72], ["M9", 188.96, 26.32], ["M9", 188.96, 58.73], ["M9", 188.96, 60.33], ["M9", 188.96, 61.93], ["M9", 188.96, 63.53], ["M9", 188.96, 65.12], ["M9", 188.96, 66.73], ["M9", 188.96, 68.33], ["M9", 188.96, 69.93], ["M9", 221.36, 15.12], ["M9", 221.36, 16.72], ["M9", 221.36, 18.32], ["M9", 221.36, 19.92], ["M9", 221.36, 21.52], ["M9", 221.36, 23.12], ["M9", 221.36, 24.72], ["M9", 221.36, 26.32], ["M9", 221.36, 58.73], ["M9", 221.36, 60.33], ["M9", 221.36, 61.93], ["M9", 221.36, 63.53], ["M9", 221.36, 65.12], ["M9", 221.36, 66.73], ["M9", 221.36, 68.33], ["M9", 221.36, 69.93], ["M9", 226.76, 15.12], ["M9", 226.76, 16.72], ["M9", 226.76, 18.32], ["M9", 226.76, 19.92], ["M9", 226.76, 21.52], ["M9", 226.76, 23.12], ["M9", 226.76, 24.72], ["M9", 226.76, 26.32], ["M9", 226.76, 58.73], ["M9", 226.76, 60.33], ["M9", 226.76, 61.93], ["M9", 226.76, 63.53], ["M9", 226.76, 65.12], ["M9", 226.76, 66.73], ["M9", 226.76, 68.33], ["M9", 226.76, 69.93], ["M9", 232.16, 15.12], ["M9", 232.16, 16.72], ["M9", 232.16, 18.32], ["M9", 232.16, 19.92], ["M9", 232.16, 21.52], ["M9", 232.16, 23.12], ["M9", 232.16, 24.72], ["M9", 232.16, 26.32], ["M9", 232.16, 58.73], ["M9", 232.16, 60.33], ["M9", 232.16, 61.93], ["M9", 232.16, 63.53], ["M9", 232.16, 65.12], ["M9", 232.16, 66.73], ["M9", 232.16, 68.33], ["M9", 232.16, 69.93], ["M9", 264.56, 15.12], ["M9", 264.56, 16.72], ["M9", 264.56, 18.32], ["M9", 264.56, 19.92], ["M9", 264.56, 21.52], ["M9", 264.56, 23.12], ["M9", 264.56, 24.72], ["M9", 264.56, 26.32], ["M9", 264.56, 58.73], ["M9", 264.56, 60.33], ["M9", 264.56, 61.93], ["M9", 264.56, 63.53], ["M9", 264.56, 65.12], ["M9", 264.56, 66.73], ["M9", 264.56, 68.33], ["M9", 264.56, 69.93], ["M9", 269.96, 15.12], ["M9", 269.96, 16.72], ["M9", 269.96, 18.32], ["M9", 269.96, 19.92], ["M9", 269.96, 21.52], ["M9", 269.96, 23.12], ["M9", 269.96, 24.72], ["M9", 269.96, 26.32], ["M9", 269.96, 58.73], ["M9", 269.96, 60.33], ["M9", 269.96, 61.93], ["M9", 269.96, 63.53], ["M9", 269.96, 65.12], ["M9", 269.96, 66.73], ["M9", 269.96, 68.33], ["M9", 269.96, 69.93], ["M9", 275.36, 15.12], ["M9", 275.36, 16.72], ["M9", 275.36, 18.32], ["M9", 275.36, 19.92], ["M9", 275.36, 21.52], ["M9", 275.36, 23.12], ["M9", 275.36, 24.72], ["M9", 275.36, 26.32], ["M9", 275.36, 58.73], ["M9", 275.36, 60.33], ["M9", 275.36, 61.93], ["M9", 275.36, 63.53], ["M9", 275.36, 65.12], ["M9", 275.36, 66.73], ["M9", 275.36, 68.33], ["M9", 275.36, 69.93], ["M9", 307.76, 15.12], ["M9", 307.76, 16.72], ["M9", 307.76, 18.32], ["M9", 307.76, 19.92], ["M9", 307.76, 21.52], ["M9", 307.76, 23.12], ["M9", 307.76, 24.72], ["M9", 307.76, 26.32], ["M9", 307.76, 58.73], ["M9", 307.76, 60.33], ["M9", 307.76, 61.93], ["M9", 307.76, 63.53], ["M9", 307.76, 65.12], ["M9", 307.76, 66.73], ["M9", 307.76, 68.33], ["M9", 307.76, 69.93], ["M9", 313.16, 15.12], ["M9", 313.16, 16.72], ["M9", 313.16, 18.32], ["M9", 313.16, 19.92], ["M9", 313.16, 21.52], ["M9", 313.16, 23.12], ["M9", 313.16, 24.72], ["M9", 313.16, 26.32], ["M9", 313.16, 58.73], ["M9", 313.16, 60.33], ["M9", 313.16, 61.93], ["M9", 313.16, 63.53], ["M9", 313.16, 65.12], ["M9", 313.16, 66.73], ["M9", 313.16, 68.33], ["M9", 313.16, 69.93], ["M9", 318.56, 15.12], ["M9", 318.56, 16.72], ["M9", 318.56, 18.32], ["M9", 318.56, 19.92], ["M9", 318.56, 21.52], ["M9", 318.56, 23.12], ["M9", 318.56, 24.72], ["M9", 318.56, 26.32], ["M9", 318.56, 58.73], ["M9", 318.56, 60.33], ["M9", 318.56, 61.93], ["M9", 318.56, 63.53], ["M9", 318.56, 65.12], ["M9", 318.56, 66.73], ["M9", 318.56, 68.33], ["M9", 318.56, 69.93]]
+sources.VSS = [["M9", 29.76, 15.12], ["M9", 29.76, 16.72], ["M9", 29.76, 18.32], ["M9", 29.76, 19.92], ["M9", 29.76, 21.52], ["M9", 29.76, 23.12], ["M9", 29.76, 24.72], ["M9", 29.76, 26.32], ["M9", 29.76, 58.73], ["M9", 29.76, 60.33], ["M9", 29.76, 61.93], ["M9", 29.76, 63.53], ["M9", 29.76, 65.12], ["M9", 29.76, 66.73], ["M9", 29.76, 68.33], ["M9", 29.76, 69.93], ["M9", 35.16, 15.12], ["M9", 35.16, 16.72], ["M9", 35.16, 18.32], ["M9", 35.16, 19.92], ["M9", 35.16, 21.52], ["M9", 35.16, 23.12], ["M9", 35.16, 24.72], ["M9", 35.16, 26.32], ["M9", 35.16, 58.73], ["M9", 35.16, 60.33], ["M9", 35.16, 61.93], ["M9", 35.16, 63.53], ["M9", 35.16, 65.12], ["M9", 35.16, 66.73], ["M9", 35.16, 68.33], ["M9", 35.16, 69.93], ["M9", 72.96, 15.12], ["M9", 72.96, 16.72], ["M9", 72.96, 18.32], ["M9", 72.96, 19.92], ["M9", 72.96, 21.52], ["M9", 72.96, 23.12], ["M9", 72.96, 24.72], ["M9", 72.96, 26.32], ["M9", 72.96, 58.73], ["M9", 72.96, 60.33], ["M9", 72.96, 61.93], ["M9", 72.96, 63.53], ["M9", 72.96, 65.12], ["M9", 72.96, 66.73], ["M9", 72.96, 68.33], ["M9", 72.96, 69.93], ["M9", 78.36, 15.12], ["M9", 78.36, 16.72], ["M9", 78.36, 18.32], ["M9", 78.36, 19.92], ["M9", 78.36, 21.52], ["M9", 78.36, 23.12], ["M9", 78.36, 24.72], ["M9", 78.36, 26.32], ["M9", 78.36, 58.73], ["M9", 78.36, 60.33], ["M9", 78.36, 61.93], ["M9", 78.36, 63.53], ["M9", 78.36, 65.12], ["M9", 78.36, 66.73], ["M9", 78.36, 68.33], ["M9", 78.36, 69.93], ["M9", 116.16, 15.12], ["M9", 116.16, 16.72], ["M9", 116.16, 18.32], ["M9", 116.16, 19.92], ["M9", 116.16, 21.52], ["M9", 116.16, 23.12], ["M9", 116.16, 24.72], ["M9", 116.16, 26.32], ["M9", 116.16, 58.73], ["M9", 116.16, 60.33], ["M9", 116.16, 61.93], ["M9", 116.16, 63.53], ["M9", 116.16, 65.12], ["M9", 116.16, 66.73], ["M9", 116.16, 68.33], ["M9", 116.16, 69.93], ["M9", 121.56, 15.12], ["M9", 121.56, 16.72], ["M9", 121.56, 18.32], ["M9", 121.56, 19.92], ["M9", 121.56, 21.52], ["M9", 121.56, 23.12], ["M9", 121.56, 24.72], ["M9", 121.56, 26.32], ["M9", 121.56, 58.73], ["M9", 121.56, 60.33], ["M9", 121.56, 61.93], ["M9", 121.56, 63.53], ["M9", 121.56, 65.12], ["M9", 121.56, 66.73], ["M9", 121.56, 68.33], ["M9", 121.56, 69.93], ["M9", 159.36, 15.12], ["M9", 159.36, 16.72], ["M9", 159.36, 18.32], ["M9", 159.36, 19.92], ["M9", 159.36, 21.52], ["M9", 159.36, 23.12], ["M9", 159.36, 24.72], ["M9", 159.36, 26.32], ["M9", 159.36, 58.73], ["M9", 159.36, 60.33], ["M9", 159.36, 61.93], ["M9", 159.36, 63.53], ["M9", 159.36, 65.12], ["M9", 159.36, 66.73], ["M9", 159.36, 68.33], ["M9", 159.36, 69.93], ["M9", 164.76, 15.12], ["M9", 164.76, 16.72], ["M9", 164.76, 18.32], ["M9", 164.76, 19.92], ["M9", 164.76, 21.52], ["M9", 164.76, 23.12], ["M9", 164.76, 24.72], ["M9", 164.76, 26.32], ["M9", 164.76, 58.73], ["M9", 164.76, 60.33], ["M9", 164.76, 61.93], ["M9", 164.76, 63.53], ["M9", 164.76, 65.12], ["M9", 164.76, 66.73], ["M9", 164.76, 68.33], ["M9", 164.76, 69.93], ["M9", 202.56, 15.12], ["M9", 202.56, 16.72], ["M9", 202.56, 18.32], ["M9", 202.56, 19.92], ["M9", 202.56, 21.52], ["M9", 202.56, 23.12], ["M9", 202.56, 24.72], ["M9", 202.56, 26.32], ["M9", 202.56, 58.73], ["M9", 202.56, 60.33], ["M9", 202.56, 61.93], ["M9", 202.56, 63.53], ["M9", 202.56, 65.12], ["M9", 202.56, 66.73], ["M9", 202.56, 68.33], ["M9", 202.56, 69.93], ["M9", 207.96, 15.12], ["M9", 207.96, 16.72], ["M9", 207.96, 18.32], ["M9", 207.96, 19.92], ["M9", 207.96, 21.52], ["M9", 207.96, 23.12], ["M9", 207.96, 24.72], ["M9", 207.96, 26.32], ["M9", 207.96, 58.73], ["M9", 207.96, 60.33], ["M9", 207.96, 61.93], ["M9", 207.96, 63.53], ["M9", 207.96, 65.12], ["M9", 207.96, 66.73], ["M9", 207.96, 68.33], ["M9", 207.96, 69.93], ["M9", 245.76, 15.12], ["M9", 245.76, 16.72], ["M9", 245.76, 18.32], ["M9", 245.76, 19.92], ["M9", 245.76, 21.52], ["M9", 245.76, 23.12], ["M9", 245.76, 24.72], ["M9", 245.76, 26.32], ["M9", 245.76, 58.73], ["M9", 245.76, 60.33], ["M9", 245.76, 61.93], ["M9", 245.76, 63.53], ["M9", 245.76, 65.12], ["M9", 245.76, 66.73], ["M9", 245.76, 68.33], ["M9", 245.76, 69.93], ["M9", 251.16, 15.12], ["M9", 251.16, 16.72], ["M9", 251.16, 18.32], ["M9", 251.16, 19.92], ["M9", 251.16, 21.52], ["M9", 251.16, 23.12], ["M9", 251.16, 24.72], ["M9", 251.16, 26.32], ["M9", 251.16, 58.73], ["M9", 251.16, 60.33], ["M9", 251.16, 61.93], ["M9", 251.16, 63.53], ["M9", 251.16, 65.12], ["M9", 251.16, 66.73], ["M9", 251.16, 68.33], ["M9", 251.16, 69.93], ["M9", 288.96, 15.12], ["M9", 288.96, 16.72], ["M9", 288.96, 18.32], ["M9", 288.96, 19.92], ["M9", 288.96, 21.52], ["M9", 288.96, 23.12], ["M9", 288.96, 24.72], ["M9", 288.96, 26.32], ["M9", 288.96, 58.73], ["M9", 288.96, 60.33], ["M9", 288.96, 61.93], ["M9", 288.96, 63.53], ["M9", 288.96, 65.12], ["M9", 288.96, 66.73], ["M9", 288.96, 68.33], ["M9", 288.96, 69.93], ["M9", 294.36, 15.12], ["M9", 294.36, 16.72], ["M9", 294.36, 18.32], ["M9", 294.36, 19.92], ["M9", 294.36, 21.52], ["M9", 294.36, 23.12], ["M9", 294.36, 24.72], ["M9", 294.36, 26.32], ["M9", 294.36, 58.73], ["M9", 294.36, 60.33], ["M9", 294.36, 61.93], ["M9", 294.36, 63.53], ["M9", 294.36, 65.12], ["M9", 294.36, 66.73], ["M9", 294.36, 68.33], ["M9", 294.36, 69.93]]
 
 # coverage exclusions, code that no legal input reaches
 [[coverage.exclude]]
