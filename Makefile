@@ -26,7 +26,8 @@ SETUP = flow/setup.tcl
 REPORTS = flow/report_loop.tcl flow/report_units.tcl
 
 .PHONY: all ci model-test bench-signoff picture synth floorplan grid gplace place cts groute route eco swap final views signoff ci-flow \
-	check-ci check-early check-floorplan check-floorplan-bad check-clock check-clock-bad check-cells check-cells-bad check-loop check-loop-bad check-floorplan-final check-scan check-scan-bad check-xcheck clean FORCE
+	check-ci check-early check-floorplan check-floorplan-bad check-clock check-clock-bad check-cells check-cells-bad check-loop check-loop-bad check-floorplan-final check-scan check-scan-bad check-xcheck check-views check-views-bad \
+	routed-picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views
@@ -126,7 +127,8 @@ CELL_LEFS = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
 MACRO_LEFS = $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-views: $(OUT)/9_final.gds $(VIEWS)/algoma_rip.lef $(VIEWS)/algoma_rip_slow.lib $(VIEWS)/algoma_rip_fast.lib
+views: $(OUT)/9_final.gds $(VIEWS)/algoma_rip.lef $(VIEWS)/algoma_rip.v $(VIEWS)/algoma_rip.spef \
+	$(foreach corner,slow typical fast,$(VIEWS)/algoma_rip_$(corner).lib) $(VIEWS)/algoma_rip_func.sdc $(VIEWS)/algoma_rip_shift.sdc
 
 $(OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
@@ -141,13 +143,49 @@ $(OUT)/9_final.gds: $(OUT)/9_final.odb $(OUT)/klayout.lyt
 
 $(VIEWS)/algoma_rip.lef: $(OUT)/9_final.odb flow/views.tcl
 	VIEW=lef $(OPENROAD) -log $(LOGS)/views_lef.log flow/views.tcl > /dev/null
-$(VIEWS)/algoma_rip_%.lib: $(OUT)/9_final.odb flow/views.tcl
+$(VIEWS)/algoma_rip.v: $(OUT)/9_final.odb flow/views.tcl
+	VIEW=netlist $(OPENROAD) -log $(LOGS)/views_netlist.log flow/views.tcl > /dev/null
+$(VIEWS)/algoma_rip_%.lib: $(OUT)/9_final.odb $(VIEWS)/algoma_rip.spef flow/views.tcl constraints/func.sdc
 	VIEW=$* $(OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null
+$(VIEWS)/algoma_rip_%.sdc: $(OUT)/9_final.odb $(VIEWS)/algoma_rip.spef flow/views.tcl constraints/%.sdc
+	VIEW=$* $(OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null
+
+# the slow and fast Liberty against STA of the final database, and the LEF's pins against the GDS, the floorplan
+# and every Liberty; VIEWS_TOLERANCE_PS sets another bar
+check-views: $(OUT)/9_final.odb $(OUT)/9_final.gds $(VIEWS)/algoma_rip.spef $(VIEWS)/algoma_rip.lef \
+	$(foreach corner,slow typical fast,$(VIEWS)/algoma_rip_$(corner).lib)
+	ODB=$< SPEF=$(VIEWS)/algoma_rip.spef LIB=$(VIEWS)/algoma_rip_slow.lib CORNER=slow $(OPENROAD) \
+	  -log $(LOGS)/check_views_slow.log scripts/check_views.tcl > /dev/null \
+	  || { grep -E "^FAIL|Error" $(LOGS)/check_views_slow.log; exit 1; }
+	@grep -E "^(ok|VIEWS)" $(LOGS)/check_views_slow.log
+	ODB=$< SPEF=$(VIEWS)/algoma_rip.spef LIB=$(VIEWS)/algoma_rip_fast.lib CORNER=fast $(OPENROAD) \
+	  -log $(LOGS)/check_views_fast.log scripts/check_views.tcl > /dev/null \
+	  || { grep -E "^FAIL|Error" $(LOGS)/check_views_fast.log; exit 1; }
+	@grep -E "^(ok|VIEWS)" $(LOGS)/check_views_fast.log
+	$(PYTHON_EXE) scripts/check_view_pins.py $(VIEWS)/algoma_rip.lef $(OUT)/9_final.gds --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach corner,slow typical fast,--lib $(VIEWS)/algoma_rip_$(corner).lib)
+
+# the checks must fail on a Liberty with one setup value changed and on a LEF with two pins moved
+check-views-bad: $(OUT)/9_final.odb $(OUT)/9_final.gds $(VIEWS)/algoma_rip.spef $(VIEWS)/algoma_rip.lef $(VIEWS)/algoma_rip_slow.lib
+	@mkdir -p $(OUT)/views_bad
+	sed -f tests/cases/views_setup_changed.sed $(VIEWS)/algoma_rip_slow.lib > $(OUT)/views_bad/algoma_rip_slow.lib
+	sed -f tests/cases/views_pins_moved.sed $(VIEWS)/algoma_rip.lef > $(OUT)/views_bad/algoma_rip.lef
+	@if cmp -s $(VIEWS)/algoma_rip_slow.lib $(OUT)/views_bad/algoma_rip_slow.lib || cmp -s $(VIEWS)/algoma_rip.lef $(OUT)/views_bad/algoma_rip.lef; then \
+	  echo "a bad case changed nothing in its view"; exit 1; fi
+	@if ODB=$< SPEF=$(VIEWS)/algoma_rip.spef LIB=$(OUT)/views_bad/algoma_rip_slow.lib CORNER=slow $(OPENROAD) \
+	  -log $(LOGS)/check_views_bad.log scripts/check_views.tcl > /dev/null; then \
+	  echo "check_views passed a Liberty with a changed setup value"; exit 1; fi
+	@grep -q "^FAIL setup pt_tvalid rise" $(LOGS)/check_views_bad.log
+	@if $(PYTHON_EXE) scripts/check_view_pins.py $(OUT)/views_bad/algoma_rip.lef $(OUT)/9_final.gds \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt > $(LOGS)/check_view_pins_bad.log; then \
+	  echo "check_view_pins passed a LEF with moved pins"; exit 1; fi
+	@grep -q "^FAIL pin_gds" $(LOGS)/check_view_pins_bad.log && grep -q "^FAIL pin_side" $(LOGS)/check_view_pins_bad.log
+	@echo "check_views failed the changed setup value and the moved pins as expected"
 
 # sign-off, then the project's own checks
 # every check runs and each failure is printed; the target fails if any did
 OWN_CHECKS = check-floorplan-final check-scan check-scan-bad check-xcheck check-clock check-clock-bad \
-	check-cells check-cells-bad check-loop check-loop-bad
+	check-cells check-cells-bad check-loop check-loop-bad check-views check-views-bad
 signoff: final views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
@@ -222,18 +260,23 @@ check-cells-bad: $(OUT)/6_cts.odb $(OUT)/2_floorplan.odb
 	@grep -q "FAIL slvt_share" $(LOGS)/check_cells_bad.log
 	@echo "cell_report failed the SLVT back end as expected"
 
-# every path through the compare-select loop at SS on the routed design; LOOP_MARGIN_PS sets another bar
+# every path through the compare-select loop at SS on the routed design, and no exception of either mode on one;
+# the shift mode is read in a session of its own first. LOOP_MARGIN_PS sets another bar
 check-loop: $(OUT)/9_final.odb $(OUT)/views/algoma_rip.spef
+	ODB=$< LOOP_MODE=shift $(OPENROAD) -log $(LOGS)/check_loop_shift.log scripts/check_loop.tcl > /dev/null \
+	  || { grep -E "^FAIL|Error" $(LOGS)/check_loop_shift.log; exit 1; }
 	ODB=$< SPEF=$(OUT)/views/algoma_rip.spef $(OPENROAD) -log $(LOGS)/check_loop.log scripts/check_loop.tcl > /dev/null \
 	  || { grep -E "^FAIL|Error" $(LOGS)/check_loop.log; exit 1; }
+	cp $(OUT)/reports/loop_paths.rpt doc/loop_report.txt
 	@grep -E "^LOOP" $(LOGS)/check_loop.log
 
-# the check must fail when asked for a full period of slack
+# the check must fail when asked for a full period of slack, and on a multicycle path from loop registers
 check-loop-bad: $(OUT)/9_final.odb $(OUT)/views/algoma_rip.spef
-	@if ODB=$< SPEF=$(OUT)/views/algoma_rip.spef LOOP_MARGIN_PS=937.5 $(OPENROAD) -log $(LOGS)/check_loop_bad.log scripts/check_loop.tcl > /dev/null; then \
-	  echo "check_loop passed a bar of one period"; exit 1; fi
-	@grep -q "FAIL loop: worst slack" $(LOGS)/check_loop_bad.log
-	@echo "check_loop failed the bar of one period as expected"
+	@if ODB=$< SPEF=$(OUT)/views/algoma_rip.spef LOOP_MARGIN_PS=937.5 CASE=tests/cases/loop_multicycle.tcl \
+	  LOOP_REPORT=$(OUT)/reports/loop_paths_bad.rpt $(OPENROAD) -log $(LOGS)/check_loop_bad.log scripts/check_loop.tcl > /dev/null; then \
+	  echo "check_loop passed a bar of one period and a multicycle path"; exit 1; fi
+	@grep -q "FAIL loop: worst slack" $(LOGS)/check_loop_bad.log && grep -q "FAIL loop: exceptions of func" $(LOGS)/check_loop_bad.log
+	@echo "check_loop failed the bar of one period and the multicycle path as expected"
 
 $(OUT)/views/algoma_rip.spef: $(OUT)/9_final.odb ;
 $(OUT)/7_route.spef: $(OUT)/7_route.odb ;
@@ -242,6 +285,11 @@ $(OUT)/7_route.spef: $(OUT)/7_route.odb ;
 picture: $(OUT)/4_gplace.odb scripts/layout_picture.py
 	ODB=$< DEF=$(OUT)/4_gplace.def $(OPENROAD) -log $(LOGS)/write_def.log flow/write_def.tcl > /dev/null
 	python3 scripts/layout_picture.py $(OUT)/4_gplace.def doc/placement.png
+
+# routed picture for the README, coloured by unit; CAPTION names the run
+CAPTION ?=
+routed-picture: $(OUT)/9_final.odb scripts/routed_picture.py
+	$(PYTHON_EXE) scripts/routed_picture.py $(OUT)/9_final.def doc/routed.png "$(CAPTION)"
 
 clean:
 	rm -rf $(OUT) build/signoff/algoma_rip build/signoff/algoma_rip.early
