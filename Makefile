@@ -182,13 +182,13 @@ check-views-bad: $(OUT)/9_final.odb $(OUT)/9_final.gds $(VIEWS)/algoma_rip.spef 
 	@grep -q "^FAIL pin_gds" $(LOGS)/check_view_pins_bad.log && grep -q "^FAIL pin_side" $(LOGS)/check_view_pins_bad.log
 	@echo "check_views failed the changed setup value and the moved pins as expected"
 
-# sign-off, then the project's own checks
+# sign-off, recorded into runs/signoff.csv, then the project's own checks
 # every check runs and each failure is printed; the target fails if any did
 OWN_CHECKS = check-floorplan-final check-scan check-scan-bad check-xcheck check-clock check-clock-bad \
 	check-cells check-cells-bad check-loop check-loop-bad check-views check-views-bad
 signoff: final views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 

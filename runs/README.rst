@@ -3,7 +3,8 @@ Runs
 
 Each run that decided something has a record in this folder. Figures are
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and ideal clocks unless
-a record says otherwise. The RTL was frozen at commit 7c29055 (run r5).
+a record says otherwise. The RTL was frozen at commit 7c29055 (run r5) and,
+at two columns, again at commit 6ca99aa (run r12).
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +108,21 @@ a record says otherwise. The RTL was frozen at commit 7c29055 (run r5).
      - 0
      - 0 router violations; drc and lvs pass
      - 16,872 with macros, 58%
+   * - r11 two columns, stage by stage
+     - 6ca99aa (RTL), 13c057c (flow)
+     - global route, stopped
+     - 5.1
+     - 0
+     - 10.2
+     - 0 (global route)
+     - not routed
+     - same as r12
+   * - r12 two columns, one make signoff
+     - 13c057c
+     - GDS and sign-off from a clean clone
+     - 6.6 (sign-off)
+     - 0 (sign-off)
+     - 5.4 (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 15,539 with macros, 57.7%

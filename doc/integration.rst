@@ -1,0 +1,231 @@
+Algoma-RIP integration
+======================
+
+Algoma-RIP is hardened flat as the level ``algoma_rip``, one block for each
+lidar, with no supply of its own beyond ``VDD`` and ``VSS`` and no level
+shifter. This document gives what the SoC needs to place the block, feed
+it, clock it and test it. The function and the registers are in the
+specification and the interface description (Algoma-RIP specification,
+Algoma-RIP interface). Figures named below come from the run that the README
+names as the block's current result, run r12.
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - outline
+     - 340.20 x 85.05 um (28,934 um2), a 4:1 rectangle
+   * - core
+     - 2.16 um inside each edge
+   * - signal routing
+     - M2 to M7, the clock on M4 to M7
+   * - supply
+     - M1 and M2 rails, M5 to M7 straps, an M8 and M9 mesh
+   * - pins
+     - M4 on the west edge, M5 on the north and south edges, supplies on M9
+   * - obstruction
+     - M1 to M9 over the block, as the LEF gives
+
+The macros have no layout of their own in the kit, so their cells are empty
+in the GDS and must be merged from the SoC's memory views.
+
+Pins
+----
+
+Pins lie in bands of the core width (335.88 um, from x = 2.16 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``core_clk``
+     - west
+     - M4
+     - within 2.5 um of the middle (y = 42.5)
+   * - ``core_rst_n``, ``fab_clk``, ``fab_rst_n``, ``scan_*``
+     - west
+     - M4
+     - anywhere on the edge
+   * - ``pt_*``
+     - north
+     - M5
+     - x = 35.75 to 119.72
+   * - ``ahb_*``
+     - south
+     - M5
+     - x = 2.16 to 35.75
+   * - ``px_*``
+     - south
+     - M5
+     - x = 119.72 to 193.61
+
+The LEF view gives every pin's exact place. ``make check-views`` compares
+them with the GDS and with these edges and layers.
+
+Supplies
+--------
+
+The supply pins are the M9 straps, 1.6 um wide, one ``VDD`` and one ``VSS``
+strap in each 5.4 um pitch across the whole width. M8 under them runs the
+same way, so the SoC's bumps or its own M9 must feed the straps from above.
+The block was analysed under bumps every 21.6 um along its length, supplies
+alternating, in two rows 43.6 um apart about the middle, each bump a 14 um
+pad that feeds the straps of its supply lying under it. Under those feeds
+the static drop inside the block is 1.30% on ``VDD`` and 1.13% on ``VSS`` at
+61.4 mW (typical corner, activity from the workload run). That drop is the block's share of the
+SoC's budget, since drops add in a hierarchy: the SoC's grid and bumps come
+on top. A feed at one point of one strap gave about 2% in an earlier run, so
+the bumps should cover several straps each.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Mean arrival at SS
+     - Mean arrival at FF
+   * - ``core_clk``
+     - 937.5 ps
+     - 321.8 ps
+     - 221.2 ps
+   * - ``fab_clk``
+     - 2,500 ps
+     - 82.2 ps
+     - 56.9 ps
+
+The mean arrival is taken over the registers, as sign-off reports it. The
+latest ``core_clk`` register is reached 384.0 ps after the pin at SS, and
+registers that share a path lie within 26.8 ps of each other.
+
+``core_clk`` and ``fab_clk`` are asynchronous to each other and every
+crossing between them goes through a two-flop synchroniser, so the SoC must
+not balance them or time paths between them. Port budgets are measured from
+the mean arrival of the registers that face the ports, not from the clock
+pin, and the Liberty views give each arc from the clock pin with the
+insertion included. Scan shift runs both clocks at 10 ns.
+
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` are asynchronous, active low, and each must
+be held low for at least 40 ns (16 ``fab_clk`` cycles). Either may be
+asserted alone. A core reset clears the ring, the network, the kNN, the
+counters and the configuration, keeps the weights, and pulls ``pt_tready``
+and ``px_tvalid`` low from the first core edge after it is synchronised, so
+an output packet is cut short. The NoC port that takes ``px_`` must therefore
+be reset with the core. A fabric reset alone ends any pending AHB data phase
+with ERROR after release. With ``scan_mode`` high the reset pins bypass
+their synchronisers and must be driven in step with the shift clock.
+
+Port budgets
+------------
+
+Each budget is the external part of the period, at SS, against the mean
+arrival of the block's registers on that clock. The outputs are timed into
+10 fF (4 fF on ``pt_tready``), and the inputs are driven by a
+``BUFx4_ASAP7_75t_L`` in the sign-off constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input delay (max)
+     - Output delay (max)
+   * - point stream ``pt_*``
+     - ``core_clk``
+     - 375 ps
+     - 375 ps (``pt_tready``)
+   * - pixel stream ``px_*``
+     - ``core_clk``
+     - 470 ps (``px_tready``)
+     - 470 ps
+   * - AHB-Lite ``ahb_*``
+     - ``fab_clk``
+     - 1,250 ps
+     - 1,250 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+     - ``core_clk`` (chain 7 on ``fab_clk``)
+     - 300 ps
+     - 300 ps
+
+Minimum delays are 0 on every port, so hold is met inside the block for any
+external path of positive delay.
+
+Scan
+----
+
+Scan is mux-D with eight chains, inverted along the chain since the scan
+flop has only ``QN``. ``scan_en`` high shifts and also opens every clock
+gate. ``scan_mode`` high bypasses the reset synchronisers, which are the
+only registers outside the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+   * - 0 to 5
+     - ``core_clk``
+     - 1,610 each
+   * - 6
+     - ``core_clk``
+     - 1,609
+   * - 7
+     - ``fab_clk``
+     - 101
+
+A full shift therefore takes 1,610 cycles. ``make check-scan`` shifts a
+pattern through every chain of the final netlist in simulation.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the final database, each
+Liberty corner in an openroad session of its own so that no corner's delays
+leak into another's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File (under ``build/algoma_rip``)
+   * - layout
+     - ``9_final.gds``
+   * - abstract
+     - ``views/algoma_rip.lef``
+   * - timing at SS, TT and FF
+     - ``views/algoma_rip_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - netlist
+     - ``views/algoma_rip.v``
+   * - parasitics
+     - ``views/algoma_rip.spef``
+   * - constraints of both modes
+     - ``views/algoma_rip_func.sdc``, ``views/algoma_rip_shift.sdc``
+
+The Liberty views are written from the functional constraints with no
+driving cell and no load on any port, so every arc is the block's own. Each
+input has a 15 ps edge in their place, about what the sign-off driver gives
+at SS. ``make check-views`` compares one input setup arc, one output arc and
+the clock insertion of the slow and fast views with STA of the same
+database, within 2 ps.
+
+Estimates
+---------
+
+The kit gives the memories a typical view only. Every timing figure that
+passes through a macro therefore rests on that view with a 10% derate at
+each corner, and the macros' supply currents are the typical view's. The
+block's leakage at SS is about seven times its typical value, which the
+power figure above does not include.
