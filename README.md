@@ -5,155 +5,184 @@ automotive lidar SoC. It takes the point stream of one 64-beam lidar on a
 64-bit AXI4-Stream, projects each point into a 64-row image, keeps the
 nearest return of each pixel in a z-buffer ring of 16 columns, labels every
 pixel with a small INT8 network (three 3x3 layers and a class layer on a
-four-column array), refines the label by a kNN vote over a 5x5 window, and
+two-column array), refines the label by a kNN vote over a 5x5 window, and
 sends depth and labels per pixel on a second AXI4-Stream. An AHB-Lite
 subordinate on the fabric clock holds the configuration, status and
 weights. The block is hardened flat in ASAP7 at 937.5 ps (1.067 GHz) as the
 level `algoma_rip`, with seven SRAM macros.
 
-![Routed layout of run r10](doc/routed.png)
+![Routed layout of run r12](doc/routed.png)
 
-Routed layout of run r10 (353.16 x 88.29 um), from the GDS.
+Routed layout of run r12 (340.20 x 85.05 um), drawn from its final DEF by
+`scripts/routed_picture.py`, cells coloured by unit.
 
-The block is **not signed off**. The RTL is frozen at commit 7c29055 with
-the outline fixed. Run r10 took it from synthesis to GDS with no router
-violations, and `signoff run signoff/algoma_rip.toml --record` ran on that
-database in one process. Setup misses by 10.9 ps at one endpoint, the
-enable of the weight memory's input clock gate. Every path through the
-compare-select loop is positive, hold is met at every corner and in both
-modes, and the static IR drop is under 2% on both rails. The other open
-items are listed below. `doc/placement.png` shows the placement by unit
-(run r5).
+The block is **not signed off**. Run r12 is `make signoff` at commit
+13c057c in a clean clone with an empty build folder. Setup and hold are met
+at every corner in both modes, every path through the compare-select loop
+is positive, the static IR drop is 1.30% on VDD and 1.13% on VSS, and
+routing, DRC and LVS are clean. Three items stay open, each in
+`signoff/pending`: the clock-pin slew at TT at five pins, the slew of one
+signal pin at SS, and the clock insertion of 384 ps against the plan's 350
+(record in `runs/r12_two_columns_make_signoff.rst`).
 
 ## Targets and results
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| core clock setup at SS, routed | 937.5 ps, slack >= 0 | -10.9 ps at one endpoint, a clock-gate enable (sign-off, func) | r10 |
-| hold at FF, routed | slack >= 0 | met in `func` and `shift` at SS, TT and FF (sign-off) | r10 |
-| forwarding loop, every path positive at SS, routed | no exception | +1.1 ps worst over 276 registers (`scripts/check_loop.tcl`) | r10 |
-| placed setup at SS | within 5% of the period | +5.9 ps | r10 |
-| point throughput | at most 1000 cycles per 1000 points | 1000 | bench `test=workload`, 7c29055 |
-| column time | at most 26,000 cycles | 4,161 | bench `test=workload`, 7c29055 |
-| size | about 50,000 placed cells | 85,121 at synthesis, 94,143 routed | r10 |
-| outline | 4:1 at 53% starting utilisation | 353.16 x 88.29 um at 52.85%, frozen | r10, 7c29055 |
-| SLVT share | at most 25% of cells | 2.12% | r10 |
-| clock insertion at SS | under 350 ps | 371.2 ps routed | r10 |
-| skew between registers that share a path | under 50 ps | 34.7 ps routed | r10 |
-| port registers against the mean arrival | within 30 ps | 5.3 ps routed | r10 |
-| routing, DRC, LVS | clean | no router violations; sign-off passes routing, drc and lvs, the kit has no antenna rules | r10 |
-| static IR drop | at most 2% per rail | 1.59% on VDD, 1.47% on VSS, at 65.3 mW | r10 |
-| coverage | 90% of lines and branches | 100% and 100% | signoff coverage, r10 |
-| mutants | 26 of 30, 14 of 20 | pass, four survivors with no effect at the ports | signoff mutants, r10 |
-
-Run r10 is RTL 7c29055, synthesis of commit d0371fd and the flow of commit
-706ff5f, with `ECO=0` (the routed database goes to the threshold swaps
-unchanged).
+| core clock setup at SS, routed | 937.5 ps, slack >= 0 | +6.6 ps (sign-off, func) | r12, 13c057c |
+| hold at FF, routed | slack >= 0 | +5.4 ps in `func` and `shift` (sign-off) | r12, 13c057c |
+| forwarding loop, every path positive at SS, routed | no exception | +8.0 ps worst over 276 registers (flow's loop report) | r12, 13c057c |
+| placed setup at SS | within 5% of the period | +6.6 ps | r12, 13c057c |
+| point throughput | at most 1000 cycles per 1000 points | 1000 | bench `test=workload`, r12 |
+| column time | at most 26,000 cycles | 8,192 | bench `test=workload`, r12 |
+| size | planned 75,723 cells at synthesis (specification, Planned size) | 75,716 at synthesis, 84,409 placed and routed | r12 |
+| outline | 4:1 at 53% starting utilisation | 340.20 x 85.05 um at 52.8%, frozen | r12, 6ca99aa |
+| SLVT share | at most 25% of cells | 2.73% of 84,409 cells (`scripts/cell_report.tcl`) | r12 |
+| clock insertion at SS | under 350 ps | 384.0 ps to the latest register, open (`scripts/clock_report.tcl`); sign-off's arrival figure 321.8 ps | r12 |
+| skew between registers that share a path | under 50 ps | 26.8 ps | r12 |
+| port registers against the mean arrival | within 30 ps | 11.2 ps | r12 |
+| clock-pin slew | 60 ps at TT | 71.1 ps at 5 of 11,374 pins, open | r12 |
+| slew | 320 ps at SS | 327.2 ps at one pin, open | r12 |
+| routing, DRC, LVS | clean | no router violations, sign-off drc and lvs pass; the kit has no antenna rules | r12 |
+| static IR drop | at most 2% per rail | 1.30% on VDD, 1.13% on VSS, at 61.4 mW | r12 |
+| coverage | 90% of lines and branches | 100% and 100% | r12 |
+| mutants | 26 of 30, 14 of 20 | 96.7% of all, 90% of control; three survivors, none seen at the ports | r12 |
 
 ## Sign-off run
 
-`signoff run signoff/algoma_rip.toml --record` on the final database of
-run r10, in one process. `runs/signoff.csv` holds its figures.
+`make signoff` of run r12 ran `signoff run signoff/algoma_rip.toml` and
+then the project's own checks on the final database.
 
 | Check | Result |
 |---|---|
-| lock, design, bench, coverage, mutants, gatesim, goals | pass (1000 cycles per kpoint, 4,161 column cycles) |
-| size, structure, equiv, crossings | pass |
-| rtl | pass in the rerun: every register proved, 64 array accumulators on random runs |
-| placement, macros, grid, routing, power | pass (65.3 mW) |
-| ir | pass in the rerun: 1.59% on VDD, 1.47% on VSS |
-| drc, lvs | pass (the kit has no LVS deck; signoff traces metal to the cells' pins) |
+| design, bench, coverage, mutants, gatesim, goals | pass (1000 cycles per kpoint, 8,192 column cycles) |
+| size, structure, equiv, crossings, rtl | pass; every register proved |
+| placement, macros, grid, routing, power | pass (61.4 mW) |
+| ir | pass: 1.30% on VDD, 1.13% on VSS |
+| drc, lvs | pass (the kit has no LVS deck; sign-off traces metal to the cells' pins) |
 | corners, parasitics, sdc, constrained, exceptions | pass |
-| slack | open: setup -10.9 ps at one clock-gate enable; hold met in both modes |
-| clocks | open: clock-pin slew 92.2 ps at TT at three pins |
-| electrical | open: 43 slew misses at SS, 28 of them on the shared tie-low net |
-| antenna, frozen, rebuilt, levels, faults | not applicable |
-| record | figures written to `runs/signoff.csv` |
+| slack | setup and hold pass at every corner in both modes |
+| clocks | open: clock-pin slew 71.1 ps at TT at five pins |
+| electrical | open: one pin at 327.2 ps at SS |
+| antenna, frozen, rebuilt, levels, faults, lock | not applicable (the clone had no lock to compare) |
+| record | failed against run r10's figures, since the Makefile at 13c057c did not record |
 
-The verdict of that run was `SIGNOFF FAIL`, from the two stale pending
-rows. A second run of `--only rtl,ir,slack,clocks,electrical` with the
-current pending list, on the same database, gave rtl and ir PASS and slack,
-clocks and electrical OPEN, so every check of the block now passes or
-stands in `signoff/pending`.
+Its verdict was `SIGNOFF FAIL`, from two stale files of run r10: the
+pending row for slack, which now passes, and `runs/signoff.csv`. The
+pending list was rewritten with the two open rows and the Makefile now runs
+sign-off with `--record`. `signoff run signoff/algoma_rip.toml --record`
+was then run once more on the same database with that list, and gave
+{{VERDICT}}. `runs/signoff.csv` holds its figures.
+
+The project's own checks in the same `make signoff`:
+
+| Check | Result |
+|---|---|
+| scan shift through every chain of the final netlist (`scripts/scan_shift.sh --full`) | pass, 8 chains (1,610 x 6, 1,609, 101), 591 s; fails on swapped links |
+| four-state reset simulation (`scripts/xcheck.sh`) | pass |
+| floorplan and scan targets (`scripts/check_floorplan.tcl`) | pass |
+| clock report (`scripts/clock_report.tcl`) | fail: insertion 384.0 ps against 350; skew 26.8 ps and port registers 11.2 ps pass; fails on a late port register |
+| cell report (`scripts/cell_report.tcl`) | pass: SLVT 2.73%, starting utilisation 52.85%; fails on an SLVT back end |
+| loop report (`scripts/check_loop.tcl`) | pass: 276 registers, worst +8.0 ps; fails on a bar of one period |
+
+The view checks and the loop report with its exception check were added
+after commit 13c057c. `make views check-views check-views-bad check-loop
+check-loop-bad` at commit 398fc8e then ran on a copy of run r12's final
+database, with the views written again by the current script. The slow and
+fast Liberty agree with STA within 1.0 ps (`pt_tvalid` setup 61.4 ps,
+`px_tvalid` clock to output 698.2 ps and insertion 336.1 ps at SS, 244.7 ps
+at FF), the 244 LEF pins match the GDS and the floorplan, the bad views
+fail, and the loop report (`doc/loop_report.txt`) lists 1,395 paths with a
+worst slack of +8.0 ps and no exception of either mode on any of them. The
+clock report's 384.0 ps and the Liberty's 336.1 ps of insertion differ by
+more than the port's driving cell, which the clock report includes and the
+Liberty does not; the difference was not traced further.
 
 ## Status
 
 Closed: the specification and interface, the reference model and its
-cases, the full RTL (frozen), the self-checking testbench (twelve runs),
-coverage (100% of lines and branches, five written exclusions), the
-mutant runs, the four-state reset simulation, the constraints for `func`
-and `shift`, the eight scan chains (the shift simulation of the whole final
-netlist passes), routing with no router violations,
-the compare-select loop report, the static IR drop, hold in both modes,
-clock skew and port registers, the SLVT share and starting utilisation,
-and sign-off's rtl and equivalence checks, which prove every register
-since synthesis keeps the RTL's flop names.
+cases, the two-column RTL (frozen at 6ca99aa) with every item of the review
+of the two-column change tested (`doc/design_review.rst`), the
+self-checking testbench (twelve runs, with assertions on the requantiser's
+buffer, the tile ports, the label window and the step start), coverage,
+the mutant runs, the four-state reset simulation, the constraints for
+`func` and `shift`, the eight scan chains, routing with no router
+violations, setup and hold in both modes at every corner, the loop report,
+the static IR drop, clock skew and port registers, the SLVT share and
+starting utilisation, and sign-off's rtl and equivalence checks.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each in `signoff/pending` with its figure and cause:
 
-- setup at SS misses by 10.9 ps at one endpoint, the enable of the weight
-  memory's input clock gate (`u_backend.u_weights.u_input_gate`). The path
-  starts at the sequencer's column counter and runs through the step start,
-  all SLVT already, to a gate whose clock arrives 150 ps before the
-  register that launches it;
-- slew at SS: 43 pins over 320 ps, 28 of them (the only ones at TT and FF)
-  the inputs fed by the single `TIELOx1` that synthesis shares among all
-  constant outputs; the floorplan stage needs `repair_tie_fanout`;
-- the routed clock tree has 371.2 ps of insertion against the plan's
-  350 ps (`scripts/clock_report.tcl`);
-- clock-pin slew at TT reaches 92.2 ps against 60 at three pins around
-  ring bank 1's `read_done`.
+- clock-pin slew at TT is 71.1 ps against 60 at five leaf pins. The leaf
+  buffers need upsizing, which takes the ECO stage with new wires;
+- one signal pin at SS has 327.2 ps of slew against 320
+  (`u_control.u_bridge_core._98_/B`), which takes a buffer from the same
+  ECO stage;
+- the clock tree reaches its latest register 384.0 ps after the port at SS,
+  against the plan's 350 ps;
+- the ECO stage with new wires (`ECO=1`) is not yet converging: its
+  detailed routing of about 500 changed nets did not settle in 40 minutes
+  on run r10, and it stays off by default.
 
-The ECO stage that repairs the routed database and routes the changes
-again (`ECO=1`) works, but its detailed routing took over an hour on run
-r8's database and did not finish on run r10 in the time given. The
-threshold swaps, which change no wire, closed the loop instead (runs r9
-and r10).
+Known weaknesses, found by reading the design, by the mutant runs and by
+the runs, not yet addressed:
 
-Known weaknesses, found by reading the design and by the mutant runs, not
-yet addressed:
-
-- four mutants survive and no bench run can catch them, since none changes
+- three mutants survive and no bench run can catch them, since none changes
   anything at the ports. Each was traced cycle by cycle and simulated
   against the unmutated RTL with the port values compared every cycle over
   24 runs: a ring bank's write enable leaving reset at 1 writes zeros to
   word 0 before the clear that follows every core reset rewrites the whole
-  bank, and nothing reads the bank before that; the array's add enable
-  stuck at 1 only changes sums that the first tap of the next group
-  overwrites; `l3_end` stuck at 0 lets layer 3 work on steps after a run has
-  ended, whose results every later run rewrites before use; an idle bank's
-  read enable stuck at 1 changes read data only in cycles that no reader
-  samples;
-- the requantiser's input buffer reaches its full four groups on
-  back-to-back steps, with no stall and no margin;
-- the step start is combinational from `knn_ready` and `window_ready` and
-  fans out to about 700 registers; it is the one setup miss above;
-- `window_ready` does not check reads still in flight;
-- `COLUMNS` is 4, the planned value, though 2 would come nearer the
-  estimate of 50,000 cells; the two-column schedule is another architecture
-  and is not built (run r1);
-- the placer does not keep the planned bands: control gathers in the
-  middle of the die and the kNN is split (runs r3 and r5);
-- the compare-select loop loses about 85 ps between global and detailed
-  routing (runs r8 and r10), so repair at global route cannot be trusted
-  for it;
-- the hand-off Liberty views are written with the SDC's driving cell on
-  the clock ports, which adds that cell's delay to every arc.
+  bank, and nothing reads the bank before that; `l3_end` stuck at 0 lets
+  layer 3 work on steps after a run has ended, whose results every later
+  run rewrites before use; an idle bank's read enable stuck at 1 changes
+  read data only in cycles that no reader samples;
+- the compare-select loop loses about 58 ps between global and detailed
+  routing (85 ps in runs r8 and r10) and is closed by threshold swaps after
+  routing. The cause is an overfull loop region and the merged word driven
+  across both bank channels by one gate; the fixes are tried at placement
+  and global routing but not yet in the flow (run r12's record);
+- the kNN's depth window and select are placed west of the ring banks and
+  its label window in the middle of the die, with the configuration
+  registers beside it. Every unit had positive slack at placement, so no
+  region holds them (run r12);
+- the planned size (75,723 cells) is half again the requirements' estimate
+  of about 50,000, and the locked limit on cells is 100,000;
+- the Liberty views take a 15 ps input edge in place of the sign-off
+  driver, and the TT view's timing is not compared with STA.
 
 ## RTL freeze
 
-The RTL is frozen at commit 7c29055. Its synthesised netlist with scan
-(85,140 cells, 11,728 scan flops) fixes the outline: a 4:1 die of
-353.16 x 88.29 um (31,180.5 um2) at 52.9% starting utilisation, the
-default `DIE_AREA` of the Makefile. Since commit d0371fd, synthesis maps
-register arrays word by word so that every flop keeps its RTL name; the
-netlist has 85,121 cells and 11,720 scan flops at the same utilisation. The
-last RTL changes each answer a line
-of a report (runs r4 and r5): the back end's registered run end, the
-registered end tests and `l1_seq` increments, and the per-column
-activations. Later RTL changes need a reason from a report, a review or a
-failing test.
+The RTL is frozen at commit 6ca99aa, at two columns. Its synthesised
+netlist (75,723 cells, 11,374 flip-flops) with scan fixes the outline: a
+4:1 die of 340.20 x 85.05 um (28,934 um2) at 52.8% starting utilisation,
+the default `DIE_AREA` of the Makefile and the outline in the specification.
+The first freeze (7c29055, four columns, 353.16 x 88.29 um) was reopened
+once for the changes of the review of the two-column change, each with its
+reason in `doc/design_review.rst`. Later RTL changes need a reason from a
+report, a review or a failing test.
 
+## Hand-off views
+
+`make views` builds them from the final database (`build/algoma_rip/`).
+`doc/integration.rst` gives the outline, pins, supplies, clocks, resets,
+port budgets and scan chains for the SoC.
+
+| View | File | Target |
+|---|---|---|
+| layout | `9_final.gds` | `make views` |
+| abstract | `views/algoma_rip.lef` | `make views` |
+| timing at SS, TT, FF | `views/algoma_rip_slow.lib`, `_typical.lib`, `_fast.lib` | `make views` |
+| netlist | `views/algoma_rip.v` | `make views` |
+| parasitics | `views/algoma_rip.spef` | `make final` |
+| constraints | `views/algoma_rip_func.sdc`, `views/algoma_rip_shift.sdc` | `make views` |
+
+Each Liberty corner is written in its own session from the SPEF, with no
+driving cell and no load on the ports, so every arc is the block's own.
+`make check-views` compares the slow and fast views with STA of the same
+database and the LEF's pins with the GDS. The `make signoff` of run r12
+wrote its views with the script of commit 13c057c, which still carried the
+driving cell; the views of the current script were written afterwards from
+a copy of its final database, as above.
 
 ## Build and test
 
@@ -166,20 +195,23 @@ lock,design,bench,coverage,mutants`, and the flow through global placement with 
 checks for unconstrained endpoints, unmatched constraints, macro placement
 and supplies, `signoff run --early` on the placed database, and the
 floorplan and scan check with its failing case. It took 17 minutes on a clean
-clone beside a sign-off run (commit 3fce7f8).
+clone beside a sign-off run (commit 3fce7f8, four columns).
 
 Other targets: `make synth`, `floorplan`, `grid`, `gplace`, `place`, `cts`,
 `groute`, `route`, `eco`, `swap` (a fresh extraction of the ECO's result and
 threshold swaps on it, which change no wire), `final`, `views` (GDS, LEF,
-Liberty per corner, netlist, SPEF, SDC), `picture` and `signoff`. `make signoff` runs the whole
-sign-off command and then the project's own checks, each with its failing
-case: the scan shift simulation through every chain of the final netlist
+Liberty per corner, netlist, SPEF, SDC), `picture`, `routed-picture` and
+`signoff`. `make signoff` runs the whole sign-off command with `--record`,
+so that `runs/signoff.csv` holds that run's figures, and then the project's
+own checks, each with its failing case: the scan shift simulation through every chain of the final netlist
 (`scripts/scan_shift.sh --full`), the four-state reset simulation
 (`scripts/xcheck.sh`), the floorplan and scan targets
 (`scripts/check_floorplan.tcl`), clock insertion, skew and port registers
 (`scripts/clock_report.tcl`), the SLVT share and starting utilisation
-(`scripts/cell_report.tcl`) and the compare-select loop report
-(`scripts/check_loop.tcl`). `ECO=0` passes the routed database to the
+(`scripts/cell_report.tcl`), the compare-select loop report with its check
+of both modes' exceptions (`scripts/check_loop.tcl`, which also writes
+`doc/loop_report.txt`), and the views against STA and the GDS
+(`scripts/check_views.tcl`, `scripts/check_view_pins.py`). `ECO=0` passes the routed database to the
 final stage unchanged. `scripts/power_sources.tcl` writes the bump feed
 points of `signoff/algoma_rip.toml` from a grid database. `NUM_THREADS` pins the thread count (default 8).
 Each stage saves its database under `build/algoma_rip/` and reruns only
@@ -194,11 +226,11 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review, generated loop report, pictures |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the macro models |
 | `tb/` | top-level testbench and the four-state reset bench |
 | `model/` | reference model, case generator and the model's test |
-| `tests/cases/` | generated testbench cases and the floorplan check's bad case |
+| `tests/cases/` | generated testbench cases and the bad inputs of the project's checks |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | Tcl per stage, driven by the Makefile |
 | `scripts/` | the project's own checks and the layout pictures |
