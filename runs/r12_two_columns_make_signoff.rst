@@ -115,8 +115,9 @@ are these:
 
 The pending list was then rewritten with these two rows and the slack row
 removed, and ``signoff run --record`` was run once more on the same
-database. Its verdict and figures are in the README and in
-``runs/signoff.csv``.
+database (64 minutes at ``-j 10``). It gave ``SIGNOFF OPEN``: 25 checks
+passed, clocks and electrical stood open under their rows, and record was
+not applicable while recording. ``runs/signoff.csv`` holds its figures.
 
 Worst paths at sign-off, from its timing reports::
 

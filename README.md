@@ -72,7 +72,8 @@ pending row for slack, which now passes, and `runs/signoff.csv`. The
 pending list was rewritten with the two open rows and the Makefile now runs
 sign-off with `--record`. `signoff run signoff/algoma_rip.toml --record`
 was then run once more on the same database with that list, and gave
-{{VERDICT}}. `runs/signoff.csv` holds its figures.
+`SIGNOFF OPEN`: 25 checks passed, clocks and electrical open under
+their pending rows, and record not applicable while recording. `runs/signoff.csv` holds its figures.
 
 The project's own checks in the same `make signoff`:
 
