@@ -9,8 +9,8 @@ FLOW_SDC ?= constraints/func.sdc
 # the outline frozen with the RTL at two columns: 340.20 x 85.05 um, 4:1 at 53% from the synthesised netlist with scan
 DIE_AREA ?= 0 0 340.20 85.05
 SIGNOFF_CONFIG ?= signoff/algoma_rip.toml
-# ECO=1 repairs the routed database and routes the changes again, which took over an hour in detailed
-# routing alone; by default the routed database goes to the threshold swaps unchanged (SWAP=0 skips them too)
+# ECO=1 repairs the routed database and routes the changes again, 65 minutes at 4 threads on run r10 with
+# no violations left; by default the routed database goes to the threshold swaps unchanged (SWAP=0 skips them too)
 ECO ?= 0
 SWAP ?= 1
 

@@ -75,11 +75,31 @@ foreach pin [get_pins -quiet -hierarchical */CLK] {
     }
   }
 }
+
+# a buffer grows only where the larger cell fits in place; on run r10 one moved 9 um to find room, and its
+# trunk and leaf nets were rerouted through the z-buffer compare stage
 set largest [lindex [get_lib_cells */BUFx24_ASAP7_75t_SL] 0]
+set largest_width [[[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] getWidth]
+set upsized 0
 foreach name [dict keys $clock_drivers] {
-  replace_cell [get_cells $name] $largest
+  set buffer [$block findInst $name]
+  set box [$buffer getBBox]
+  set right [expr {[$box xMin] + $largest_width}]
+  set room [expr {$right <= [[$block getCoreArea] xMax]}]
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {$inst ne $buffer && [$other xMin] < $right && [$other xMax] > [$box xMin] \
+        && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+      set room 0
+      break
+    }
+  }
+  if {$room} {
+    replace_cell [get_cells $name] $largest
+    incr upsized
+  }
 }
-utl::info FLW 63 "eco: [dict size $clock_drivers] clock buffers with slow leaves upsized"
+utl::info FLW 63 "eco: $upsized of [dict size $clock_drivers] clock buffers with slow leaves upsized in place"
 
 # sizing and buffering on the extracted design, setup first, then hold at the fast corner
 # nets that the ECO changes are timed as wire loads (EST-0027), since a placement estimate beside the SPEF
@@ -133,9 +153,36 @@ dict for {name net} $touched {
 }
 utl::info FLW 60 "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
+
+# routing passes in the router's single-step mode, whose arguments follow FlexDR::SearchRepairArgs: clip size in
+# gcells, offset, maze iterations, violation cost, marker cost, fixed-shape cost, marker decay, rip-up mode and
+# guide following. The router's own schedule sweeps the whole die in its first two passes (20 and 16 minutes
+# on 4 threads for run r10's changes), and its third stopped at a pin without access point (DRT-1231). Here
+# the first pass sweeps the die once in clips of twice the usual size, with the rip-up mode of the router's own
+# first pass, and every later pass works only around violations, at rising costs and at last off the guides.
+set passes {
+  {14 0 8 8 0 8 0.8 3 1}
+  {7 -2 8 8 32 8 0.8 0 1} {7 -4 8 8 32 8 0.8 0 1} {7 -1 8 8 32 8 0.8 0 1} {7 -3 8 8 32 8 0.8 0 1}
+  {7 -5 8 8 32 8 0.8 0 1} {7 0 8 8 32 8 0.8 0 1} {7 -6 8 8 32 8 0.8 0 1}
+  {7 -2 8 16 32 8 0.8 0 1} {7 -4 8 16 32 8 0.8 0 1} {7 -1 8 16 32 8 0.8 0 1} {7 -3 8 16 32 8 0.8 0 1}
+  {7 -5 8 32 64 8 0.8 0 1} {7 0 8 32 64 8 0.8 0 1} {7 -6 8 32 64 8 0.8 0 1} {7 -2 8 32 64 8 0.8 0 1}
+  {5 -2 8 64 128 8 0.9 0 0} {5 -1 8 64 128 8 0.9 0 0} {5 -3 8 64 128 8 0.9 0 0} {5 0 8 64 128 8 0.9 0 0}
+  {9 -4 8 64 128 8 0.9 0 0} {9 -7 8 64 128 8 0.9 0 0} {9 -1 8 128 256 8 0.9 0 0} {9 -5 8 128 256 8 0.9 0 0}
+}
 if {[dict size $touched]} {
-  detailed_route \
-    -output_drc $out/reports/8_eco_drc.rpt -drc_report_iter_step 4 -droute_end_iter 64 -verbose 1
+  detailed_route -single_step_dr -output_drc $out/reports/8_eco_drc.rpt -verbose 1
+  set pass 0
+  foreach arguments $passes {
+    drt::step_dr {*}$arguments
+    set violations [detailed_route_num_drvs]
+    utl::info FLW 69 "eco: routing pass $pass leaves $violations violations"
+    incr pass
+    if {$violations == 0} break
+  }
+  drt::step_end
+  if {$violations} {
+    utl::error FLW 70 "eco: $violations routing violations remain after $pass passes"
+  }
 }
 filler_placement [list FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL]

@@ -121,9 +121,14 @@ Open, each in `signoff/pending` with its figure and cause:
   ECO stage;
 - the clock tree reaches its latest register 384.0 ps after the port at SS,
   against the plan's 350 ps;
-- the ECO stage with new wires (`ECO=1`) is not yet converging: its
-  detailed routing of about 500 changed nets did not settle in 40 minutes
-  on run r10, and it stays off by default.
+- the ECO stage with new wires (`ECO=1`) stays off by default. Its
+  detailed routing now runs one sweep of the die and then passes around
+  the violations only, and a slow clock leaf's buffer grows only where the
+  larger cell fits in place. On run r10's database at 4 threads it reached
+  no violations in 64.6 minutes and left setup at -7.3 ps at one endpoint
+  and hold at +9.8 ps. It has not run on the two-column design, nor been
+  followed by the swaps and sign-off. It relies on the router's single-step
+  mode.
 
 Known weaknesses, found by reading the design, by the mutant runs and by
 the runs, not yet addressed:
