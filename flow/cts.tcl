@@ -8,7 +8,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3
 
-# the macros come off the tree during the build, or it balances them on a tree of their own; each goes back on the leaf of a register beside it
+# the macros come off the tree during the build, or it balances them on a tree of their own; each goes back
+# beside a register near its clock pin, and the registers are kept in order of distance to the pin
+proc clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -16,59 +20,165 @@ foreach inst [$block getInsts] {
     if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    set partner ""
-    set nearest 1e12
-    lassign [$inst getLocation] macro_x macro_y
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set partners {}
     foreach other [$net getITerms] {
       set flop [$other getInst]
-      if {![[$flop getMaster] isSequential] || [[$flop getMaster] isBlock]} continue
+      if {![[$flop getMaster] isSequential] || [[$flop getMaster] isBlock] || [clock_gate $flop]} continue
       lassign [$flop getLocation] x y
-      set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
-      if {$distance < $nearest} {
-        set nearest $distance
-        set partner $flop
-      }
+      lappend partners [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $flop]
     }
-    if {$partner eq ""} continue
-    lappend macro_clocks $iterm $partner
+    if {[llength $partners] == 0} continue
+    lappend macro_clocks $iterm [lmap partner [lrange [lsort -real -index 0 $partners] 0 15] {lindex $partner 1}]
     $iterm disconnect
   }
 }
 utl::info FLW 50 "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off the tree"
 
-# tree builder set-up: SLVT buffers, a BUFx24 root and 80 um between buffers bring the far east end of the
-# 4:1 die under 350 ps at SS, where LVT buffers at the default spacing gave 418
-set buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-clock_tree_synthesis -buf_list $buffers -root_buf BUFx24_ASAP7_75t_SL -distance_between_buffers 80 \
-  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 35 \
-  -balance_levels -obstruction_aware -apply_ndr none -repair_clock_nets
+# the clock gates in SLVT at twice the drive, since each gated tree hangs below one and the slowest of
+# them sets the insertion delay that the builder balances every other branch to
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[clock_gate $inst]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+utl::info FLW 52 "cts: $gates clock gates in [$gate_master getName]"
 
-# each macro gets a buffer of its own beside its clock pin, fed from the input of the partner's leaf buffer,
-# so that it arrives with the partner's leaf and neither loads that leaf nor waits behind it
-set macro_index 0
-foreach {iterm partner} $macro_clocks {
-  set leaf [[$partner findITerm CLK] getNet]
-  set driver ""
-  foreach other [$leaf getITerms] {
-    if {[$other isOutputSignal]} {
-      set driver [$other getInst]
+# tree builder set-up: SLVT buffers, a BUFx24 root, buffers a quarter of the core's width apart and one static
+# layer at the top of each tree
+# The spacing scales with the die: 80 um on this 353 um die beat both the default and 100 um in run r6.
+set core [$block getCoreArea]
+set buffer_distance [expr {round(([$core xMax] - [$core xMin]) / 4.0 / $dbu)}]
+set cluster_size 24
+set cluster_diameter 20
+set buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -buf_list $buffers -root_buf BUFx24_ASAP7_75t_SL -distance_between_buffers $buffer_distance \
+  -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+  -num_static_layers 1 -apply_ndr none -repair_clock_nets
+
+# registers left outside their cluster's diameter move to the nearest leaf on the same parent net that lies
+# within it, and a leaf may then hold a sixth more than a cluster
+# The builder fills clusters to size before it keeps them to the diameter, and a register left 38 um
+# from its leaf routed at 92 ps of slew at TT in run r10.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    $iterm connect $leaf
-    utl::warn FLW 51 "cts: [[$iterm getInst] getName] joins the leaf net [$leaf getName] directly"
+  return ""
+}
+proc pin_distance {a b} {
+  lassign [$a getAvgXY] found a_x a_y
+  lassign [$b getAvgXY] found b_x b_y
+  return [expr {abs($a_x - $b_x) + abs($a_y - $b_y)}]
+}
+proc clock_buffer {iterm} {
+  return [expr {$iterm ne "" && [string match BUF* [[[$iterm getInst] getMaster] getName]]}]
+}
+proc clock_leaf {inst} {
+  if {![string match clkbuf_* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set sink [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$sink getMaster] isSequential] && ![clock_gate $sink]} {
+      return 1
+    }
+  }
+  return 0
+}
+set reach [expr {$cluster_diameter * $dbu}]
+set leaf_limit [expr {$cluster_size + $cluster_size / 6}]
+set moved 0
+set left 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_of $net]
+  if {![clock_buffer $driver] || ![clock_leaf [$driver getInst]]} continue
+  set siblings {}
+  foreach iterm [[[[$driver getInst] findITerm A] getNet] getITerms] {
+    set other [$iterm getInst]
+    if {![$iterm isInputSignal] || $other eq [$driver getInst] || ![clock_leaf $other]} continue
+    lappend siblings [$other findITerm Y]
+  }
+  foreach sink [$net getITerms] {
+    set flop [$sink getInst]
+    if {![$sink isInputSignal] || ![[$flop getMaster] isSequential] || [clock_gate $flop]} continue
+    set nearest [pin_distance $sink $driver]
+    if {$nearest <= $reach} continue
+    set best ""
+    foreach sibling $siblings {
+      set distance [pin_distance $sink $sibling]
+      if {$distance < $nearest && [llength [[$sibling getNet] getITerms]] <= $leaf_limit} {
+        set nearest $distance
+        set best $sibling
+      }
+    }
+    if {$best eq "" || $nearest > $reach} {
+      incr left
+      continue
+    }
+    $sink disconnect
+    $sink connect [$best getNet]
+    incr moved
+  }
+}
+utl::info FLW 53 "cts: $moved registers moved to a nearer leaf, $left left over $cluster_diameter um from theirs"
+
+# each macro gets a buffer of its own beside its clock pin, in place of a leaf buffer, so that it arrives
+# with the nearest register's leaf and loads no leaf
+# The macros that share a leaf's input net hang on a copy of that net's driver, placed beside it, since six
+# macro buffers on one such net slowed each leaf on it by 10 ps.
+set groups {}
+foreach {iterm partners} $macro_clocks {
+  set leaf ""
+  foreach partner $partners {
+    set leaf [driver_of [[$partner findITerm CLK] getNet]]
+    if {[clock_buffer $leaf]} break
+    set leaf ""
+  }
+  if {$leaf eq ""} {
+    set net [[[lindex $partners 0] findITerm CLK] getNet]
+    $iterm connect $net
+    utl::warn FLW 51 "cts: [[$iterm getInst] getName] joins the leaf net [$net getName] directly"
     continue
   }
-  set buffer [odb::dbInst_create $block [$driver getMaster] macro_clock_buffer_$macro_index]
-  set net [odb::dbNet_create $block macro_clock_$macro_index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  set pin [$iterm getBBox]
-  $buffer setLocation [expr {[$pin xMin] - 3 * $dbu}] [$pin yMin]
-  $buffer setPlacementStatus PLACED
-  incr macro_index
+  dict lappend groups [[[[$leaf getInst] findITerm A] getNet] getName] [list $iterm $leaf]
+}
+proc place_beside {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+set macro_index 0
+dict for {feed members} $groups {
+  set feed [$block findNet $feed]
+  set branch [driver_of $feed]
+  if {[clock_buffer $branch]} {
+    set branch_buffer [odb::dbInst_create $block [[$branch getInst] getMaster] macro_clock_branch_$macro_index]
+    [$branch_buffer findITerm A] connect [[[$branch getInst] findITerm A] getNet]
+    set feed [odb::dbNet_create $block macro_clock_branch_net_$macro_index]
+    $feed setSigType CLOCK
+    [$branch_buffer findITerm Y] connect $feed
+    place_beside $branch_buffer {*}[[$branch getInst] getLocation]
+  }
+  foreach member $members {
+    lassign $member iterm leaf
+    set buffer [odb::dbInst_create $block [[$leaf getInst] getMaster] macro_clock_buffer_$macro_index]
+    set net [odb::dbNet_create $block macro_clock_$macro_index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    set pin [$iterm getBBox]
+    place_beside $buffer [expr {[$pin xMin] - 3 * $dbu}] [$pin yMin]
+    incr macro_index
+  }
 }
 set_placement_padding -global -left 1 -right 1
 detailed_placement

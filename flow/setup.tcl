@@ -90,7 +90,7 @@ proc repair_scan_hold {prefix margin} {
     set slack [get_property $pin slack_min]
     if {$slack eq "" || $slack >= $margin} continue
     insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name ${prefix}_scan_hold_$index \
-      -net_name ${prefix}_scan_hold_$index
+      -net_name ${prefix}_scan_hold_net_$index
     incr index
   }
   utl::info FLW 64 "$prefix: $index scan inputs given a delay cell"
