@@ -25,7 +25,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(D
 SETUP = flow/setup.tcl
 REPORTS = flow/report_loop.tcl flow/report_units.tcl
 
-.PHONY: all ci model-test bench-signoff picture synth floorplan grid gplace place cts groute route eco swap final views signoff ci-flow \
+.PHONY: all ci model-test bench-signoff workload workload-case workload-bad picture synth floorplan grid gplace place cts groute route eco swap final views signoff ci-flow \
 	check-ci check-early check-floorplan check-floorplan-bad check-clock check-clock-bad check-cells check-cells-bad check-loop check-loop-bad check-floorplan-final check-scan check-scan-bad check-xcheck check-views check-views-bad \
 	routed-picture clean FORCE
 .DELETE_ON_ERROR:
@@ -82,6 +82,43 @@ model-test:
 
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/signoff
+
+# sustained workload, outside CI: the bench's workload case and the longer workload_long at the core period
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
+WORKLOAD = build/workload
+WORKLOAD_SIM = $(WORKLOAD)/obj/Valgoma_rip_tb
+
+# the RTL instantiates the kit's clock gate, so tb/icg_model.sv stands in for it
+$(WORKLOAD_SIM): $(RTL_FILES) $(BENCH_FILES) tb/icg_model.sv
+	@mkdir -p $(WORKLOAD) $(TMPDIR)
+	nice verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module algoma_rip_tb \
+	  -j 4 -O2 --Mdir $(WORKLOAD)/obj $^ > $(WORKLOAD)/build.log 2>&1 || { tail -30 $(WORKLOAD)/build.log; exit 1; }
+
+# one run of WORKLOAD_CASE; the simulator exits 0 after a failure too, so a run passes only on BENCH PASS
+# and both figures
+WORKLOAD_CASE ?= workload
+WORKLOAD_LOG = $(WORKLOAD)/$(notdir $(WORKLOAD_CASE)).log
+workload-case: $(WORKLOAD_SIM)
+	timeout 1800 nice $(WORKLOAD_SIM) +test=workload +case=$(WORKLOAD_CASE) +period_ns=0.9375 > $(WORKLOAD_LOG) 2>&1 \
+	  || { tail -20 $(WORKLOAD_LOG); exit 1; }
+	@grep -q "^BENCH PASS" $(WORKLOAD_LOG) || { grep "BENCH FAIL" $(WORKLOAD_LOG) | head -10; exit 1; }
+	@grep -q "^FIGURE point_cycles_per_kpoint " $(WORKLOAD_LOG) && grep -q "^FIGURE column_cycles " $(WORKLOAD_LOG) \
+	  || { echo "$(WORKLOAD_CASE): a FIGURE line is missing"; exit 1; }
+	@grep -E "^(case |workload: |FIGURE )|finish at" $(WORKLOAD_LOG)
+
+workload: $(WORKLOAD_SIM)
+	$(MAKE) --no-print-directory workload-case WORKLOAD_CASE=workload
+	$(MAKE) --no-print-directory workload-case WORKLOAD_CASE=workload_long
+
+# the long run must fail on an expected pixel list with one beat changed; the bench reads cases
+# under tests/cases/, so the changed copy in the build folder is named relative to it
+workload-bad: $(WORKLOAD_SIM)
+	python3 scripts/workload_bad_case.py tests/cases/workload_long $(WORKLOAD)/workload_long_bad 6000
+	@if $(MAKE) --no-print-directory workload-case WORKLOAD_CASE=../../$(WORKLOAD)/workload_long_bad \
+	  > $(WORKLOAD)/workload_long_bad.out 2>&1; then echo "workload-case passed a changed pixel beat"; exit 1; fi
+	@grep "pixel beat 6000 at core cycle" $(WORKLOAD)/workload_long_bad.log
+	@grep -q "workload: 1 of 8192 pixel beats mismatched" $(WORKLOAD)/workload_long_bad.log
+	@echo "workload-case failed the changed pixel beat as expected"
 
 # stages
 $(OUT)/1_synth.v: $(STAMPS)/synth.sha

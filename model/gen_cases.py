@@ -72,7 +72,8 @@ def scene(rng, width):
             for row in range(first_row, min(ROWS, first_row + rng.randint(4, 16))):
                 depth[column][row] = near + rng.randint(-20, 20)
                 intensity[column][row] = max(0, min(255, reflectance + rng.randint(-30, 30)))
-                tag[column][row] = 0x20 + 0x18 * number
+                # tags repeat after ten objects to stay in a byte at large W
+                tag[column][row] = 0x20 + 0x18 * (number % 10)
     return depth, intensity, tag
 
 
@@ -417,55 +418,66 @@ def basic():
     return config, stream, stream.stop_after(0.5), "random points over all beams, dual returns, range 0"
 
 
-def workload():
-    rng = random.Random(202)
-    width = 16
+def workload_stream(seed, width, revolutions):
+    rng = random.Random(seed)
     config = Config(col_scale=width, close_dist=2, knn_cutoff=256, class_count=12)
     # beams 60 to 63 share rows with four other beams, to give four points on one pixel
     shared = {60: 7, 61: 20, 62: 33, 63: 46}
     config.row_table = [63 - beam for beam in range(60)] + [63 - shared[beam] for beam in range(60, 64)]
     stream = Stream(rng, width)
     stream.synchronise(4)
-    view = scene(rng, width)
 
-    for column in range(width):
-        groups = []
-        single = [beam for beam in range(60) if beam not in shared.values()]
-        for beam, partner in shared.items():
-            groups.append([partner, partner, beam, beam])
-        pairs = {}
-        for beam in single:
-            pairs.setdefault(config.row_table[beam] // 2, []).append(beam)
-        for beams in pairs.values():
-            if len(beams) == 2 and rng.random() < 0.6:
-                groups.append([beams[0], beams[0], beams[1], beams[1]])
-            else:
-                groups += [[beam, beam] for beam in beams]
-        rng.shuffle(groups)
-        # a few bursts split, so the last return arrives three points later
-        for group_index in range(0, len(groups) - 1, 7):
-            group = groups[group_index]
-            if len(group) == 4:
-                groups[group_index + 1].insert(2, group.pop())
+    for revolution in range(revolutions):
+        view = scene(rng, width)
+        for column in range(width):
+            groups = []
+            single = [beam for beam in range(60) if beam not in shared.values()]
+            for beam, partner in shared.items():
+                groups.append([partner, partner, beam, beam])
+            pairs = {}
+            for beam in single:
+                pairs.setdefault(config.row_table[beam] // 2, []).append(beam)
+            for beams in pairs.values():
+                if len(beams) == 2 and rng.random() < 0.6:
+                    groups.append([beams[0], beams[0], beams[1], beams[1]])
+                else:
+                    groups += [[beam, beam] for beam in beams]
+            rng.shuffle(groups)
+            # a few bursts split, so the last return arrives three points later
+            for group_index in range(0, len(groups) - 1, 7):
+                group = groups[group_index]
+                if len(group) == 4:
+                    groups[group_index + 1].insert(2, group.pop())
 
-        sequence = [beam for group in groups for beam in group]
-        assert len(sequence) == 128
-        low, high = azimuth_range(column, width)
-        azimuths = sorted(rng.randint(low, high) for _ in range(64))
-        last_depth = {}
-        for position, beam in enumerate(sequence):
-            row = config.row_table[beam]
-            azimuth = azimuths[min(63, position // 2)]
-            if row in last_depth and rng.random() < 0.5:
-                depth = last_depth[row] + rng.choice((0, 0, -rng.randint(1, 200), rng.randint(1, 2000)))
-            else:
-                depth = view[0][column][row] + rng.randint(-15, 15)
-            depth = max(1, min(0xFFFF, depth))
-            last_depth[row] = depth
-            stream.point(column, beam, depth, view[1][column][row], view[2][column][row], azimuth=azimuth)
-    stream.end_revolution()
+            sequence = [beam for group in groups for beam in group]
+            assert len(sequence) == 128
+            low, high = azimuth_range(column, width)
+            azimuths = sorted(rng.randint(low, high) for _ in range(64))
+            last_depth = {}
+            for position, beam in enumerate(sequence):
+                row = config.row_table[beam]
+                azimuth = azimuths[min(63, position // 2)]
+                if row in last_depth and rng.random() < 0.5:
+                    depth = last_depth[row] + rng.choice((0, 0, -rng.randint(1, 200), rng.randint(1, 2000)))
+                else:
+                    depth = view[0][column][row] + rng.randint(-15, 15)
+                depth = max(1, min(0xFFFF, depth))
+                last_depth[row] = depth
+                stream.point(column, beam, depth, view[1][column][row], view[2][column][row], azimuth=azimuth)
+        stream.end_revolution()
     stop = len(stream.beats) - 128
+    return config, stream, stop
+
+
+def workload():
+    config, stream, stop = workload_stream(202, 16, 1)
     return config, stream, stop, "128 points a column in azimuth order, bursts on one pixel and one word"
+
+
+def workload_long():
+    # run by make workload only, being too long for the bench's time bar
+    config, stream, stop = workload_stream(212, 64, 2)
+    return config, stream, stop, "as ``workload`` over 64 columns and two revolutions"
 
 
 def forward():
@@ -810,6 +822,7 @@ def upper_classes():
 CASE_BUILDERS = {
     "basic": basic,
     "workload": workload,
+    "workload_long": workload_long,
     "forward": forward,
     "revolution": revolution,
     "requant_knn": requant_knn,
@@ -820,7 +833,7 @@ CASE_BUILDERS = {
     "upper_classes": upper_classes,
 }
 
-RANDOM_NETWORK = {"basic", "workload", "revolution", "closedist4", "colscale1"}
+RANDOM_NETWORK = {"basic", "workload", "workload_long", "revolution", "closedist4", "colscale1"}
 
 SENSITIVE = {"requant_knn": REQUANT_RULES + KNN_RULES}
 
@@ -832,6 +845,21 @@ FAULTS = {
 
 # one label on every non-empty pixel leaves the kNN nothing to change
 ONE_LABEL = {"class_buffer"}
+
+
+def back_to_back(config, beats, first):
+    # points that follow a point of the same column on the same pixel, or on the other pixel of its word
+    same_pixel = same_word = 0
+    previous = None
+    for data, last in beats[first:]:
+        azimuth, _, _, _, beam = model.split_point(data)
+        column = (azimuth * config.col_scale) >> 16
+        row = config.row_table[beam]
+        if previous and previous[0] == column:
+            same_pixel += previous[1] == row
+            same_word += previous[1] != row and previous[1] // 2 == row // 2
+        previous = None if last else (column, row)
+    return same_pixel, same_word
 
 
 # files
@@ -892,6 +920,7 @@ def build(name):
         "counters": counters,
         "stop": stop,
         "synchronising": marks[0] + 1,
+        "back_to_back": back_to_back(config, beats, marks[0] + 1),
         "labels": len(labels),
         "histogram": sorted(filled_labels.items()),
         "empty_histogram": sorted((labels - filled_labels).items()),
@@ -979,6 +1008,7 @@ def main(names):
               f"admitted {counters['points_admitted']}, no return {counters['points_no_return']}, "
               f"late {counters['points_late']}, revolutions {counters['revolutions']}, errors {counters['errors']}, "
               f"labels {result['labels']}, refined {result['refined']}")
+        print("  back to back: {} on one pixel, {} on the other pixel of one word".format(*result["back_to_back"]))
         print("  changed by rule: " + ", ".join(f"{rule} {count}" for rule, count in result["changed"].items()))
         print("  labels of non-empty pixels: " + ", ".join(f"{label} {count}" for label, count in result["histogram"]))
         print("  labels of empty pixels: " + ", ".join(f"{label} {count}" for label, count in result["empty_histogram"]))

@@ -206,8 +206,10 @@ clone beside a sign-off run (commit 3fce7f8, four columns).
 Other targets: `make synth`, `floorplan`, `grid`, `gplace`, `place`, `cts`,
 `groute`, `route`, `eco`, `swap` (a fresh extraction of the ECO's result and
 threshold swaps on it, which change no wire), `final`, `views` (GDS, LEF,
-Liberty per corner, netlist, SPEF, SDC), `picture`, `routed-picture` and
-`signoff`. `make signoff` runs the whole sign-off command with `--record`,
+Liberty per corner, netlist, SPEF, SDC), `picture`, `routed-picture`,
+`workload` (the bench's workload case and the longer `workload_long` under
+Verilator, outside CI, record in `runs/workload_sustained.rst`, with
+`workload-bad` as its failing case) and `signoff`. `make signoff` runs the whole sign-off command with `--record`,
 so that `runs/signoff.csv` holds that run's figures, and then the project's
 own checks, each with its failing case: the scan shift simulation through every chain of the final netlist
 (`scripts/scan_shift.sh --full`), the four-state reset simulation
