@@ -145,6 +145,62 @@ foreach name $late_nets {
     dict set touched $name $net
   }
 }
+
+# new wires also for nets that the first route split at a gcell edge lying on a pin shape. Such a wire ends on
+# the pin away from its access points, and a clip with its edge on that line takes the pin in with no access
+# point inside and stops the router (DRT-1231, on a scan enable net that run r12's ECO had not touched).
+set grid [$block getGCellGrid]
+set edges_x {}
+foreach x [$grid getGridX] {
+  dict set edges_x $x 1
+}
+set edges_y {}
+foreach y [$grid getGridY] {
+  dict set edges_y $y 1
+}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set split_pins {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched [$net getName]]} continue
+  set ends {}
+  set vias {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    set point [$path cget -point]
+    lappend ends [list [$point getX] [$point getY] [[$path cget -layer] getName]]
+    while {[$paths getNextShape $path_shape]} {
+      set point [$path_shape cget -point]
+      if {[[$path_shape cget -shape] isVia]} {
+        dict set vias "[$point getX] [$point getY]" 1
+      } else {
+        lappend ends [list [$point getX] [$point getY] [[$path_shape cget -layer] getName]]
+      }
+    }
+  }
+  foreach end [lsort -unique $ends] {
+    lassign $end x y layer
+    if {!([dict exists $edges_x $x] || [dict exists $edges_y $y]) || [dict exists $vias "$x $y"]} continue
+    foreach iterm [$net getITerms] {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry pin_layer box
+        if {[$pin_layer getName] eq $layer && $x >= [$box xMin] && $x <= [$box xMax] \
+            && $y >= [$box yMin] && $y <= [$box yMax]} {
+          dict set touched [$net getName] $net
+          lappend split_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ($layer at $x $y)"
+        }
+      }
+    }
+  }
+}
+set split_pins [lsort -unique $split_pins]
+set handle [open $out/reports/8_eco_split_pins.rpt w]
+puts $handle [join $split_pins \n]
+close $handle
+utl::info FLW 71 "eco: [llength $split_pins] pins with a wire split on them at a gcell edge"
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
