@@ -4,7 +4,9 @@ Runs
 Each run that decided something has a record in this folder. Figures are
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and ideal clocks unless
 a record says otherwise. The RTL was frozen at commit 7c29055 (run r5) and,
-at two columns, again at commit 6ca99aa (run r12).
+at two columns, again at commit 6ca99aa (run r12). Run r14 is release 1.0.
+The sustained workload runs of ``make workload`` have a record of their
+own (``workload_sustained.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -126,3 +128,21 @@ at two columns, again at commit 6ca99aa (run r12).
      - 0
      - 0 router violations; drc and lvs pass
      - 15,539 with macros, 57.7%
+   * - r13 clock set-up, one make signoff
+     - 146f89f
+     - global placement, stopped in placement once r14 started from the same stage inputs
+     - -1,132.7
+     - -1,374,272
+     - -15.1
+     - not routed
+     - not routed
+     - same as r14
+   * - r14 release 1.0, one make signoff
+     - 8670937
+     - GDS and SIGNOFF PASS from a clean clone
+     - 6.3 (sign-off)
+     - 0 (sign-off)
+     - 2.0 (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 15,609 with macros, 58.0%

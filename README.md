@@ -11,93 +11,77 @@ subordinate on the fabric clock holds the configuration, status and
 weights. The block is hardened flat in ASAP7 at 937.5 ps (1.067 GHz) as the
 level `algoma_rip`, with seven SRAM macros.
 
-![Routed layout of run r12](doc/routed.png)
+![Routed layout of run r14](doc/routed.png)
 
-Routed layout of run r12 (340.20 x 85.05 um), drawn from its final DEF by
+Routed layout of run r14 (340.20 x 85.05 um), drawn from its final DEF by
 `scripts/routed_picture.py`, cells coloured by unit.
 
-The block is **not signed off**. Run r12 is `make signoff` at commit
-13c057c in a clean clone with an empty build folder. Setup and hold are met
-at every corner in both modes, every path through the compare-select loop
-is positive, the static IR drop is 1.30% on VDD and 1.13% on VSS, and
-routing, DRC and LVS are clean. Three items stay open, each in
-`signoff/pending`: the clock-pin slew at TT at five pins, the slew of one
-signal pin at SS, and the clock insertion of 384 ps against the plan's 350
-(record in `runs/r12_two_columns_make_signoff.rst`).
+Release 1.0 is commit 8670937. Run r14 is `make signoff` on that commit in
+a clean clone with an empty build folder, and sign-off gave
+`SIGNOFF PASS` for `algoma_rip`: setup and hold are met at every corner in
+both modes, clock-pin slew, slew and load are within their limits, every
+path through the compare-select loop is positive, the static IR drop is
+1.30% on VDD and 1.13% on VSS, and routing, DRC and LVS are clean. One
+target of the plan is missed: the project's clock report reaches the
+latest register 398.6 ps after the clock pin at SS, against 350 ps, so
+that script fails while every other project check passes (record in
+`runs/r14_release_make_signoff.rst`, pending row `clock_report`).
 
 ## Targets and results
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| core clock setup at SS, routed | 937.5 ps, slack >= 0 | +6.6 ps (sign-off, func) | r12, 13c057c |
-| hold at FF, routed | slack >= 0 | +5.4 ps in `func` and `shift` (sign-off) | r12, 13c057c |
-| forwarding loop, every path positive at SS, routed | no exception | +8.0 ps worst over 276 registers (flow's loop report) | r12, 13c057c |
-| placed setup at SS | within 5% of the period | +6.6 ps | r12, 13c057c |
-| point throughput | at most 1000 cycles per 1000 points | 1000 | bench `test=workload`, r12 |
-| column time | at most 26,000 cycles | 8,192 | bench `test=workload`, r12 |
-| size | planned 75,723 cells at synthesis (specification, Planned size) | 75,716 at synthesis, 84,409 placed and routed | r12 |
-| outline | 4:1 at 53% starting utilisation | 340.20 x 85.05 um at 52.8%, frozen | r12, 6ca99aa |
-| SLVT share | at most 25% of cells | 2.73% of 84,409 cells (`scripts/cell_report.tcl`) | r12 |
-| clock insertion at SS | under 350 ps | 384.0 ps to the latest register, open (`scripts/clock_report.tcl`); sign-off's arrival figure 321.8 ps | r12 |
-| skew between registers that share a path | under 50 ps | 26.8 ps | r12 |
-| port registers against the mean arrival | within 30 ps | 11.2 ps | r12 |
-| clock-pin slew | 60 ps at TT | 71.1 ps at 5 of 11,374 pins, open | r12 |
-| slew | 320 ps at SS | 327.2 ps at one pin, open | r12 |
-| routing, DRC, LVS | clean | no router violations, sign-off drc and lvs pass; the kit has no antenna rules | r12 |
-| static IR drop | at most 2% per rail | 1.30% on VDD, 1.13% on VSS, at 61.4 mW | r12 |
-| coverage | 90% of lines and branches | 100% and 100% | r12 |
-| mutants | 26 of 30, 14 of 20 | 96.7% of all, 90% of control; three survivors, none seen at the ports | r12 |
+| core clock setup at SS, routed | 937.5 ps, slack >= 0 | +6.3 ps (sign-off, func) | r14, 8670937 |
+| hold at FF, routed | slack >= 0 | +2.0 ps in `func` and `shift` (sign-off) | r14, 8670937 |
+| forwarding loop, every path positive at SS, routed | no exception | +8.0 ps worst over 276 registers (flow's loop report) | r14, 8670937 |
+| placed setup at SS | within 5% of the period | +6.6 ps | r14, 8670937 |
+| point throughput | at most 1000 cycles per 1000 points | 1000 | bench `test=workload`, r14; `make workload` |
+| column time | at most 26,000 cycles | 8,192 | bench `test=workload`, r14; `make workload` |
+| size | planned 75,723 cells at synthesis (specification, Planned size) | 75,716 at synthesis, 84,815 placed and routed | r14 |
+| outline | 4:1 at 53% starting utilisation | 340.20 x 85.05 um at 52.8%, frozen | r14, 6ca99aa |
+| SLVT share | at most 25% of cells | 2.96% of 84,815 cells (`scripts/cell_report.tcl`) | r14 |
+| clock insertion at SS | under 350 ps | 398.6 ps to the latest register, open (`scripts/clock_report.tcl`); sign-off's mean arrival 331.8 ps | r14 |
+| skew between registers that share a path | under 50 ps | 49.4 ps | r14 |
+| port registers against the mean arrival | within 30 ps | 16.1 ps (clock report); 38.9 ps in sign-off against its 46.9 | r14 |
+| clock-pin slew | 60 ps at TT | 34.9 ps | r14 |
+| slew | 320 ps at SS | 299.6 ps | r14 |
+| routing, DRC, LVS | clean | no router violations, sign-off drc and lvs pass; the kit has no antenna rules | r14 |
+| static IR drop | at most 2% per rail | 1.30% on VDD, 1.13% on VSS, at 61.8 mW | r14 |
+| coverage | 90% of lines and branches | 100% and 100% | r14 |
+| mutants | 26 of 30, 14 of 20 | 96.7% of all, 90% of control; three survivors, none seen at the ports | r14 |
 
 ## Sign-off run
 
-`make signoff` of run r12 ran `signoff run signoff/algoma_rip.toml` and
-then the project's own checks on the final database.
+`make signoff` of run r14 ran `signoff run signoff/algoma_rip.toml --record`
+and then the project's own checks on the final database. Its verdict was
+`SIGNOFF PASS algoma_rip: 27 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults, record`, and `runs/signoff.csv` holds its figures.
 
 | Check | Result |
 |---|---|
 | design, bench, coverage, mutants, gatesim, goals | pass (1000 cycles per kpoint, 8,192 column cycles) |
 | size, structure, equiv, crossings, rtl | pass; every register proved |
-| placement, macros, grid, routing, power | pass (61.4 mW) |
+| placement, macros, grid, routing, power | pass (61.8 mW) |
 | ir | pass: 1.30% on VDD, 1.13% on VSS |
 | drc, lvs | pass (the kit has no LVS deck; sign-off traces metal to the cells' pins) |
 | corners, parasitics, sdc, constrained, exceptions | pass |
 | slack | setup and hold pass at every corner in both modes |
-| clocks | open: clock-pin slew 71.1 ps at TT at five pins |
-| electrical | open: one pin at 327.2 ps at SS |
-| antenna, frozen, rebuilt, levels, faults, lock | not applicable (the clone had no lock to compare) |
-| record | failed against run r10's figures, since the Makefile at 13c057c did not record |
-
-Its verdict was `SIGNOFF FAIL`, from two stale files of run r10: the
-pending row for slack, which now passes, and `runs/signoff.csv`. The
-pending list was rewritten with the two open rows and the Makefile now runs
-sign-off with `--record`. `signoff run signoff/algoma_rip.toml --record`
-was then run once more on the same database with that list, and gave
-`SIGNOFF OPEN`: 25 checks passed, clocks and electrical open under
-their pending rows, and record not applicable while recording. `runs/signoff.csv` holds its figures.
+| clocks | pass: clock-pin slew 34.9 ps at TT, port registers 38.9 ps from the mean at SS |
+| electrical | pass: worst slew 299.6 ps at SS |
+| antenna, frozen, rebuilt, levels, faults | not applicable (no antenna rules in the kit, nothing frozen or rebuilt, no hardened block, no fault list) |
+| lock, record | not applicable (the clone had no lock to compare; record wrote its figures) |
 
 The project's own checks in the same `make signoff`:
 
 | Check | Result |
 |---|---|
-| scan shift through every chain of the final netlist (`scripts/scan_shift.sh --full`) | pass, 8 chains (1,610 x 6, 1,609, 101), 591 s; fails on swapped links |
+| scan shift through every chain of the final netlist (`scripts/scan_shift.sh --full`) | pass, 8 chains (1,610 x 6, 1,609, 101), 659 s; fails on swapped links |
 | four-state reset simulation (`scripts/xcheck.sh`) | pass |
 | floorplan and scan targets (`scripts/check_floorplan.tcl`) | pass |
-| clock report (`scripts/clock_report.tcl`) | fail: insertion 384.0 ps against 350; skew 26.8 ps and port registers 11.2 ps pass; fails on a late port register |
-| cell report (`scripts/cell_report.tcl`) | pass: SLVT 2.73%, starting utilisation 52.85%; fails on an SLVT back end |
-| loop report (`scripts/check_loop.tcl`) | pass: 276 registers, worst +8.0 ps; fails on a bar of one period |
-
-The view checks and the loop report with its exception check were added
-after commit 13c057c. `make views check-views check-views-bad check-loop
-check-loop-bad` at commit 398fc8e then ran on a copy of run r12's final
-database, with the views written again by the current script. The slow and
-fast Liberty agree with STA within 1.0 ps (`pt_tvalid` setup 61.4 ps,
-`px_tvalid` clock to output 698.2 ps and insertion 336.1 ps at SS, 244.7 ps
-at FF), the 244 LEF pins match the GDS and the floorplan, the bad views
-fail, and the loop report (`doc/loop_report.txt`) lists 1,395 paths with a
-worst slack of +8.0 ps and no exception of either mode on any of them. The
-clock report's 384.0 ps and the Liberty's 336.1 ps of insertion differ by
-more than the port's driving cell, which the clock report includes and the
-Liberty does not; the difference was not traced further.
+| clock report (`scripts/clock_report.tcl`) | fail: insertion 398.6 ps against 350; skew 49.4 ps and port registers 16.1 ps pass; fails on a late port register |
+| cell report (`scripts/cell_report.tcl`) | pass: SLVT 2.96% of 84,815 cells, starting utilisation 52.85%; fails on an SLVT back end |
+| loop report (`scripts/check_loop.tcl`) | pass: 276 registers, 1,395 paths, worst +8.0 ps, no exception of either mode; fails on a bar of one period and on a multicycle path |
+| views (`scripts/check_views.tcl`, `scripts/check_view_pins.py`) | pass: slow and fast Liberty within 0.9 ps of STA, 244 LEF pins match the GDS and the floorplan; fails on a changed setup value and moved pins |
 
 ## Status
 
@@ -106,29 +90,27 @@ cases, the two-column RTL (frozen at 6ca99aa) with every item of the review
 of the two-column change tested (`doc/design_review.rst`), the
 self-checking testbench (twelve runs, with assertions on the requantiser's
 buffer, the tile ports, the label window and the step start), coverage,
-the mutant runs, the four-state reset simulation, the constraints for
-`func` and `shift`, the eight scan chains, routing with no router
-violations, setup and hold in both modes at every corner, the loop report,
-the static IR drop, clock skew and port registers, the SLVT share and
-starting utilisation, and sign-off's rtl and equivalence checks.
+the mutant runs, the four-state reset simulation, the sustained workload
+(`make workload`), the constraints for `func` and `shift`, the eight scan
+chains, routing with no router violations, setup and hold in both modes at
+every corner, clock-pin slew and signal slew, the loop report, the static
+IR drop, clock skew and port registers, the SLVT share and starting
+utilisation, the hand-off views, and every check of sign-off (`SIGNOFF
+PASS`, run r14).
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, in `signoff/pending` with its figure and cause:
 
-- clock-pin slew at TT is 71.1 ps against 60 at five leaf pins. The leaf
-  buffers need upsizing, which takes the ECO stage with new wires;
-- one signal pin at SS has 327.2 ps of slew against 320
-  (`u_control.u_bridge_core._98_/B`), which takes a buffer from the same
-  ECO stage;
-- the clock tree reaches its latest register 384.0 ps after the port at SS,
-  against the plan's 350 ps;
-- the ECO stage with new wires (`ECO=1`) stays off by default. Its
-  detailed routing now runs one sweep of the die and then passes around
-  the violations only, and a slow clock leaf's buffer grows only where the
-  larger cell fits in place. On run r10's database at 4 threads it reached
-  no violations in 64.6 minutes and left setup at -7.3 ps at one endpoint
-  and hold at +9.8 ps. It has not run on the two-column design, nor been
-  followed by the swaps and sign-off. It relies on the router's single-step
-  mode.
+- the clock tree reaches its latest register 398.6 ps after the port at SS,
+  against the plan's 350 ps (run r14). The ungated tree waits behind three
+  delay buffers to match the gated branches and ends about 20 ps after
+  the latest gated register on the placement estimate, and the port's own
+  driver costs 52 ps into 85 um of wire. Three set-ups of the tree builder
+  did not bring it under 350 ps;
+- the ECO stage with new wires (`ECO=1`) stays off by default. It now
+  routes clean on the two-column design: on run r12's routed database it
+  rerouted 240 nets in 27.6 minutes at 6 threads with no violations left,
+  setup +13.0 ps and hold +10.3 ps on a fresh extraction (commit 52b560b,
+  after the release). It has not been followed by the swaps and sign-off.
 
 Known weaknesses, found by reading the design, by the mutant runs and by
 the runs, not yet addressed:
@@ -142,15 +124,17 @@ the runs, not yet addressed:
   layer 3 work on steps after a run has ended, whose results every later
   run rewrites before use; an idle bank's read enable stuck at 1 changes
   read data only in cycles that no reader samples;
-- the compare-select loop loses about 58 ps between global and detailed
-  routing (85 ps in runs r8 and r10) and is closed by threshold swaps after
-  routing. The cause is an overfull loop region and the merged word driven
+- the compare-select loop loses about 69 ps between global and detailed
+  routing (58 ps in run r12, 85 ps in runs r8 and r10) and is closed by
+  threshold swaps after routing. The cause is an overfull loop region and the merged word driven
   across both bank channels by one gate; the fixes are tried at placement
   and global routing but not yet in the flow (run r12's record);
 - the kNN's depth window and select are placed west of the ring banks and
   its label window in the middle of the die, with the configuration
   registers beside it. Every unit had positive slack at placement, so no
-  region holds them (run r12);
+  region holds them (runs r12 and r14);
+- hold at FF is met by 2.0 ps and the skew between registers that share a
+  path is 49.4 ps against 50 (run r14), so both have little margin;
 - the planned size (75,723 cells) is half again the requirements' estimate
   of about 50,000, and the locked limit on cells is 100,000;
 - the Liberty views take a 15 ps input edge in place of the sign-off
@@ -185,10 +169,25 @@ port budgets and scan chains for the SoC.
 Each Liberty corner is written in its own session from the SPEF, with no
 driving cell and no load on the ports, so every arc is the block's own.
 `make check-views` compares the slow and fast views with STA of the same
-database and the LEF's pins with the GDS. The `make signoff` of run r12
-wrote its views with the script of commit 13c057c, which still carried the
-driving cell; the views of the current script were written afterwards from
-a copy of its final database, as above.
+database and the LEF's pins with the GDS. In run r14 the slow view gave `pt_tvalid` setup
+17.5 ps (rise) and 44.6 ps (fall), `px_tvalid` clock to output 701.6 ps
+against STA's 702.5 ps at 10 fF, and a `core_clk` insertion of 350.6 ps
+(270.1 ps in the fast view), each as STA of the same database within 0.9
+ps. That insertion leaves out the port's driving cell, which the clock
+report's 398.6 ps includes.
+
+## Release 1.0
+
+Release 1.0 is commit 8670937, and run r14 is its `make signoff` from a
+clean clone (record in `runs/r14_release_make_signoff.rst`, figures in
+`runs/signoff.csv`). Sign-off passes every check. The block misses one
+target of the plan, the clock insertion of 398.6 ps against 350 ps, which
+the project's clock report fails and `signoff/pending` lists. The loop
+report (`doc/loop_report.txt`), the views above, the integration notes
+(`doc/integration.rst`) and the workload record
+(`runs/workload_sustained.rst`) belong to this release. Of the stages'
+inputs, the later commits change only `flow/eco.tcl` (commit 52b560b), whose
+`ECO=0` path, the default, passes the routed database on as before.
 
 ## Build and test
 
@@ -200,8 +199,9 @@ It runs the model's own test, `signoff run signoff/algoma_rip.toml --only
 lock,design,bench,coverage,mutants`, and the flow through global placement with the
 checks for unconstrained endpoints, unmatched constraints, macro placement
 and supplies, `signoff run --early` on the placed database, and the
-floorplan and scan check with its failing case. It took 17 minutes on a clean
-clone beside a sign-off run (commit 3fce7f8, four columns).
+floorplan and scan check with its failing case. It took 18 minutes (1,106 s) on a
+clean clone with an empty home folder, beside a `make signoff` (commit
+146f89f).
 
 Other targets: `make synth`, `floorplan`, `grid`, `gplace`, `place`, `cts`,
 `groute`, `route`, `eco`, `swap` (a fresh extraction of the ECO's result and
