@@ -193,9 +193,41 @@ A trim of the delay buffers was tried on run r12's placement: a delay
 buffer was removed while every register below it still arrived later than
 the mean less 25 ps. It removed four buffers ahead of 40 to 138 registers
 each, moved the mean by 0.4 ps, left the latest register where it was and
-took the loop to -20.9 ps after the tree, so it was not kept. The three
-attempts on insertion (the SLVT set-up of run r6, this set-up and the
-trim) did not bring it under 350 ps.
+took the loop to -20.9 ps after the tree, so it was not kept.
+
+After run r14, a second trim was tried on its placement: the delay buffers
+ahead of the ungated tree were removed one at a time while its latest
+register stayed within 10 ps of the latest gated one. One buffer (22.8 ps)
+went. The tree was taken through detailed routing (6 threads) and read with
+the routing stage's SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r14
+     - Ungated tree trimmed
+   * - insertion at SS, placement estimate
+     - 368.6 ps
+     - 348.6 ps
+   * - insertion at SS, routed
+     - 398.6 ps
+     - 378.0 ps
+   * - skew, routed
+     - 49.4 ps
+     - 36.1 ps
+   * - setup and loop after detailed routing
+     - -60.8 ps
+     - -91.4 ps
+   * - hold after detailed routing
+     - +1.2 ps
+     - -1.3 ps
+
+The compare-select registers are on the ungated tree, and their later
+clock had been giving the loop about 30 ps, so the trim moves the miss from
+insertion to the loop. It was not followed by the swaps or sign-off and is
+not in the flow. None of the four attempts on insertion (the SLVT set-up
+of run r6, this set-up and the two trims) brought it under 350 ps.
 
 The project's own checks
 ------------------------

@@ -104,8 +104,9 @@ Open, in `signoff/pending` with its figure and cause:
   against the plan's 350 ps (run r14). The ungated tree waits behind three
   delay buffers to match the gated branches and ends about 20 ps after
   the latest gated register on the placement estimate, and the port's own
-  driver costs 52 ps into 85 um of wire. Three set-ups of the tree builder
-  did not bring it under 350 ps;
+  driver costs 52 ps into 85 um of wire. Four attempts did not bring it
+  under 350 ps; the best, one delay buffer less ahead of the ungated tree,
+  reached 378.0 ps routed but cost the compare-select loop 30 ps;
 - the ECO stage with new wires (`ECO=1`) stays off by default. It now
   routes clean on the two-column design: on run r12's routed database it
   rerouted 240 nets in 27.6 minutes at 6 threads with no violations left,
