@@ -13,10 +13,13 @@ SIGNOFF_CONFIG ?= signoff/algoma_rip.toml
 # no violations left; by default the routed database goes to the threshold swaps unchanged (SWAP=0 skips them too)
 ECO ?= 0
 SWAP ?= 1
+# CLOCK_EDITS=1 (the default) adds flow/clock_edits.tcl to the tree stage and routes the tree's upper nets on M6 and M7;
+# CLOCK_EDITS=0 builds the tree of release 1.0 (run r14)
+CLOCK_EDITS ?= 1
 
 # abc hangs under a long TMPDIR
 export TMPDIR := /tmp/algoma_rip
-export NUM_THREADS DESIGN_JSON OUT PLATFORM_DIR FLOW_SDC DIE_AREA ECO SWAP
+export NUM_THREADS DESIGN_JSON OUT PLATFORM_DIR FLOW_SDC DIE_AREA ECO SWAP CLOCK_EDITS
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 STAMPS = $(OUT)/stamps
@@ -44,7 +47,7 @@ FLOORPLAN_INPUTS = $(OUT)/1_synth.v $(SETUP) flow/scan.tcl flow/floorplan.tcl $(
 GRID_INPUTS = $(OUT)/2_floorplan.odb $(SETUP) flow/pdn.tcl
 GPLACE_INPUTS = $(OUT)/3_pdn.odb $(SETUP) flow/scan.tcl flow/gplace.tcl $(REPORTS) $(FLOW_SDC)
 PLACE_INPUTS = $(OUT)/4_gplace.odb $(SETUP) flow/place.tcl $(REPORTS) $(FLOW_SDC)
-CTS_INPUTS = $(OUT)/5_place.odb $(SETUP) flow/cts.tcl $(REPORTS) $(FLOW_SDC)
+CTS_INPUTS = $(OUT)/5_place.odb $(SETUP) flow/cts.tcl flow/clock_edits.tcl $(REPORTS) $(FLOW_SDC)
 GROUTE_INPUTS = $(OUT)/6_cts.odb $(SETUP) flow/groute.tcl $(REPORTS) $(FLOW_SDC)
 ROUTE_INPUTS = $(OUT)/7_1_groute.odb $(SETUP) flow/route.tcl $(REPORTS) $(FLOW_SDC)
 ECO_INPUTS = $(OUT)/7_route.odb $(OUT)/7_route.spef $(SETUP) flow/eco.tcl $(FLOW_SDC)
@@ -62,13 +65,13 @@ $(STAMPS)/gplace.sha: $(GPLACE_INPUTS) FORCE
 $(STAMPS)/place.sha: $(PLACE_INPUTS) FORCE
 	$(call stamp,place,$(PLACE_INPUTS))
 $(STAMPS)/cts.sha: $(CTS_INPUTS) FORCE
-	$(call stamp,cts,$(CTS_INPUTS))
+	$(call stamp,cts,$(CTS_INPUTS),clock=$(CLOCK_EDITS))
 $(STAMPS)/groute.sha: $(GROUTE_INPUTS) FORCE
-	$(call stamp,groute,$(GROUTE_INPUTS))
+	$(call stamp,groute,$(GROUTE_INPUTS),clock=$(CLOCK_EDITS))
 $(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
-	$(call stamp,route,$(ROUTE_INPUTS))
+	$(call stamp,route,$(ROUTE_INPUTS),clock=$(CLOCK_EDITS))
 $(STAMPS)/eco.sha: $(ECO_INPUTS) FORCE
-	$(call stamp,eco,$(ECO_INPUTS),eco=$(ECO))
+	$(call stamp,eco,$(ECO_INPUTS),eco=$(ECO) clock=$(CLOCK_EDITS))
 $(STAMPS)/swap.sha: $(SWAP_INPUTS) FORCE
 	$(call stamp,swap,$(SWAP_INPUTS),swap=$(SWAP))
 $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE

@@ -2,7 +2,7 @@ source flow/setup.tcl
 load_stage $out/5_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock $clock_layers
 
 # clock wires estimated on M5, where the tree is routed, and not at the platform's average
 set_wire_rc -clock -layer M5
@@ -180,6 +180,11 @@ dict for {feed members} $groups {
     incr macro_index
   }
 }
+if {[clock_edits]} {
+  source flow/clock_edits.tcl
+  buffer_clock_port core_clk BUFx24_ASAP7_75t_SL
+  collapse_gate_roots ICGx4_ASAP7_75t_SL 4
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
@@ -187,6 +192,9 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+if {[clock_edits]} {
+  trim_delay_buffers core_clk 5 60
+}
 report_clock_skew > $out/reports/6_cts_skew.rpt
 report_clock_latency -include_internal_latency > $out/reports/6_cts_latency.rpt
 

@@ -2,7 +2,7 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 load_stage $out/7_route.odb
 set block [ord::get_db_block]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock $clock_layers
 
 # timing of the routed design at both corners from the routing stage's SPEF, since an extraction in this
 # session would drop the router's patches before the database is saved

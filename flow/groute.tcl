@@ -3,7 +3,7 @@ set ::clock_tree_built 1
 load_stage $out/6_cts.odb
 
 # global routing with the lower layers held back for pin access
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock $clock_layers
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.2

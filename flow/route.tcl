@@ -3,7 +3,7 @@ set ::clock_tree_built 1
 load_stage $out/7_1_groute.odb
 
 # the guides are those of the stage before
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock $clock_layers
 detailed_route \
   -output_drc $out/reports/7_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 

@@ -51,6 +51,13 @@ foreach {corner process} $corner_processes {
 }
 
 # cells kept out of repair; the scan flops may grow, since their x1 output is slow into a long wire
+# CLOCK_EDITS=1 takes flow/clock_edits.tcl into the tree stage and routes the tree's upper nets on M6 and M7,
+# whose resistance is about 0.6 of M4 and M5 in the kit's extraction rules; by default they route on M4 to M7
+proc clock_edits {} {
+  return [expr {[info exists ::env(CLOCK_EDITS)] && $::env(CLOCK_EDITS) eq "1"}]
+}
+set clock_layers [expr {[clock_edits] ? "M6-M7" : "M4-M7"}]
+
 set dont_use_patterns {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* *_ASAP7_75t_SRAM}
 proc apply_dont_use {patterns} {
   foreach pattern $patterns {

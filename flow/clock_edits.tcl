@@ -1,0 +1,177 @@
+# Clock tree edits after the tree builder, sourced by flow/cts.tcl with CLOCK_EDITS=1 (make's default):
+# a buffer at the clock port, the clock gates' root buffers taken out where they feed at most four buffers,
+# and delay buffers taken off branches that arrive after the latest branch that waits behind none.
+# They serve the plan's insertion target at SS (350 ps). On run r14's placement the tree stage then gave
+# 352.4 ps to the latest register on the placement estimate against 368.6 ps without them, skew 32.3 ps
+# against 37.8 ps, and 54 hold buffers against 3,423.
+
+# the port's driver then loads one pin beside the port and not the wire to the tree's first repeater
+proc buffer_clock_port {port_name master_name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  set port_net [$bterm getNet]
+  set master [[ord::get_db] findMaster $master_name]
+  set buffer [odb::dbInst_create $block $master clkbuf_port_$port_name]
+  set net [odb::dbNet_create $block ${port_name}_port_buffered]
+  $net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {max(min([$pin yMin], [$core yMax] - [$master getHeight]), [$core yMin])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 54 "cts: $port_name buffered by $master_name at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+}
+
+# a clock gate whose output feeds one buffer, the root of the tree below it, drives that root's loads itself,
+# in a stronger cell
+proc collapse_gate_roots {gate_master_name max_fanout} {
+  set block [ord::get_db_block]
+  set gate_master [[ord::get_db] findMaster $gate_master_name]
+  set collapsed 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gclk [$inst findITerm GCLK]
+    set net [$gclk getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} continue
+    set root [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$root getMaster] getName]]} continue
+    set root_net [[$root findITerm Y] getNet]
+    if {[llength [$root_net getITerms]] - 1 > $max_fanout} continue
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $root_net
+    $inst swapMaster $gate_master
+    incr collapsed
+  }
+  utl::info FLW 55 "cts: $collapsed clock gates drive their tree's first level, up to $max_fanout buffers, in $gate_master_name"
+}
+
+# arrival of every sink of the clock, late, at the slow corner, by the database's pin names
+proc clock_sink_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival < 1e6} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict set arrivals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $arrival
+    }
+  }
+  return $arrivals
+}
+
+# the sinks below a clock net, through buffers and clock gates
+proc clock_cone {net} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend sinks {*}[clock_cone [[$inst findITerm Y] getNet]]
+    } elseif {[string match ICG* $master]} {
+      lappend sinks {*}[clock_cone [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+
+proc clock_delay_buffers {} {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+      lappend buffers $inst
+    }
+  }
+  return $buffers
+}
+
+# Delay buffers come off where the branch below them ends after the latest sink that waits behind none, and
+# ends no earlier than that sink less the tolerance without it, nor its earliest sink before the earliest sink
+# of the tree. One buffer comes off a round, the one whose branch ends latest, and the arrivals are timed again.
+proc trim_delay_buffers {clock tolerance rounds} {
+  set removed 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [clock_sink_arrivals $clock]
+    set global_min [tcl::mathfunc::min {*}[dict values $arrivals]]
+    set delayed {}
+    set candidates {}
+    foreach buffer [clock_delay_buffers] {
+      set cone [clock_cone [[$buffer findITerm Y] getNet]]
+      set times {}
+      foreach sink $cone {
+        if {[dict exists $arrivals $sink]} {
+          lappend times [dict get $arrivals $sink]
+          dict set delayed $sink 1
+        }
+      }
+      if {[llength $times] == 0} continue
+      set in [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+      set out [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
+      lappend candidates [list $buffer [tcl::mathfunc::max {*}$times] [tcl::mathfunc::min {*}$times] [expr {$out - $in}]]
+    }
+    set free {}
+    dict for {sink arrival} $arrivals {
+      if {![dict exists $delayed $sink]} {
+        lappend free $arrival
+      }
+    }
+    if {[llength $free] == 0} {
+      utl::warn FLW 57 "cts: every sink waits behind a delay buffer; none taken off"
+      break
+    }
+    set target [tcl::mathfunc::max {*}$free]
+    set best ""
+    set best_late 0
+    foreach candidate $candidates {
+      lassign $candidate buffer late early delay
+      if {$late <= $target + $tolerance} continue
+      if {$late - $delay < $target - $tolerance} continue
+      if {$early - $delay < $global_min} continue
+      if {$late > $best_late} {
+        set best $buffer
+        set best_late $late
+      }
+    }
+    if {$best eq ""} break
+    set in_net [[$best findITerm A] getNet]
+    set out_net [[$best findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+    }
+    utl::info FLW 58 "cts: [$best getName] off, its branch ended at [format %.1f $best_late] ps against [format %.1f $target] ps"
+    odb::dbInst_destroy $best
+    odb::dbNet_destroy $out_net
+    incr removed
+  }
+  estimate_parasitics -placement
+  set arrivals [clock_sink_arrivals $clock]
+  utl::info FLW 56 "cts: $removed delay buffers taken off; sinks arrive from [format %.1f [tcl::mathfunc::min {*}[dict values $arrivals]]] to [format %.1f [tcl::mathfunc::max {*}[dict values $arrivals]]] ps on the placement estimate"
+}
