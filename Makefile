@@ -9,9 +9,10 @@ FLOW_SDC ?= constraints/func.sdc
 # the outline frozen with the RTL at two columns: 340.20 x 85.05 um, 4:1 at 53% from the synthesised netlist with scan
 DIE_AREA ?= 0 0 340.20 85.05
 SIGNOFF_CONFIG ?= signoff/algoma_rip.toml
-# ECO=1 repairs the routed database and routes the changes again, 65 minutes at 4 threads on run r10 with
-# no violations left; by default the routed database goes to the threshold swaps unchanged (SWAP=0 skips them too)
-ECO ?= 0
+# ECO=1 (the default) repairs the routed database and routes the changes again: on run r14's routed database
+# 30 minutes at 8 threads, seven routing passes to no violations (run r15); ECO=0 passes the routed database to
+# the threshold swaps unchanged, as in release 1.0 (SWAP=0 skips the swaps too)
+ECO ?= 1
 SWAP ?= 1
 # CLOCK_EDITS=1 (the default) adds flow/clock_edits.tcl to the tree stage and routes the tree's upper nets on M6 and M7;
 # CLOCK_EDITS=0 builds the tree of release 1.0 (run r14)

@@ -92,11 +92,25 @@ Worst paths at sign-off::
    shift, FF, hold +7.9 ps: as in func
    func, SS, slew: u_backend.u_knn.u_depth._1074_/C at 279.5 ps against 320
 
+The project's own checks
+------------------------
+
+The same ``make`` ran them on run r15's final database. All pass but the
+clock report, whose tree is run r14's:
+
+- floorplan and scan targets: pass;
+- scan shift through every chain: pass, 8 chains (1,610 x 6, 1,609, 101),
+  691 s; fails on swapped links;
+- four-state reset simulation: pass;
+- clock report: fail, insertion 398.5 ps against 350 (run r14: 398.6);
+- cell report: pass, SLVT 3.00% of 84,875 cells;
+- loop report: pass, 276 registers, 1,395 paths, worst +16.5 ps (paths out
+  of the registers; paths into them +67.8 ps), no exception of either mode;
+- views: pass; the bad cases fail.
+
 Not run
 -------
 
-The project's own checks of the same ``make`` were stopped during the
-scan shift, to give the processors to run r16; the clock tree is run
-r14's, so the clock report would read as in run r14. ``runs/signoff.csv``
-keeps run r14's figures, and ``ECO=1`` is not the default: the next
-``make signoff`` from a clean checkout with ``ECO=1`` is still to be run.
+``runs/signoff.csv`` keeps run r14's figures, and ``ECO=1`` is not the
+default: a ``make signoff`` from a clean checkout with ``ECO=1`` is still
+to be run.
