@@ -146,3 +146,30 @@ own (``workload_sustained.rst``).
      - 0
      - 0 router violations; drc and lvs pass
      - 15,609 with macros, 58.0%
+   * - r15 ECO=1 on release 1.0's routed design
+     - 27689ab
+     - GDS and SIGNOFF PASS, restarted at the ECO stage
+     - 16.5 (sign-off)
+     - 0 (sign-off)
+     - 7.9 (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 11,531 (cells)
+   * - r16 clock edits, clean clone
+     - ecb6c8a
+     - detailed routing and swaps, stopped on a hold miss
+     - 5.4 (after swaps)
+     - 0
+     - -7.4
+     - 0
+     - 0 router violations
+     - same placement as r14
+   * - r16b r16 finished with ECO=1
+     - 3e12ca7
+     - GDS and SIGNOFF PASS, restarted at the ECO stage
+     - 8.9 (sign-off)
+     - 0 (sign-off)
+     - 8.1 (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 11,508 (cells)

@@ -25,7 +25,19 @@ path through the compare-select loop is positive, the static IR drop is
 target of the plan is missed: the project's clock report reaches the
 latest register 398.6 ps after the clock pin at SS, against 350 ps, so
 that script fails while every other project check passes (record in
-`runs/r14_release_make_signoff.rst`, pending row `clock_report`).
+`runs/r14_release_make_signoff.rst`).
+
+Since the release, the Makefile's defaults add clock edits to the tree
+stage (`CLOCK_EDITS=1`) and the ECO stage with new wires (`ECO=1`). Run
+r16 took them from a clean clone through detailed routing (commit ecb6c8a),
+and run r16b finished that `make signoff` from its ECO stage at commit
+3e12ca7: `SIGNOFF PASS` (27 checks) with setup +8.9 ps, hold +8.1 ps at FF
+and 61.6 mW, and the clock report's insertion now 345.8 ps. That report
+still fails, on skew: 50.6 ps against 50 between the sequencer's step
+start and the second window's rows (pending row `clock_report`, record in
+`runs/r16_clock_edits.rst`). The block is therefore not signed off against
+every target of the plan, and a `make signoff` from a clean checkout at the
+new defaults has not been run.
 
 ## Targets and results
 
@@ -40,8 +52,8 @@ that script fails while every other project check passes (record in
 | size | planned 75,723 cells at synthesis (specification, Planned size) | 75,716 at synthesis, 84,815 placed and routed | r14 |
 | outline | 4:1 at 53% starting utilisation | 340.20 x 85.05 um at 52.8%, frozen | r14, 6ca99aa |
 | SLVT share | at most 25% of cells | 2.96% of 84,815 cells (`scripts/cell_report.tcl`) | r14 |
-| clock insertion at SS | under 350 ps | 398.6 ps to the latest register, open (`scripts/clock_report.tcl`); sign-off's mean arrival 331.8 ps | r14 |
-| skew between registers that share a path | under 50 ps | 49.4 ps | r14 |
+| clock insertion at SS | under 350 ps | 398.6 ps to the latest register (`scripts/clock_report.tcl`), sign-off's mean arrival 331.8 ps; 345.8 ps and 291.7 ps with the clock edits | r14; r16b, 3e12ca7 |
+| skew between registers that share a path | under 50 ps | 49.4 ps; 50.6 ps with the clock edits, open | r14; r16b, 3e12ca7 |
 | port registers against the mean arrival | within 30 ps | 16.1 ps (clock report); 38.9 ps in sign-off against its 46.9 | r14 |
 | clock-pin slew | 60 ps at TT | 34.9 ps | r14 |
 | slew | 320 ps at SS | 299.6 ps | r14 |
@@ -100,18 +112,21 @@ PASS`, run r14).
 
 Open, in `signoff/pending` with its figure and cause:
 
-- the clock tree reaches its latest register 398.6 ps after the port at SS,
-  against the plan's 350 ps (run r14). The ungated tree waits behind three
-  delay buffers to match the gated branches and ends about 20 ps after
-  the latest gated register on the placement estimate, and the port's own
-  driver costs 52 ps into 85 um of wire. Four attempts did not bring it
-  under 350 ps; the best, one delay buffer less ahead of the ungated tree,
-  reached 378.0 ps routed but cost the compare-select loop 30 ps;
-- the ECO stage with new wires (`ECO=1`) stays off by default. It now
-  routes clean on the two-column design: on run r12's routed database it
-  rerouted 240 nets in 27.6 minutes at 6 threads with no violations left,
-  setup +13.0 ps and hold +10.3 ps on a fresh extraction (commit 52b560b,
-  after the release). It has not been followed by the swaps and sign-off.
+- the clock report. In release 1.0 (run r14) the tree reached its latest
+  register 398.6 ps after the port at SS, against the plan's 350 ps: the
+  port's driver took 52 ps into 85 um of wire, and the ungated tree waited
+  behind three delay buffers and overshot the gated branches by 45 ps.
+  The clock edits now in the flow (`flow/clock_edits.tcl`: a buffer at the
+  port, clock gates driving their tree's first level, delay buffers taken
+  off late branches, upper tree nets on M6 and M7) bring it to 345.8 ps
+  (run r16b), but the skew between registers that share a path rose to
+  50.6 ps against 50, between the sequencer's step start and the second
+  window's rows (`runs/r16_clock_edits.rst`);
+- one `make signoff` from a clean checkout at the new defaults
+  (`CLOCK_EDITS=1`, `ECO=1`): run r16 ran clean to detailed routing and run
+  r16b finished it from the ECO stage. The ECO stage converged on both
+  runs' routed designs (runs r15 and r16b, 27 to 30 minutes, no router
+  violations left).
 
 Known weaknesses, found by reading the design, by the mutant runs and by
 the runs, not yet addressed:
@@ -134,8 +149,9 @@ the runs, not yet addressed:
   its label window in the middle of the die, with the configuration
   registers beside it. Every unit had positive slack at placement, so no
   region holds them (runs r12 and r14);
-- hold at FF is met by 2.0 ps and the skew between registers that share a
-  path is 49.4 ps against 50 (run r14), so both have little margin;
+- hold at FF is met by 2.0 ps in run r14 (8.1 ps in run r16b with the ECO
+  stage), and the skew between registers that share a path was 49.4 ps
+  against 50 (run r14), so neither has much margin;
 - the planned size (75,723 cells) is half again the requirements' estimate
   of about 50,000, and the locked limit on cells is 100,000;
 - the Liberty views take a 15 ps input edge in place of the sign-off
@@ -187,8 +203,9 @@ the project's clock report fails and `signoff/pending` lists. The loop
 report (`doc/loop_report.txt`), the views above, the integration notes
 (`doc/integration.rst`) and the workload record
 (`runs/workload_sustained.rst`) belong to this release. Of the stages'
-inputs, the later commits change only `flow/eco.tcl` (commit 52b560b), whose
-`ECO=0` path, the default, passes the routed database on as before.
+inputs, later commits change `flow/eco.tcl` (commit 52b560b), add the
+clock edits (commit ecb6c8a) and make `ECO=1` the default (commit 3e12ca7);
+`make signoff CLOCK_EDITS=0 ECO=0` runs release 1.0's flow.
 
 ## Build and test
 
@@ -200,9 +217,9 @@ It runs the model's own test, `signoff run signoff/algoma_rip.toml --only
 lock,design,bench,coverage,mutants`, and the flow through global placement with the
 checks for unconstrained endpoints, unmatched constraints, macro placement
 and supplies, `signoff run --early` on the placed database, and the
-floorplan and scan check with its failing case. It took 18 minutes (1,106 s) on a
-clean clone with an empty home folder, beside a `make signoff` (commit
-146f89f).
+floorplan and scan check with its failing case. It took 18 minutes (1,073 s) on a
+clean clone with an empty home folder at 6 threads, beside run r16b's ECO
+stage (commit 3e12ca7).
 
 Other targets: `make synth`, `floorplan`, `grid`, `gplace`, `place`, `cts`,
 `groute`, `route`, `eco`, `swap` (a fresh extraction of the ECO's result and
@@ -220,8 +237,11 @@ own checks, each with its failing case: the scan shift simulation through every 
 (`scripts/cell_report.tcl`), the compare-select loop report with its check
 of both modes' exceptions (`scripts/check_loop.tcl`, which also writes
 `doc/loop_report.txt`), and the views against STA and the GDS
-(`scripts/check_views.tcl`, `scripts/check_view_pins.py`). `ECO=0` passes the routed database to the
-final stage unchanged. `scripts/power_sources.tcl` writes the bump feed
+(`scripts/check_views.tcl`, `scripts/check_view_pins.py`). `ECO=1`, the
+default, repairs the routed database and routes the changes; `ECO=0` passes
+it to the swaps unchanged, as in release 1.0. `CLOCK_EDITS=1`, the
+default, adds `flow/clock_edits.tcl` to the tree stage; `CLOCK_EDITS=0`
+builds release 1.0's tree. `scripts/power_sources.tcl` writes the bump feed
 points of `signoff/algoma_rip.toml` from a grid database. `NUM_THREADS` pins the thread count (default 8).
 Each stage saves its database under `build/algoma_rip/` and reruns only
 when the content of its inputs changes. `python3 model/gen_cases.py`
