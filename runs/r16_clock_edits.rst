@@ -240,6 +240,7 @@ a ``make signoff`` from a clean checkout at the new defaults
 the routed picture, the loop report and the views in the README remain
 run r14's (release 1.0). Of the project's own checks of run r16b, the
 floorplan check, the scan shift through every chain (551 s) and the
-four-state reset simulation passed and the clock report failed as above;
-the cell, loop and view checks were still running when this record was
+four-state reset simulation passed, the cell report passed (SLVT 2.94% of
+84,712 cells, starting utilisation 52.85%) and the clock report failed as
+above; the loop and view checks were still running when this record was
 written, so their results are not recorded.
