@@ -1,9 +1,11 @@
 # Clock tree edits after the tree builder, sourced by flow/cts.tcl with CLOCK_EDITS=1 (make's default):
-# a buffer at the clock port, the clock gates' root buffers taken out where they feed at most four buffers,
-# and delay buffers taken off branches that arrive after the latest branch that waits behind none.
-# They serve the plan's insertion target at SS (350 ps). On run r14's placement the tree stage then gave
-# 352.4 ps to the latest register on the placement estimate against 368.6 ps without them, skew 32.3 ps
-# against 37.8 ps, and 54 hold buffers against 3,423.
+# a buffer at the clock port, delay buffers taken off branches that arrive after the latest branch that waits
+# behind none, and then the clock gates' root buffers taken out where they feed at most four buffers and the
+# branch below ends after the ungated tree's latest register.
+# They serve the plan's insertion target at SS (350 ps). On run r14's placement the tree stage gave 352.4 ps
+# to the latest register on the placement estimate against 368.6 ps without them, skew 32.3 ps against
+# 37.8 ps, and 54 hold buffers against 3,423 (run r16, where every gate that fed at most four buffers lost
+# its root, ahead of the delay buffers).
 
 # the port's driver then loads one pin beside the port and not the wire to the tree's first repeater
 proc buffer_clock_port {port_name master_name} {
@@ -30,13 +32,44 @@ proc buffer_clock_port {port_name master_name} {
 }
 
 # a clock gate whose output feeds one buffer, the root of the tree below it, drives that root's loads itself,
-# in a stronger cell
-proc collapse_gate_roots {gate_master_name max_fanout} {
+# in a stronger cell, where the branch below it ends after the latest sink that waits behind no clock gate
+# Taking the root out moves the whole branch earlier. That serves the insertion delay only on a branch later
+# than the ungated tree, which no edit here moves; on an earlier branch it only widens the skew to the
+# registers that launch into it. In run r16 every gate that fed at most four buffers lost its root, and the
+# second window's rows, already early, then captured 50.6 ps before the sequencer's step start on the routed
+# design, against the plan's 50 ps. flow/cts.tcl calls this after trim_delay_buffers, which sets the ungated
+# tree's latest register.
+proc collapse_gate_roots {clock gate_master_name max_fanout} {
   set block [ord::get_db_block]
   set gate_master [[ord::get_db] findMaster $gate_master_name]
-  set collapsed 0
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set arrivals [clock_sink_arrivals $clock]
+  set gates {}
   foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set gated {}
+  foreach inst $gates {
+    foreach sink [clock_cone [[$inst findITerm GCLK] getNet]] {
+      dict set gated $sink 1
+    }
+  }
+  set free {}
+  dict for {sink arrival} $arrivals {
+    if {![dict exists $gated $sink] && ![string match ICG* [[[$block findInst [lindex [split $sink /] 0]] getMaster] getName]]} {
+      lappend free $arrival
+    }
+  }
+  if {[llength $free] == 0} {
+    utl::error FLW 59 "cts: no sink of $clock waits behind no clock gate"
+  }
+  set floor [tcl::mathfunc::max {*}$free]
+  set collapsed 0
+  set kept 0
+  foreach inst $gates {
     set gclk [$inst findITerm GCLK]
     set net [$gclk getNet]
     if {$net eq "NULL"} continue
@@ -51,6 +84,19 @@ proc collapse_gate_roots {gate_master_name max_fanout} {
     if {![string match BUF* [[$root getMaster] getName]]} continue
     set root_net [[$root findITerm Y] getNet]
     if {[llength [$root_net getITerms]] - 1 > $max_fanout} continue
+    set times {}
+    foreach sink [clock_cone $net] {
+      if {[dict exists $arrivals $sink]} {
+        lappend times [dict get $arrivals $sink]
+      }
+    }
+    if {[llength $times] == 0} continue
+    set late [tcl::mathfunc::max {*}$times]
+    if {$late <= $floor} {
+      utl::info FLW 60 "cts: [$inst getName] keeps its root buffer, its branch ends at [format %.1f $late] ps"
+      incr kept
+      continue
+    }
     foreach iterm [$root_net getITerms] {
       if {[$iterm isInputSignal]} {
         $iterm disconnect
@@ -62,7 +108,7 @@ proc collapse_gate_roots {gate_master_name max_fanout} {
     $inst swapMaster $gate_master
     incr collapsed
   }
-  utl::info FLW 55 "cts: $collapsed clock gates drive their tree's first level, up to $max_fanout buffers, in $gate_master_name"
+  utl::info FLW 55 "cts: $collapsed clock gates drive their tree's first level, up to $max_fanout buffers, in $gate_master_name; $kept keep their root, their branches ending before the ungated tree's latest sink at [format %.1f $floor] ps"
 }
 
 # arrival of every sink of the clock, late, at the slow corner, by the database's pin names

@@ -183,7 +183,6 @@ dict for {feed members} $groups {
 if {[clock_edits]} {
   source flow/clock_edits.tcl
   buffer_clock_port core_clk BUFx24_ASAP7_75t_SL
-  collapse_gate_roots ICGx4_ASAP7_75t_SL 4
 }
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -194,6 +193,9 @@ read_constraints
 estimate_parasitics -placement
 if {[clock_edits]} {
   trim_delay_buffers core_clk 5 60
+  collapse_gate_roots core_clk ICGx4_ASAP7_75t_SL 4
+  detailed_placement
+  estimate_parasitics -placement
 }
 report_clock_skew > $out/reports/6_cts_skew.rpt
 report_clock_latency -include_internal_latency > $out/reports/6_cts_latency.rpt
