@@ -173,3 +173,12 @@ own (``workload_sustained.rst``).
      - 0
      - 0 router violations; drc and lvs pass
      - 11,508 (cells)
+   * - r17 one make signoff at the new defaults
+     - ddf273a
+     - GDS and SIGNOFF PASS from a clean clone; clock report fails on insertion (354.8 ps)
+     - 11.9 (sign-off)
+     - 0 (sign-off)
+     - 9.7 (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 11,506 (cells)

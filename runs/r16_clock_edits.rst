@@ -229,7 +229,8 @@ the sequencer's step start (ungated tree) and captures in the second
 window's rows, whose clock gate now drives its tree's first level itself
 and so reaches them about 20 ps earlier than before the edits. The next
 step is to keep that gate's root buffer or to hold the step start's leaf
-earlier; neither has been tried.
+earlier. The first is in the flow from commit ddf273a, and run r17 is its
+``make signoff`` (``runs/r17_clean_make_signoff.rst``).
 
 Not run or unchecked
 --------------------
