@@ -274,17 +274,47 @@ the difference that routing makes on one net of the latest branch. The
 ungated tree, which the tree stage's estimate saw as the latest
 (351.2 ps), routed at 339.8 ps.
 
+Probe after the run: a wider trim tolerance
+-------------------------------------------
+
+From run r17's placed database, the tree stage of commit c8c5c79 with
+``trim_delay_buffers core_clk 20 60`` in place of a 5 ps tolerance, then
+global and detailed routing by hand at 8 threads (not in the flow). Two
+delay buffers came off (``delaybuf_17`` as in run r17, and ``delaybuf_14``
+ahead of the kNN's label columns); the ungated tree still ended latest on
+the estimate (351.2 ps), and the feature window's branch kept both of its
+delay buffers, since without either its earliest register would fall
+under the tree's earliest. Global routing: setup +5.1 ps, hold +10.0 ps,
+loop +7.5 ps, no overflow; detailed routing: setup -77.5 ps (the loop),
+hold +3.2 ps, no violations. The clock report on the routing stage's
+SPEF::
+
+   core_clk   11282     11    285.6    318.7    349.9     64.3   8-11
+   PASS core_clk_insertion: insertion delay 349.9 ps, limit 350.0 ps
+   PASS skew: largest -34.1 ps over 1333 pairs, limit 50.0 ps
+   PASS port_registers: 80 registers, worst -12.3 ps at u_backend.u_knn.u_output.u_buffer.out_data[4]$_DFFE_PP_/CLK, limit 30.0 ps
+
+The latest register is again behind the feature window's next-word gate
+(``g_next[0].fetched[60]``, 349.9 ps). There the net from ``delaybuf_11``
+to the gate took 8.8 ps (run r17: 15.1 ps), but the branch's upper buffer
+``clkbuf_1_0__f_core_clk`` now also drives the loads of the removed
+``delaybuf_14`` and ended 5.6 ps later. A pass by 0.1 ps is no margin, so
+the change is not in the flow; the probe shows that this branch sets the
+insertion delay and moves by about 5 ps from one routing to the next.
+
 Not run or unchecked
 --------------------
 
-- No fix for the insertion delay was tried after this run. Two causes are
-  open to the next attempt: the tree stage judges every branch on the M5
-  estimate while the upper nets route on M6 and M7, so the gated branches
-  and the ungated tree move by different amounts after routing (window
-  -22 ps, ungated -11 ps, this branch +12 ps); and the latest branch
-  keeps two delay buffers that the trim rule leaves, since without one of
-  them the branch would end more than 5 ps before the ungated tree on the
-  estimate.
+- No fix for the insertion delay is in the flow after this run. The
+  feature window's next-word branch passes through ten stages, two of
+  them delay buffers that the builder added when the ungated tree was
+  later; the trim rule keeps both, since either removal takes 29 ps off
+  registers that are already among the earliest. Giving such a buffer a
+  smaller size, or moving the early registers off its branch, has not
+  been tried. The tree stage also judges every branch on the M5 estimate
+  while the upper nets route on M6 and M7, so branches move by different
+  amounts after routing (window -22 ps, ungated tree -11 ps, this branch
+  +12 ps in run r17).
 - The ECO stage still buffers 8 routed nets for slew, where the closure
   plan asks that no routed net need new buffers.
 - The record does not give the router's per-layer wire growth of the
