@@ -123,7 +123,9 @@ Open, in `signoff/pending` with its figure and cause:
   run r17; there the latest register, behind the feature window's
   next-word gate and two delay buffers, routed 9 ps later than in run r16b,
   most of it on one net, and the tree stage leaves less margin than that
-  (`runs/r17_clean_make_signoff.rst`). No fix after run r17 has been tried.
+  (`runs/r17_clean_make_signoff.rst`). A wider trim tolerance, probed on
+  run r17's placement through detailed routing, gave 349.9 ps, no margin,
+  and is not in the flow.
 
 Known weaknesses, found by reading the design, by the mutant runs and by
 the runs, not yet addressed:
