@@ -155,9 +155,17 @@ proc clock_delay_buffers {} {
   return $buffers
 }
 
-# Delay buffers come off where the branch below them ends after the latest sink that waits behind none, and
-# ends no earlier than that sink less the tolerance without it, nor its earliest sink before the earliest sink
-# of the tree. One buffer comes off a round, the one whose branch ends latest, and the arrivals are timed again.
+# Delay buffers come off where the branch below them ends more than the tolerance after the latest sink that
+# waits behind none, and its earliest sink would not arrive before the earliest sink of the tree without it.
+# One buffer comes off a round, the one whose branch ends latest, and of buffers in line above one another,
+# which share that latest sink, the highest, whose branch holds the most sinks; the arrivals are then timed
+# again. A branch may end before that latest free sink once its buffer is off: the earliest sink bounds the
+# skew, and the insertion delay only gains.
+# In run r17 the branch below delaybuf_11 (the feature window's next-word gate and the scalar registers' gate)
+# routed latest at 354.8 ps: the rule then also kept every branch from ending more than the tolerance before
+# the latest free sink, so that buffer stayed. In a probe on run r17's placement with that condition dropped
+# alone, delaybuf_10 below it, which holds the same latest sink but fewer sinks, came off first, and
+# delaybuf_11 then stayed, since its earliest sink had moved earlier with delaybuf_10 gone.
 proc trim_delay_buffers {clock tolerance rounds} {
   set removed 0
   for {set round 0} {$round < $rounds} {incr round} {
@@ -178,7 +186,8 @@ proc trim_delay_buffers {clock tolerance rounds} {
       if {[llength $times] == 0} continue
       set in [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
       set out [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
-      lappend candidates [list $buffer [tcl::mathfunc::max {*}$times] [tcl::mathfunc::min {*}$times] [expr {$out - $in}]]
+      lappend candidates [list $buffer [tcl::mathfunc::max {*}$times] [tcl::mathfunc::min {*}$times] [expr {$out - $in}] \
+        [llength $times]]
     }
     set free {}
     dict for {sink arrival} $arrivals {
@@ -193,14 +202,15 @@ proc trim_delay_buffers {clock tolerance rounds} {
     set target [tcl::mathfunc::max {*}$free]
     set best ""
     set best_late 0
+    set best_sinks 0
     foreach candidate $candidates {
-      lassign $candidate buffer late early delay
+      lassign $candidate buffer late early delay sinks
       if {$late <= $target + $tolerance} continue
-      if {$late - $delay < $target - $tolerance} continue
       if {$early - $delay < $global_min} continue
-      if {$late > $best_late} {
+      if {$late > $best_late + 0.05 || ($late > $best_late - 0.05 && $sinks > $best_sinks)} {
         set best $buffer
         set best_late $late
+        set best_sinks $sinks
       }
     }
     if {$best eq ""} break
