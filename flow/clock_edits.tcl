@@ -231,3 +231,40 @@ proc trim_delay_buffers {clock tolerance rounds} {
   set arrivals [clock_sink_arrivals $clock]
   utl::info FLW 56 "cts: $removed delay buffers taken off; sinks arrive from [format %.1f [tcl::mathfunc::min {*}[dict values $arrivals]]] to [format %.1f [tcl::mathfunc::max {*}[dict values $arrivals]]] ps on the placement estimate"
 }
+
+# The buffers of the clock's own trees (the tree to the clock gates and the ungated register tree) above their
+# leaves go from BUFx24 to BUFx16f, the port's buffer excepted: the BUFx24's input load slows the stage before
+# it by more than its drive gains on these nets. Probes on run r17's placement at 8 threads, through the
+# global-routing stage, with the delay-buffer trim as it stands:
+# - as built (BUFx24 kept): the register tree's latest sink 347.9 ps on the global-routing estimate, and
+#   353.7 ps routed;
+# - every tree's buffers above the leaves in BUFx16f, the gated trees' included: the register tree's latest
+#   sink 332.3 ps, but some gated branches below the labels' gates then came out early, which kept
+#   delaybuf_14 in place, and the labels' registers behind it ended at 347.3 ps;
+# - every buffer above the leaves in BUFx24: sinks 310.6 to 362.1 ps on the placement estimate, against
+#   300.0 to 351.2 ps as built.
+# The gated trees' buffers therefore keep the builder's sizes.
+proc size_tree_buffers {clock from_name to_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $to_name]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] ne $from_name || ![string match clkbuf_* $name] || [string match clkbuf_port* $name]} continue
+    if {![string match *_$clock $name] && ![string match *_${clock}_regs $name]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      set load [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$load isSequential] && ![string match ICG* [$load getName]]} {
+        set leaf 1
+        break
+      }
+    }
+    if {$leaf} continue
+    $inst swapMaster $master
+    incr swapped
+  }
+  utl::info FLW 64 "cts: $swapped buffers of the $clock trees above their leaves from $from_name to $to_name"
+}

@@ -183,6 +183,7 @@ dict for {feed members} $groups {
 if {[clock_edits]} {
   source flow/clock_edits.tcl
   buffer_clock_port core_clk BUFx24_ASAP7_75t_SL
+  size_tree_buffers core_clk BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 }
 set_placement_padding -global -left 1 -right 1
 detailed_placement
