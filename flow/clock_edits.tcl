@@ -156,7 +156,10 @@ proc clock_delay_buffers {} {
 }
 
 # Delay buffers come off where the branch below them ends more than the tolerance after the latest sink that
-# waits behind none, and its earliest sink would not arrive before the earliest sink of the tree without it.
+# waits behind none, and its earliest sink would not arrive more than the tolerance before the earliest sink of
+# the tree without it. With core_clk's own trees sized as below, the register tree's earliest sink on run
+# r17's placement would have come 0.5 ps before the tree's earliest without delaybuf_17, which a bound with
+# no tolerance kept in place: its registers then ended at 362.4 ps on the estimate.
 # One buffer comes off a round, the one whose branch ends latest, and of buffers in line above one another,
 # which share that latest sink, the highest, whose branch holds the most sinks; the arrivals are then timed
 # again. A branch may end before that latest free sink once its buffer is off: the earliest sink bounds the
@@ -206,7 +209,7 @@ proc trim_delay_buffers {clock tolerance rounds} {
     foreach candidate $candidates {
       lassign $candidate buffer late early delay sinks
       if {$late <= $target + $tolerance} continue
-      if {$early - $delay < $global_min} continue
+      if {$early - $delay < $global_min - $tolerance} continue
       if {$late > $best_late + 0.05 || ($late > $best_late - 0.05 && $sinks > $best_sinks)} {
         set best $buffer
         set best_late $late
