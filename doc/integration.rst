@@ -7,7 +7,7 @@ shifter. This document gives what the SoC needs to place the block, feed
 it, clock it and test it. The function and the registers are in the
 specification and the interface description (Algoma-RIP specification,
 Algoma-RIP interface). Figures named below come from the run that the README
-names as the block's current result, run r17 (commit ddf273a).
+names as the block's current result, run r20 (commit 5be617a).
 
 Outline and layers
 ------------------
@@ -79,7 +79,7 @@ The block was analysed under bumps every 21.6 um along its length, supplies
 alternating, in two rows 43.6 um apart about the middle, each bump a 14 um
 pad that feeds the straps of its supply lying under it. Under those feeds
 the static drop inside the block is 1.30% on ``VDD`` and 1.13% on ``VSS`` at
-61.6 mW (typical corner, activity from the workload run). That drop is the block's share of the
+61.4 mW (typical corner, activity from the workload run). That drop is the block's share of the
 SoC's budget, since drops add in a hierarchy: the SoC's grid and bumps come
 on top. A feed at one point of one strap gave about 2% in an earlier run, so
 the bumps should cover several straps each.
@@ -96,16 +96,16 @@ Clocks
      - Mean arrival at FF
    * - ``core_clk``
      - 937.5 ps
-     - 298.7 ps
-     - 212.5 ps
+     - 288.4 ps
+     - 204.2 ps
    * - ``fab_clk``
      - 2,500 ps
-     - 74.6 ps
-     - 50.7 ps
+     - 74.5 ps
+     - 50.6 ps
 
 The mean arrival is taken over the registers, as sign-off reports it. The
-latest ``core_clk`` register is reached 354.8 ps after the pin at SS, and
-registers that share a path lie within 37.5 ps of each other.
+latest ``core_clk`` register is reached 332.2 ps after the pin at SS, and
+registers that share a path lie within 31.2 ps of each other.
 
 ``core_clk`` and ``fab_clk`` are asynchronous to each other and every
 crossing between them goes through a two-flop synchroniser, so the SoC must

@@ -182,3 +182,30 @@ own (``workload_sustained.rst``).
      - 0
      - 0 router violations; drc and lvs pass
      - 11,506 (cells)
+   * - r18 delay-buffer trim, stopped (record in r20)
+     - 8e80673
+     - detailed routing, stopped; its probe from run r17's placement routed 353.7 ps of insertion
+     - -89.8 (probe, routed)
+     - -9,565 (probe, routed)
+     - 1.9 (probe, routed)
+     - 0 (probe)
+     - not checked
+     - not recorded
+   * - r19 core_clk's trees resized, stopped (record in r20)
+     - 2899ae4
+     - tree stage, stopped; its probe kept delaybuf_17 (362.4 ps on the estimate)
+     - -4.2 (probe, tree stage)
+     - -6.7 (probe, tree stage)
+     - 7.3 (probe, tree stage)
+     - not routed
+     - not routed
+     - not recorded
+   * - r20 one make signoff, clock targets met
+     - 5be617a
+     - GDS and SIGNOFF PASS from a clean clone; every project check passes, clock insertion 332.2 ps
+     - 15.5 (sign-off)
+     - 0 (sign-off)
+     - 9.8 (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 11,509 (cells)

@@ -11,87 +11,87 @@ subordinate on the fabric clock holds the configuration, status and
 weights. The block is hardened flat in ASAP7 at 937.5 ps (1.067 GHz) as the
 level `algoma_rip`, with seven SRAM macros.
 
-![Routed layout of run r17](doc/routed.png)
+![Routed layout of run r20](doc/routed.png)
 
-Routed layout of run r17 (340.20 x 85.05 um), drawn from its final DEF by
+Routed layout of run r20 (340.20 x 85.05 um), drawn from its final DEF by
 `scripts/routed_picture.py`, cells coloured by unit.
 
-Run r17 is `make signoff` at commit ddf273a in a clean clone, with an
+Run r20 is `make signoff` at commit 5be617a in a clean clone, with an
 empty build folder and the Makefile's defaults (`CLOCK_EDITS=1`, `ECO=1`),
 and no stage started by hand. Sign-off gave `SIGNOFF PASS` for
-`algoma_rip` (27 checks): setup +11.9 ps at SS and hold +9.7 ps at FF in
+`algoma_rip` (27 checks): setup +15.5 ps at SS and hold +9.8 ps at FF in
 both modes, clock-pin slew, slew and load within their limits, the static
 IR drop 1.30% on VDD and 1.13% on VSS, and routing, DRC and LVS clean.
-Every project check passes except one figure of the clock report: the
-latest register is reached 354.8 ps after the clock pin at SS, against the
-plan's 350 ps, while its skew (37.5 ps) and port registers (15.6 ps) pass.
-The block is therefore not signed off against every target of the plan;
-the miss is in `signoff/pending` with its cause (record in
-`runs/r17_clean_make_signoff.rst`, figures in `runs/signoff.csv`).
+Every project check passes, the clock report with it: the latest register
+is reached 332.2 ps after the clock pin at SS, against the plan's 350 ps,
+with 31.2 ps of skew between registers that share a path and port
+registers within 14.6 ps of the mean arrival (record in
+`runs/r20_clean_make_signoff.rst`, figures in `runs/signoff.csv`).
 
 ## Targets and results
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| core clock setup at SS, routed | 937.5 ps, slack >= 0 | +11.9 ps (sign-off, func) | r17, ddf273a |
-| hold at FF, routed | slack >= 0 | +9.7 ps in `func` and `shift` (sign-off) | r17, ddf273a |
-| forwarding loop, every path positive at SS, routed | no exception | +11.9 ps worst over 276 registers (`scripts/check_loop.tcl`) | r17, ddf273a |
-| placed setup at SS | within 5% of the period | +6.6 ps | r17, ddf273a |
-| point throughput | at most 1000 cycles per 1000 points | 1000 | bench `test=workload`, r17; `make workload` |
-| column time | at most 26,000 cycles | 8,192 | bench `test=workload`, r17; `make workload` |
-| size | planned 75,723 cells at synthesis (specification, Planned size) | 75,716 at synthesis, 84,633 placed and routed | r17 |
-| outline | 4:1 at 53% starting utilisation | 340.20 x 85.05 um at 52.8%, frozen | r17, 6ca99aa |
-| SLVT share | at most 25% of cells | 2.80% of 84,633 cells (`scripts/cell_report.tcl`) | r17 |
-| clock insertion at SS | under 350 ps | 354.8 ps to the latest register (`scripts/clock_report.tcl`), open; sign-off's mean arrival 298.7 ps. Run r16b: 345.8 ps with the skew below missed; run r14: 398.6 ps | r17, ddf273a |
-| skew between registers that share a path | under 50 ps | 37.5 ps (`scripts/clock_report.tcl`) | r17, ddf273a |
-| port registers against the mean arrival | within 30 ps | 15.6 ps (clock report); 22.7 ps in sign-off against its 46.9 | r17 |
-| clock-pin slew | 60 ps at TT | 36.4 ps | r17 |
-| slew | 320 ps at SS | 289.9 ps | r17 |
-| routing, DRC, LVS | clean | no router violations, sign-off drc and lvs pass; the kit has no antenna rules | r17 |
-| static IR drop | at most 2% per rail | 1.30% on VDD, 1.13% on VSS, at 61.6 mW | r17 |
-| coverage | 90% of lines and branches | 100% and 100% | r17 |
-| mutants | 26 of 30, 14 of 20 | 96.7% of all, 90% of control; three survivors, none seen at the ports | r17 |
+| core clock setup at SS, routed | 937.5 ps, slack >= 0 | +15.5 ps (sign-off, func) | r20, 5be617a |
+| hold at FF, routed | slack >= 0 | +9.8 ps in `func` and `shift` (sign-off) | r20, 5be617a |
+| forwarding loop, every path positive at SS, routed | no exception | +15.5 ps worst over 276 registers (`scripts/check_loop.tcl`) | r20, 5be617a |
+| placed setup at SS | within 5% of the period | +6.6 ps | r20, 5be617a |
+| point throughput | at most 1000 cycles per 1000 points | 1000 | bench `test=workload`, r20; `make workload` |
+| column time | at most 26,000 cycles | 8,192 | bench `test=workload`, r20; `make workload` |
+| size | planned 75,723 cells at synthesis (specification, Planned size) | 75,716 at synthesis, 84,714 placed and routed | r20 |
+| outline | 4:1 at 53% starting utilisation | 340.20 x 85.05 um at 52.8%, frozen | r20, 6ca99aa |
+| SLVT share | at most 25% of cells | 2.78% of 84,714 cells (`scripts/cell_report.tcl`) | r20 |
+| clock insertion at SS | under 350 ps | 332.2 ps to the latest register (`scripts/clock_report.tcl`); sign-off's mean arrival 288.4 ps. Run r17: 354.8 ps; run r14: 398.6 ps | r20, 5be617a |
+| skew between registers that share a path | under 50 ps | 31.2 ps (`scripts/clock_report.tcl`) | r20, 5be617a |
+| port registers against the mean arrival | within 30 ps | 14.6 ps (clock report); 20.6 ps in sign-off against its 46.9 | r20 |
+| clock-pin slew | 60 ps at TT | 34.1 ps | r20 |
+| slew | 320 ps at SS | 283.4 ps | r20 |
+| routing, DRC, LVS | clean | no router violations, sign-off drc and lvs pass; the kit has no antenna rules | r20 |
+| static IR drop | at most 2% per rail | 1.30% on VDD, 1.13% on VSS, at 61.4 mW | r20 |
+| coverage | 90% of lines and branches | 100% and 100% | r20 |
+| mutants | 26 of 30, 14 of 20 | 96.7% of all, 90% of control; three survivors, none seen at the ports | r20 |
 
 ## Sign-off run
 
-`make signoff` of run r17 ran `signoff run signoff/algoma_rip.toml --record`
+`make signoff` of run r20 ran `signoff run signoff/algoma_rip.toml --record`
 and then the project's own checks on the final database. Its verdict was
-`SIGNOFF PASS algoma_rip: 27 passed; not applicable: lock, frozen, antenna,
-rebuilt, levels, faults, record`, and `runs/signoff.csv` holds its figures.
-The run took 169 minutes at 8 threads, with `make -j3`.
+`SIGNOFF PASS algoma_rip: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`, and `runs/signoff.csv` holds its figures.
+The run took 167 minutes at 8 threads, with `make -j3`.
 
 | Check | Result |
 |---|---|
 | design, bench, coverage, mutants, gatesim, goals | pass (1000 cycles per kpoint, 8,192 column cycles) |
 | size, structure, equiv, crossings, rtl | pass; every register proved |
-| placement, macros, grid, routing, power | pass (61.6 mW) |
+| placement, macros, grid, routing, power | pass (61.4 mW) |
 | ir | pass: 1.30% on VDD, 1.13% on VSS |
 | drc, lvs | pass (the kit has no LVS deck; sign-off traces metal to the cells' pins) |
 | corners, parasitics, sdc, constrained, exceptions | pass |
 | slack | setup and hold pass at every corner in both modes |
-| clocks | pass: clock-pin slew 36.4 ps at TT, port registers 22.7 ps from the mean at SS |
-| electrical | pass: worst slew 289.9 ps at SS |
+| clocks | pass: clock-pin slew 34.1 ps at TT, port registers 20.6 ps from the mean at SS |
+| electrical | pass: worst slew 283.4 ps at SS |
 | antenna, frozen, rebuilt, levels, faults | not applicable (no antenna rules in the kit, nothing frozen or rebuilt, no hardened block, no fault list) |
 | lock, record | not applicable (the clone had no lock to compare; record wrote its figures) |
 
 Worst paths at sign-off:
 
-    func, SS, setup +11.9 ps: u_ingest.u_zbuf.u_cstage.c_select_low[5] to u_ingest.u_zbuf.u_bank3.u_gate_write.u_icg
-    func, FF, hold +9.7 ps: u_backend.u_tile_a.read_data[32] to u_backend.collect[10]
-    shift, SS, setup +668.8 ps: u_control.u_bridge_core.ack_error to u_control.u_ahb.hreadyout_reg
-    shift, FF, hold +9.7 ps: as in func
+    func, SS, setup +15.5 ps: u_ingest.u_zbuf.u_cstage.c_select_low[5] to u_ingest.u_zbuf.u_bank2.u_gate_write.u_icg
+    func, SS, hold +26.7 ps: u_backend.u_knn.u_output.u_buffer.spare_data[9] to u_backend.u_knn.u_labels.g_column[1].labels[11][0]
+    func, FF, hold +9.8 ps: u_backend.u_knn.u_labels.g_column[7].labels[38][1] to u_backend.u_knn.u_labels.g_column[6].labels[35][2]
+    shift, SS, setup +668.6 ps: u_control.u_bridge_core.ack_error to u_control.u_ahb.hreadyout_reg
+    shift, FF, hold +9.8 ps: as in func
+    func, SS, slew 283.4 ps: u_backend.u_knn.u_depth._848_/A
 
 The project's own checks in the same `make signoff`:
 
 | Check | Result |
 |---|---|
-| scan shift through every chain of the final netlist (`scripts/scan_shift.sh --full`) | pass, 8 chains (1,610 x 6, 1,609, 101), 573 s; fails on swapped links |
+| scan shift through every chain of the final netlist (`scripts/scan_shift.sh --full`) | pass: 11,370 flops on 8 chains (1,610 x 6, 1,609, 101), 560 s; fails on swapped links |
 | four-state reset simulation (`scripts/xcheck.sh`) | pass |
 | floorplan and scan targets (`scripts/check_floorplan.tcl`) | pass |
-| clock report (`scripts/clock_report.tcl`) | fail: insertion 354.8 ps against 350; skew 37.5 ps and port registers 15.6 ps pass; fails on a late port register |
-| cell report (`scripts/cell_report.tcl`) | pass: SLVT 2.80% of 84,633 cells, starting utilisation 52.85%; fails on an SLVT back end |
-| loop report (`scripts/check_loop.tcl`) | pass: 276 registers, 1,395 paths, worst +11.9 ps, no exception of either mode; fails on a bar of one period and on a multicycle path |
-| views (`scripts/check_views.tcl`, `scripts/check_view_pins.py`) | pass: slow and fast Liberty within 1.1 ps of STA, 244 LEF pins match the GDS and the floorplan; fails on a changed setup value and moved pins |
+| clock report (`scripts/clock_report.tcl`) | pass: insertion 332.2 ps against 350, skew 31.2 ps, port registers 14.6 ps; fails on a late port register |
+| cell report (`scripts/cell_report.tcl`) | pass: SLVT 2.78% of 84,714 cells, starting utilisation 52.85%; fails on an SLVT back end |
+| loop report (`scripts/check_loop.tcl`) | pass: 276 registers, 1,395 paths, worst +15.5 ps, no exception of either mode; fails on a bar of one period and on a multicycle path |
+| views (`scripts/check_views.tcl`, `scripts/check_view_pins.py`) | pass: slow and fast Liberty within 0.9 ps of STA, 244 LEF pins match the GDS and the floorplan; fails on a changed setup value and moved pins |
 
 ## Status
 
@@ -104,28 +104,22 @@ the mutant runs, the four-state reset simulation, the sustained workload
 (`make workload`), the constraints for `func` and `shift`, the eight scan
 chains, routing with no router violations, setup and hold in both modes at
 every corner, clock-pin slew and signal slew, the loop report, the static
-IR drop, clock skew and port registers, the SLVT share and starting
-utilisation, the hand-off views, the ECO stage (four routing passes to no
-violations in run r17), and every check of sign-off (`SIGNOFF PASS`, run
-r17 from a clean clone).
+IR drop, the clock insertion delay, clock skew and port registers, the
+SLVT share and starting utilisation, the hand-off views, the ECO stage
+(six routing passes to no violations in run r20), and every check of sign-off (`SIGNOFF PASS`, run
+r20 from a clean clone). Nothing is pending.
 
-Open, in `signoff/pending` with its figure and cause:
-
-- the clock report's insertion delay: 354.8 ps to the latest register at
-  SS in run r17, against the plan's 350 ps. In release 1.0 (run r14) it
-  was 398.6 ps. The clock edits in the flow (`flow/clock_edits.tcl`: a
-  buffer at the port, delay buffers taken off late branches, clock gates
-  driving their tree's first level where their branch ends after the
-  ungated tree, upper tree nets on M6 and M7) gave 345.8 ps in run r16b,
-  but with the gates' roots taken out by structure alone the skew rose to
-  50.6 ps against 50. Since commit ddf273a a gate keeps its root unless its
-  branch ends after the ungated tree, which brought the skew to 37.5 ps in
-  run r17; there the latest register, behind the feature window's
-  next-word gate and two delay buffers, routed 9 ps later than in run r16b,
-  most of it on one net, and the tree stage leaves less margin than that
-  (`runs/r17_clean_make_signoff.rst`). A wider trim tolerance, probed on
-  run r17's placement through detailed routing, gave 349.9 ps, no margin,
-  and is not in the flow.
+The clock insertion delay, open since release 1.0 (398.6 ps in run r14,
+354.8 ps in run r17), is met in run r20 at 332.2 ps. The clock edits in the
+flow (`flow/clock_edits.tcl`) buffer the port, size the buffers of
+`core_clk`'s own two trees (to the clock gates and to the ungated
+registers) above their leaves as BUFx16f, take off the delay buffers that
+the tree builder adds where their branch ends late, and keep each clock
+gate's root buffer unless its branch ends after the ungated tree; the
+upper tree nets route on M6 and M7. The attempts that did not work (a
+repeater on long leaf nets, moving leaves between branches, the builder's
+delay-buffer derate, BUFx24 everywhere) are in the run record
+(`runs/r20_clean_make_signoff.rst`).
 
 Known weaknesses, found by reading the design, by the mutant runs and by
 the runs, not yet addressed:
@@ -139,23 +133,32 @@ the runs, not yet addressed:
   layer 3 work on steps after a run has ended, whose results every later
   run rewrites before use; an idle bank's read enable stuck at 1 changes
   read data only in cycles that no reader samples;
-- the compare-select loop loses about 75 ps between global and detailed
-  routing (+8.2 to -66.6 ps in run r17; 58 ps in run r12, 85 ps in runs r8
-  and r10) and is closed by the ECO stage after routing (+11.9 ps in run
-  r17). The cause is an overfull loop region and the merged word driven
+- the compare-select loop loses about 75 to 85 ps between global and
+  detailed routing (+5.5 to -79.5 ps in run r20, +8.2 to -66.6 ps in run
+  r17; 58 ps in run r12, 85 ps in runs r8 and r10) and is closed by the ECO
+  stage after routing (+15.5 ps in run r20). The cause is an overfull loop region and the merged word driven
   across both bank channels by one gate; the fixes are tried at placement
   and global routing but not yet in the flow (run r12's record);
-- the ECO stage buffers a few routed nets for slew (8 nets, 13 buffers in
-  run r17), where the plan asks that repair before routing leave none;
+- the ECO stage buffers a few routed nets for slew (9 nets, 13 buffers in run r20;
+  8 nets, 13 buffers in run r17), where the plan asks that repair before
+  routing leave none;
 - the kNN's depth window and select are placed west of the ring banks and
   its label window in the middle of the die, with the configuration
   registers beside it. Every unit had positive slack at placement, so no
   region holds them (runs r12 and r14);
-- hold at FF is met by 9.7 ps in run r17 (2.0 ps in run r14), and the
-  insertion delay moved by 9 ps between runs r16b and r17 on one routed
-  net, so the clock targets have little margin against routing;
-- without the gates' roots taken out, the tree stage adds 2,569 hold
-  buffers (54 in run r16 with them out, 3,423 in run r14 with no edits);
+- hold at FF is met by 9.8 ps in run r20 (2.0 ps in run r14); the
+  insertion delay moves by 5 to 9 ps on one routed net from one routing to
+  the next (runs r16b, r17 and their probes), against 17.8 ps of margin
+  in run r20;
+- without the gates' roots taken out, the tree stage adds 2,943 hold
+  buffers in run r20 (54 in run r16 with them out, 3,423 in run r14 with no
+  edits);
+- the trim's bound on a branch's earliest register lets it come up to 5 ps
+  before the tree's earliest, and the skew is judged after routing only on
+  the clock report's 500 worst setup and hold paths, not on every pair of
+  registers;
+- the tree stage's sizing and the scan-input delay cells of the global
+  routing and ECO stages share the message number FLW-0064;
 - the planned size (75,723 cells) is half again the requirements' estimate
   of about 50,000, and the locked limit on cells is 100,000;
 - the Liberty views take a 15 ps input edge in place of the sign-off
@@ -190,12 +193,12 @@ port budgets and scan chains for the SoC.
 Each Liberty corner is written in its own session from the SPEF, with no
 driving cell and no load on the ports, so every arc is the block's own.
 `make check-views` compares the slow and fast views with STA of the same
-database and the LEF's pins with the GDS. In run r17 the slow view gave `pt_tvalid` setup
-42.3 ps (rise) and 71.6 ps (fall), `px_tvalid` clock to output 691.3 ps
-against STA's 692.4 ps at 10 fF, and a `core_clk` insertion of 333.4 ps
-(242.6 ps in the fast view), each as STA of the same database within 1.1
+database and the LEF's pins with the GDS. In run r20 the slow view gave `pt_tvalid` setup
+48.3 ps (rise) and 76.6 ps (fall), `px_tvalid` clock to output 667.4 ps
+against STA's 668.3 ps at 10 fF, and a `core_clk` insertion of 312.0 ps
+(231.1 ps in the fast view), each as STA of the same database within 0.9
 ps. That insertion leaves out the port's driving cell, which the clock
-report's 354.8 ps includes.
+report's 332.2 ps includes.
 
 ## Release 1.0
 
@@ -206,11 +209,13 @@ target of the plan, the clock insertion of 398.6 ps against 350 ps, which
 the project's clock report fails. The workload record
 (`runs/workload_sustained.rst`) belongs to this release; the loop report
 (`doc/loop_report.txt`), the views above, the integration notes
-(`doc/integration.rst`) and `runs/signoff.csv` now give run r17. Of the
+(`doc/integration.rst`) and `runs/signoff.csv` now give run r20. Of the
 stages' inputs, later commits change `flow/eco.tcl` (commit 52b560b), add
 the clock edits (commit ecb6c8a), make `ECO=1` the default (commit
-3e12ca7) and keep the clock gates' roots on early branches (commit
-ddf273a); `make signoff CLOCK_EDITS=0 ECO=0` runs release 1.0's flow.
+3e12ca7), keep the clock gates' roots on early branches (commit ddf273a),
+change the delay-buffer trim (commits 8e80673 and 5be617a) and size
+`core_clk`'s own trees (commit 2899ae4); `make signoff CLOCK_EDITS=0 ECO=0`
+runs release 1.0's flow.
 
 ## Build and test
 
