@@ -191,14 +191,18 @@ $(VIEWS)/algoma_rip_%.lib: $(OUT)/9_final.odb $(VIEWS)/algoma_rip.spef flow/view
 $(VIEWS)/algoma_rip_%.sdc: $(OUT)/9_final.odb $(VIEWS)/algoma_rip.spef flow/views.tcl constraints/%.sdc
 	VIEW=$* $(OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null
 
-# the slow and fast Liberty against STA of the final database, and the LEF's pins against the GDS, the floorplan
-# and every Liberty; VIEWS_TOLERANCE_PS sets another bar
+# each Liberty against STA of the final database at its own corner, and the LEF's pins against the GDS, the
+# floorplan and every Liberty; VIEWS_TOLERANCE_PS sets another bar
 check-views: $(OUT)/9_final.odb $(OUT)/9_final.gds $(VIEWS)/algoma_rip.spef $(VIEWS)/algoma_rip.lef \
 	$(foreach corner,slow typical fast,$(VIEWS)/algoma_rip_$(corner).lib)
 	ODB=$< SPEF=$(VIEWS)/algoma_rip.spef LIB=$(VIEWS)/algoma_rip_slow.lib CORNER=slow $(OPENROAD) \
 	  -log $(LOGS)/check_views_slow.log scripts/check_views.tcl > /dev/null \
 	  || { grep -E "^FAIL|Error" $(LOGS)/check_views_slow.log; exit 1; }
 	@grep -E "^(ok|VIEWS)" $(LOGS)/check_views_slow.log
+	ODB=$< SPEF=$(VIEWS)/algoma_rip.spef LIB=$(VIEWS)/algoma_rip_typical.lib CORNER=typical $(OPENROAD) \
+	  -log $(LOGS)/check_views_typical.log scripts/check_views.tcl > /dev/null \
+	  || { grep -E "^FAIL|Error" $(LOGS)/check_views_typical.log; exit 1; }
+	@grep -E "^(ok|VIEWS)" $(LOGS)/check_views_typical.log
 	ODB=$< SPEF=$(VIEWS)/algoma_rip.spef LIB=$(VIEWS)/algoma_rip_fast.lib CORNER=fast $(OPENROAD) \
 	  -log $(LOGS)/check_views_fast.log scripts/check_views.tcl > /dev/null \
 	  || { grep -E "^FAIL|Error" $(LOGS)/check_views_fast.log; exit 1; }
@@ -206,22 +210,26 @@ check-views: $(OUT)/9_final.odb $(OUT)/9_final.gds $(VIEWS)/algoma_rip.spef $(VI
 	$(PYTHON_EXE) scripts/check_view_pins.py $(VIEWS)/algoma_rip.lef $(OUT)/9_final.gds --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(foreach corner,slow typical fast,--lib $(VIEWS)/algoma_rip_$(corner).lib)
 
-# the checks must fail on a Liberty with one setup value changed and on a LEF with two pins moved
-check-views-bad: $(OUT)/9_final.odb $(OUT)/9_final.gds $(VIEWS)/algoma_rip.spef $(VIEWS)/algoma_rip.lef $(VIEWS)/algoma_rip_slow.lib
+# the checks must fail on each Liberty with one setup value changed and on a LEF with two pins moved
+check-views-bad: $(OUT)/9_final.odb $(OUT)/9_final.gds $(VIEWS)/algoma_rip.spef $(VIEWS)/algoma_rip.lef \
+	$(foreach corner,slow typical fast,$(VIEWS)/algoma_rip_$(corner).lib)
 	@mkdir -p $(OUT)/views_bad
-	sed -f tests/cases/views_setup_changed.sed $(VIEWS)/algoma_rip_slow.lib > $(OUT)/views_bad/algoma_rip_slow.lib
 	sed -f tests/cases/views_pins_moved.sed $(VIEWS)/algoma_rip.lef > $(OUT)/views_bad/algoma_rip.lef
-	@if cmp -s $(VIEWS)/algoma_rip_slow.lib $(OUT)/views_bad/algoma_rip_slow.lib || cmp -s $(VIEWS)/algoma_rip.lef $(OUT)/views_bad/algoma_rip.lef; then \
-	  echo "a bad case changed nothing in its view"; exit 1; fi
-	@if ODB=$< SPEF=$(VIEWS)/algoma_rip.spef LIB=$(OUT)/views_bad/algoma_rip_slow.lib CORNER=slow $(OPENROAD) \
-	  -log $(LOGS)/check_views_bad.log scripts/check_views.tcl > /dev/null; then \
-	  echo "check_views passed a Liberty with a changed setup value"; exit 1; fi
-	@grep -q "^FAIL setup pt_tvalid rise" $(LOGS)/check_views_bad.log
+	@if cmp -s $(VIEWS)/algoma_rip.lef $(OUT)/views_bad/algoma_rip.lef; then echo "a bad case changed nothing in its view"; exit 1; fi
+	@for corner in slow typical fast; do \
+	  sed -f tests/cases/views_setup_changed.sed $(VIEWS)/algoma_rip_$$corner.lib > $(OUT)/views_bad/algoma_rip_$$corner.lib; \
+	  if cmp -s $(VIEWS)/algoma_rip_$$corner.lib $(OUT)/views_bad/algoma_rip_$$corner.lib; then \
+	    echo "a bad case changed nothing in algoma_rip_$$corner.lib"; exit 1; fi; \
+	  if ODB=$< SPEF=$(VIEWS)/algoma_rip.spef LIB=$(OUT)/views_bad/algoma_rip_$$corner.lib CORNER=$$corner $(OPENROAD) \
+	    -log $(LOGS)/check_views_bad_$$corner.log scripts/check_views.tcl > /dev/null; then \
+	    echo "check_views passed a $$corner Liberty with a changed setup value"; exit 1; fi; \
+	  grep "^FAIL setup pt_tvalid rise" $(LOGS)/check_views_bad_$$corner.log || exit 1; \
+	done
 	@if $(PYTHON_EXE) scripts/check_view_pins.py $(OUT)/views_bad/algoma_rip.lef $(OUT)/9_final.gds \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt > $(LOGS)/check_view_pins_bad.log; then \
 	  echo "check_view_pins passed a LEF with moved pins"; exit 1; fi
 	@grep -q "^FAIL pin_gds" $(LOGS)/check_view_pins_bad.log && grep -q "^FAIL pin_side" $(LOGS)/check_view_pins_bad.log
-	@echo "check_views failed the changed setup value and the moved pins as expected"
+	@echo "check_views failed the changed setup value in each Liberty and the moved pins as expected"
 
 # sign-off, recorded into runs/signoff.csv, then the project's own checks
 # every check runs and each failure is printed; the target fails if any did

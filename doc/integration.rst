@@ -84,6 +84,64 @@ SoC's budget, since drops add in a hierarchy: the SoC's grid and bumps come
 on top. A feed at one point of one strap gave about 2% in an earlier run, so
 the bumps should cover several straps each.
 
+Power
+-----
+
+Sign-off reports the power of run r20 at the typical corner in the
+functional mode, with the activity of the workload run and the extracted
+parasitics. Glitches are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+   * - macros (seven)
+     - 44.60
+   * - clock
+     - 6.32
+   * - sequential
+     - 6.13
+   * - combinational
+     - 4.31
+   * - total
+     - 61.37
+
+The macro figure is the sum of two parts. Each macro's typical Liberty view
+gives its power at the workload's activity, 32.50 mW for the seven, and
+sign-off adds to every instance the figure that the specification gives for
+its macro (Algoma-RIP specification, Power), 12.10 mW for the seven. The
+split into internal, switching and leakage power (42.86, 5.31 and 1.10 mW)
+covers the Liberty part alone, 49.27 mW in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Liberty (mW each)
+     - Added (mW each)
+     - Total (mW)
+   * - ``fakeregfile_128x64`` (ring bank)
+     - 4
+     - 5.86
+     - 1.5
+     - 29.46
+   * - ``fakeram_256x64`` (tile)
+     - 2
+     - 3.00
+     - 1.8
+     - 9.59
+   * - ``fakeram7_64x256`` (weights)
+     - 1
+     - 3.05
+     - 2.5
+     - 5.55
+
+The static drop under Supplies is taken at this total, so the macros enter
+it at 44.60 mW, well above the 12.10 mW that the specification states for
+them.
+
 Clocks
 ------
 
@@ -215,17 +273,40 @@ leak into another's.
      - ``views/algoma_rip_func.sdc``, ``views/algoma_rip_shift.sdc``
 
 The Liberty views are written from the functional constraints with no
-driving cell and no load on any port, so every arc is the block's own. Each
-input has a 15 ps edge in their place, about what the sign-off driver gives
-at SS. ``make check-views`` compares one input setup arc, one output arc and
-the clock insertion of the slow and fast views with STA of the same
-database, within 2 ps.
+driving cell and no load on any port, so every arc is the block's own.
+``make check-views`` compares one input setup arc, one output arc and the
+clock insertion of each of the three views with STA of the same database at
+that view's corner, within 2 ps.
+
+Input transition
+~~~~~~~~~~~~~~~~
+
+Sign-off drives every input, ``core_clk`` and ``fab_clk`` included, from a
+``BUFx4_ASAP7_75t_L``. The views are written with a 15 ps transition on every
+input in its place, about what that buffer gives a data port at SS, and the
+same 15 ps applies at TT and FF. Each setup and hold arc is a single value
+taken at that edge, and each output arc is a table of load alone, so the
+views do not change with the edge that the SoC delivers.
+
+A slower edge at a data input delays the block's input stage. The real setup
+time is then longer and the hold time shorter than the view states, so the
+view is optimistic for setup. A slower edge at ``core_clk`` or ``fab_clk``
+lengthens the insertion, so the clock to output and the hold times grow
+while the input setup times shrink, and the view is then optimistic for the
+outputs and for hold. On run r20's database at SS, a 45 ps edge on
+``pt_tvalid`` lengthens its setup time by 10.7 ps (rising data) and shortens
+its hold time by as much, and a 45 ps edge on ``core_clk`` adds 6.4 ps to
+the insertion and to the clock to output of ``px_tvalid``. The SoC should
+therefore deliver an edge of 15 ps or faster at SS on every pin, with a driver at least as
+strong as ``BUFx4_ASAP7_75t_L`` close to the pin. Where a pin gets a slower
+edge, the difference must be budgeted on that pin's paths, or the views must
+be written again at the SoC's edge.
 
 Estimates
 ---------
 
 The kit gives the memories a typical view only. Every timing figure that
 passes through a macro therefore rests on that view with a 10% derate at
-each corner, and the macros' supply currents are the typical view's. The
-block's leakage at SS is about seven times its typical value, which the
-power figure above does not include.
+each corner, and the macros' power is that view's with the specification's
+figure added, as given under Power. The block's leakage at SS is about seven
+times its typical value, which the power figures above do not include.

@@ -21,14 +21,37 @@ foreach name {SPEF LIB} {
     exit 1
   }
 }
-if {$corner ni {slow fast}} {
-  puts "FAIL views: CORNER $corner, flow/setup.tcl loads slow or fast alone"
+if {$corner ni {slow typical fast}} {
+  puts "FAIL views: CORNER $corner is none of slow, typical, fast"
   exit 1
 }
 
-# the corner alone, with the routed parasitics
-set ::env(VIEW) $corner
-source flow/setup.tcl
+# the corner alone, with the routed parasitics. flow/setup.tcl has no typical corner, so TT is read here
+# as flow/views.tcl reads it, the macros' own view included
+if {$corner eq "typical"} {
+  set out $::env(OUT)
+  set platform $::env(PLATFORM_DIR)
+  set_thread_count $::env(NUM_THREADS)
+  suppress_message STA 1212
+  define_corners $corner
+  foreach vt {LVT SLVT RVT} {
+    set libraries [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_${vt}_TT_nldm_2*.lib*]
+    if {[llength $libraries] == 0} {
+      puts "FAIL views: no $vt TT Liberty under $platform/lib/NLDM"
+      exit 1
+    }
+    foreach lib [lsort $libraries] {
+      if {[string match *250407* $lib]} continue
+      read_liberty $lib
+    }
+  }
+  foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram7_64x256} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+} else {
+  set ::env(VIEW) $corner
+  source flow/setup.tcl
+}
 read_db $::env(ODB)
 read_spef -corner $corner $::env(SPEF)
 
@@ -42,6 +65,7 @@ if {[regsub -all -line {^set_driving_cell .*$} $text {} text] == 0 || [string ma
   puts "FAIL views: constraints/func.sdc has no set_driving_cell line of its own to leave out"
   exit 1
 }
+file mkdir $out/lib
 set sdc $out/lib/check_[file rootname [file tail $::env(LIB)]].sdc
 set handle [open $sdc w]
 puts -nonewline $handle $text

@@ -192,8 +192,8 @@ port budgets and scan chains for the SoC.
 
 Each Liberty corner is written in its own session from the SPEF, with no
 driving cell and no load on the ports, so every arc is the block's own.
-`make check-views` compares the slow and fast views with STA of the same
-database and the LEF's pins with the GDS. In run r20 the slow view gave `pt_tvalid` setup
+`make check-views` compares the slow, typical and fast views with STA of the
+same database at each view's corner and the LEF's pins with the GDS. In run r20 the slow view gave `pt_tvalid` setup
 48.3 ps (rise) and 76.6 ps (fall), `px_tvalid` clock to output 667.4 ps
 against STA's 668.3 ps at 10 fF, and a `core_clk` insertion of 312.0 ps
 (231.1 ps in the fast view), each as STA of the same database within 0.9
