@@ -49,7 +49,7 @@ GRID_INPUTS = $(OUT)/2_floorplan.odb $(SETUP) flow/pdn.tcl
 GPLACE_INPUTS = $(OUT)/3_pdn.odb $(SETUP) flow/scan.tcl flow/gplace.tcl $(REPORTS) $(FLOW_SDC)
 PLACE_INPUTS = $(OUT)/4_gplace.odb $(SETUP) flow/place.tcl $(REPORTS) $(FLOW_SDC)
 CTS_INPUTS = $(OUT)/5_place.odb $(SETUP) flow/cts.tcl flow/clock_edits.tcl $(REPORTS) $(FLOW_SDC)
-GROUTE_INPUTS = $(OUT)/6_cts.odb $(SETUP) flow/groute.tcl $(REPORTS) $(FLOW_SDC)
+GROUTE_INPUTS = $(OUT)/6_cts.odb $(SETUP) flow/loop.tcl flow/groute.tcl $(REPORTS) $(FLOW_SDC)
 ROUTE_INPUTS = $(OUT)/7_1_groute.odb $(SETUP) flow/route.tcl $(REPORTS) $(FLOW_SDC)
 ECO_INPUTS = $(OUT)/7_route.odb $(OUT)/7_route.spef $(SETUP) flow/eco.tcl $(FLOW_SDC)
 SWAP_INPUTS = $(OUT)/8_eco.odb $(SETUP) flow/extract.tcl flow/swap.tcl flow/swap_apply.tcl $(FLOW_SDC)
@@ -311,10 +311,17 @@ check-cells-bad: $(OUT)/6_cts.odb $(OUT)/2_floorplan.odb
 
 # every path through the compare-select loop at SS on the routed design, and no exception of either mode on one;
 # the shift mode is read in a session of its own first. LOOP_MARGIN_PS sets another bar
-check-loop: $(OUT)/9_final.odb $(OUT)/views/algoma_rip.spef
+# The loop must hold every path positive on the route stage's own extraction, before the ECO stage and the
+# threshold swaps, and 20 ps in the final design.
+LOOP_MARGIN_PS ?= 20
+check-loop: $(OUT)/9_final.odb $(OUT)/views/algoma_rip.spef $(OUT)/7_route.odb $(OUT)/7_route.spef
 	ODB=$< LOOP_MODE=shift $(OPENROAD) -log $(LOGS)/check_loop_shift.log scripts/check_loop.tcl > /dev/null \
 	  || { grep -E "^FAIL|Error" $(LOGS)/check_loop_shift.log; exit 1; }
-	ODB=$< SPEF=$(OUT)/views/algoma_rip.spef $(OPENROAD) -log $(LOGS)/check_loop.log scripts/check_loop.tcl > /dev/null \
+	ODB=$(OUT)/7_route.odb SPEF=$(OUT)/7_route.spef LOOP_MARGIN_PS=0 LOOP_REPORT=$(OUT)/reports/loop_paths_route.rpt $(OPENROAD) \
+	  -log $(LOGS)/check_loop_route.log scripts/check_loop.tcl > /dev/null \
+	  || { grep -E "^FAIL|Error" $(LOGS)/check_loop_route.log; exit 1; }
+	@grep -E "^LOOP" $(LOGS)/check_loop_route.log
+	ODB=$< SPEF=$(OUT)/views/algoma_rip.spef LOOP_MARGIN_PS=$(LOOP_MARGIN_PS) $(OPENROAD) -log $(LOGS)/check_loop.log scripts/check_loop.tcl > /dev/null \
 	  || { grep -E "^FAIL|Error" $(LOGS)/check_loop.log; exit 1; }
 	cp $(OUT)/reports/loop_paths.rpt doc/loop_report.txt
 	@grep -E "^LOOP" $(LOGS)/check_loop.log

@@ -269,5 +269,5 @@ proc size_tree_buffers {clock from_name to_name} {
     $inst swapMaster $master
     incr swapped
   }
-  utl::info FLW 64 "cts: $swapped buffers of the $clock trees above their leaves from $from_name to $to_name"
+  utl::info FLW 75 "cts: $swapped buffers of the $clock trees above their leaves from $from_name to $to_name"
 }

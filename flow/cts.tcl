@@ -4,9 +4,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal M2-M7 -clock $clock_layers
 
-# clock wires estimated on M5, where the tree is routed, and not at the platform's average
-set_wire_rc -clock -layer M5
-set_wire_rc -signal -layer M3
 
 # the macros come off the tree during the build, or it balances them on a tree of their own; each goes back
 # beside a register near its clock pin, and the registers are kept in order of distance to the pin

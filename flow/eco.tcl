@@ -207,7 +207,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 60 "eco: [dict size $touched] nets rerouted"
+utl::info FLW 76 "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
 # routing passes in the router's single-step mode, whose arguments follow FlexDR::SearchRepairArgs: clip size in

@@ -12,8 +12,12 @@ odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
 
 # wirelength-driven global placement; the timing-driven mode took 24 minutes here, and repair follows in the next stage
+# Other logic is kept out of the loop's region while the placer runs. Run r12's record found it filled to 77.5%
+# before the loop cells moved in, and the loop's nets extracted at 1.2 times the estimate there.
 set_routing_layers -signal M2-M7 -clock M4-M7
+set loop_keepout [odb::dbBlockage_create $block {*}$loop_box]
 global_placement -density 0.60 -pad_left 1 -pad_right 1
+odb::dbBlockage_destroy $loop_keepout
 
 # loop cells keep their relative places, scaled into the region; the placer's repair renames some, so they are found again
 set loop_cells {}

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/loop.tcl
 set ::clock_tree_built 1
 load_stage $out/6_cts.odb
 
@@ -10,9 +11,18 @@ set_global_routing_layer_adjustment M4-M7 0.2
 global_route -congestion_iterations 50 -congestion_report_file $out/reports/7_1_congestion.rpt -verbose
 
 # repair on the routed estimate, then route the changes
+# The loop's capture clocks take a setup margin here for the slack that its paths still lose from global to
+# detailed routing with the calibrated estimate.
+set loop_register_margin 35
+set loop_capture_margin 60
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+
+# Slew is repaired to 35% under the library's limit. In run r20 nine long nets behind weak drivers routed at
+# 1.11 to 1.36 times their estimated slew, by coupling, and the ECO stage then buffered them.
+repair_design -slew_margin 35 -cap_margin 10
+loop_margin_set $loop_register_margin $loop_capture_margin
 repair_timing -setup -setup_margin 5 -max_utilization 80
+loop_margin_clear
 unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -max_utilization 85
 repair_scan_hold groute 10

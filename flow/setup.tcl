@@ -68,11 +68,29 @@ proc apply_dont_use {patterns} {
   }
 }
 
-# parasitics estimate, M8 and M9 from the extraction rules
+# parasitics estimate
+# M2 to M7 take the resistance and capacitance per micron fitted to the extraction of run r20's routed signal
+# nets (48,740 nets over 1 um, layer by layer, vias apart). The platform's values were within 8% in capacitance
+# except M7 (0.147 against 0.210 fF/um), and 4 to 34% high in resistance. M8 and M9 come from the extraction
+# rules. Placement and the tree stage estimate signal wires at the length-weighted mean of the fitted layers.
+# Clock wires keep M5's platform value, with which the global-routing estimate of run r20 came within 7 ps of
+# the routed insertion delay.
 proc set_parasitics_model {} {
   source $::platform/setRC.tcl
+  foreach {layer resistance capacitance} {
+    M2 3.07e-2 0.169
+    M3 3.16e-2 0.163
+    M4 1.79e-2 0.188
+    M5 1.77e-2 0.175
+    M6 1.14e-2 0.177
+    M7 1.04e-2 0.210
+  } {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
+  set_wire_rc -signal -resistance 2.43e-2 -capacitance 0.174
+  set_wire_rc -clock -resistance 1.93005e-2 -capacitance 0.171593
 }
 
 proc load_stage {odb} {
