@@ -31,7 +31,7 @@ REPORTS = flow/report_loop.tcl flow/report_units.tcl
 
 .PHONY: all ci model-test bench-signoff workload workload-case workload-bad picture synth floorplan grid gplace place cts groute route eco swap final views signoff ci-flow \
 	check-ci check-early check-floorplan check-floorplan-bad check-clock check-clock-bad check-cells check-cells-bad check-loop check-loop-bad check-floorplan-final check-scan check-scan-bad check-xcheck check-views check-views-bad \
-	routed-picture clean FORCE
+	correlation correlation-bad routed-picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views
@@ -333,6 +333,35 @@ check-loop-bad: $(OUT)/9_final.odb $(OUT)/views/algoma_rip.spef
 	  echo "check_loop passed a bar of one period and a multicycle path"; exit 1; fi
 	@grep -q "FAIL loop: worst slack" $(LOGS)/check_loop_bad.log && grep -q "FAIL loop: exceptions of func" $(LOGS)/check_loop_bad.log
 	@echo "check_loop failed the bar of one period and the multicycle path as expected"
+
+# wire R and C per layer of the routed SPEF against the estimate's values, and routed against global-routing
+# setup slack at SS; a report only, kept out of the sign-off checks
+CORRELATION = $(OUT)/correlation
+correlation: $(OUT)/7_1_groute.odb $(OUT)/7_route.odb $(OUT)/7_route.spef
+	@mkdir -p $(CORRELATION) $(LOGS) $(OUT)/reports
+	ODB=$(OUT)/7_route.odb SPEF=$(OUT)/7_route.spef SLACKS=$(CORRELATION)/routed.slacks $(OPENROAD) \
+	  -log $(LOGS)/correlation_routed.log scripts/slack_correlation.tcl > /dev/null \
+	  || { grep -E "^FAIL|ERROR|Error" $(LOGS)/correlation_routed.log; exit 1; }
+	ODB=$(OUT)/7_1_groute.odb SLACKS=$(CORRELATION)/groute.slacks LENGTHS=$(CORRELATION)/groute_lengths.txt $(OPENROAD) \
+	  -log $(LOGS)/correlation_groute.log scripts/slack_correlation.tcl > /dev/null \
+	  || { grep -E "^FAIL|ERROR|Error" $(LOGS)/correlation_groute.log; exit 1; }
+	$(OPENROAD) -python scripts/rc_correlation.py $(OUT)/7_route.odb $(OUT)/7_route.spef $(SETUP) $(PLATFORM_DIR)/setRC.tcl \
+	  $(CORRELATION)/groute_lengths.txt > $(LOGS)/correlation_rc.log 2>&1 \
+	  || { grep -E "^FAIL|ERROR|Error" $(LOGS)/correlation_rc.log; exit 1; }
+	$(PYTHON_EXE) scripts/slack_compare.py $(CORRELATION)/routed.slacks $(CORRELATION)/groute.slacks \
+	  > $(LOGS)/correlation_slack.log 2>&1 || { grep -E "^FAIL|ERROR|Error" $(LOGS)/correlation_slack.log; exit 1; }
+	@{ grep -v "^\[INFO" $(LOGS)/correlation_rc.log; echo; cat $(LOGS)/correlation_slack.log; } > $(OUT)/reports/correlation.txt
+	@grep "^CORRELATION" $(OUT)/reports/correlation.txt
+
+# the R and C fit must fail on a SPEF that ends inside its first net
+correlation-bad: $(OUT)/7_route.odb $(OUT)/7_route.spef
+	@mkdir -p $(CORRELATION) $(LOGS)
+	sed -f tests/cases/spef_truncated.sed $(OUT)/7_route.spef > $(CORRELATION)/truncated.spef
+	@if $(OPENROAD) -python scripts/rc_correlation.py $(OUT)/7_route.odb $(CORRELATION)/truncated.spef $(SETUP) \
+	  $(PLATFORM_DIR)/setRC.tcl > $(LOGS)/correlation_bad.log 2>&1; then \
+	  echo "rc_correlation passed a truncated SPEF"; exit 1; fi
+	@grep "^FAIL correlation: .* ends inside net" $(LOGS)/correlation_bad.log
+	@echo "rc_correlation failed the truncated SPEF as expected"
 
 $(OUT)/views/algoma_rip.spef: $(OUT)/9_final.odb ;
 $(OUT)/7_route.spef: $(OUT)/7_route.odb ;

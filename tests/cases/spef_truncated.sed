@@ -1,0 +1,5 @@
+# cut the SPEF after the first capacitance of its first net
+/^\*CAP/{
+n
+q
+}
