@@ -309,18 +309,19 @@ check-cells-bad: $(OUT)/6_cts.odb $(OUT)/2_floorplan.odb
 	@grep -q "FAIL slvt_share" $(LOGS)/check_cells_bad.log
 	@echo "cell_report failed the SLVT back end as expected"
 
-# every path through the compare-select loop at SS on the routed design, and no exception of either mode on one;
-# the shift mode is read in a session of its own first. LOOP_MARGIN_PS sets another bar
-# The loop must hold every path positive on the route stage's own extraction, before the ECO stage and the
-# threshold swaps, and 20 ps in the final design.
+# every path through the compare-select loop at SS, and no exception of either mode on one, first on the route
+# stage's own extraction before the ECO stage and the swaps (positive), then on the final design (LOOP_MARGIN_PS);
+# each database's shift mode is read in a session of its own just before its functional one
 LOOP_MARGIN_PS ?= 20
 check-loop: $(OUT)/9_final.odb $(OUT)/views/algoma_rip.spef $(OUT)/7_route.odb $(OUT)/7_route.spef
-	ODB=$< LOOP_MODE=shift $(OPENROAD) -log $(LOGS)/check_loop_shift.log scripts/check_loop.tcl > /dev/null \
-	  || { grep -E "^FAIL|Error" $(LOGS)/check_loop_shift.log; exit 1; }
+	ODB=$(OUT)/7_route.odb LOOP_MODE=shift $(OPENROAD) -log $(LOGS)/check_loop_route_shift.log scripts/check_loop.tcl > /dev/null \
+	  || { grep -E "^FAIL|Error" $(LOGS)/check_loop_route_shift.log; exit 1; }
 	ODB=$(OUT)/7_route.odb SPEF=$(OUT)/7_route.spef LOOP_MARGIN_PS=0 LOOP_REPORT=$(OUT)/reports/loop_paths_route.rpt $(OPENROAD) \
 	  -log $(LOGS)/check_loop_route.log scripts/check_loop.tcl > /dev/null \
 	  || { grep -E "^FAIL|Error" $(LOGS)/check_loop_route.log; exit 1; }
 	@grep -E "^LOOP" $(LOGS)/check_loop_route.log
+	ODB=$< LOOP_MODE=shift $(OPENROAD) -log $(LOGS)/check_loop_shift.log scripts/check_loop.tcl > /dev/null \
+	  || { grep -E "^FAIL|Error" $(LOGS)/check_loop_shift.log; exit 1; }
 	ODB=$< SPEF=$(OUT)/views/algoma_rip.spef LOOP_MARGIN_PS=$(LOOP_MARGIN_PS) $(OPENROAD) -log $(LOGS)/check_loop.log scripts/check_loop.tcl > /dev/null \
 	  || { grep -E "^FAIL|Error" $(LOGS)/check_loop.log; exit 1; }
 	cp $(OUT)/reports/loop_paths.rpt doc/loop_report.txt
