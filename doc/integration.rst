@@ -7,7 +7,8 @@ shifter. This document gives what the SoC needs to place the block, feed
 it, clock it and test it. The function and the registers are in the
 specification and the interface description (Algoma-RIP specification,
 Algoma-RIP interface). Figures named below come from the run that the README
-names as the block's current result, run r20 (commit 5be617a).
+names as the block's current result, run r21b (release 1.1, commit 3f4fbca,
+on the databases of run r21).
 
 Outline and layers
 ------------------
@@ -78,8 +79,8 @@ same way, so the SoC's bumps or its own M9 must feed the straps from above.
 The block was analysed under bumps every 21.6 um along its length, supplies
 alternating, in two rows 43.6 um apart about the middle, each bump a 14 um
 pad that feeds the straps of its supply lying under it. Under those feeds
-the static drop inside the block is 1.30% on ``VDD`` and 1.13% on ``VSS`` at
-61.4 mW (typical corner, activity from the workload run). That drop is the block's share of the
+the static drop inside the block is 1.31% on ``VDD`` and 1.13% on ``VSS`` at
+61.2 mW (typical corner, activity from the workload run). That drop is the block's share of the
 SoC's budget, since drops add in a hierarchy: the SoC's grid and bumps come
 on top. A feed at one point of one strap gave about 2% in an earlier run, so
 the bumps should cover several straps each.
@@ -87,7 +88,7 @@ the bumps should cover several straps each.
 Power
 -----
 
-Sign-off reports the power of run r20 at the typical corner in the
+Sign-off reports the power of run r21 at the typical corner in the
 functional mode, with the activity of the workload run and the extracted
 parasitics. Glitches are not counted.
 
@@ -99,20 +100,20 @@ parasitics. Glitches are not counted.
    * - macros (seven)
      - 44.60
    * - clock
-     - 6.32
+     - 6.21
    * - sequential
      - 6.13
    * - combinational
-     - 4.31
+     - 4.30
    * - total
-     - 61.37
+     - 61.25
 
 The macro figure is the sum of two parts. Each macro's typical Liberty view
 gives its power at the workload's activity, 32.50 mW for the seven, and
 sign-off adds to every instance the figure that the specification gives for
 its macro (Algoma-RIP specification, Power), 12.10 mW for the seven. The
-split into internal, switching and leakage power (42.86, 5.31 and 1.10 mW)
-covers the Liberty part alone, 49.27 mW in all.
+split into internal, switching and leakage power (42.73, 5.32 and 1.10 mW)
+covers the Liberty part alone, 49.15 mW in all.
 
 .. list-table::
    :header-rows: 1
@@ -154,16 +155,16 @@ Clocks
      - Mean arrival at FF
    * - ``core_clk``
      - 937.5 ps
-     - 288.4 ps
-     - 204.2 ps
+     - 273.1 ps
+     - 196.8 ps
    * - ``fab_clk``
      - 2,500 ps
-     - 74.5 ps
-     - 50.6 ps
+     - 76.3 ps
+     - 51.5 ps
 
 The mean arrival is taken over the registers, as sign-off reports it. The
-latest ``core_clk`` register is reached 332.2 ps after the pin at SS, and
-registers that share a path lie within 31.2 ps of each other.
+latest ``core_clk`` register is reached 320.0 ps after the pin at SS, and
+registers that share a path lie within 30.7 ps of each other.
 
 ``core_clk`` and ``fab_clk`` are asynchronous to each other and every
 crossing between them goes through a two-flop synchroniser, so the SoC must

@@ -4,7 +4,8 @@ Runs
 Each run that decided something has a record in this folder. Figures are
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and ideal clocks unless
 a record says otherwise. The RTL was frozen at commit 7c29055 (run r5) and,
-at two columns, again at commit 6ca99aa (run r12). Run r14 is release 1.0.
+at two columns, again at commit 6ca99aa (run r12). Run r14 is release 1.0,
+and runs r21 and r21b are release 1.1.
 The sustained workload runs of ``make workload`` have a record of their
 own (``workload_sustained.rst``).
 
@@ -209,3 +210,21 @@ own (``workload_sustained.rst``).
      - 0
      - 0 router violations; drc and lvs pass
      - 11,509 (cells)
+   * - r21 release 1.1, estimate and loop by design (record ``r21_release_1_1.rst``)
+     - 707948c
+     - GDS and SIGNOFF PASS from a clean clone; every project check passes but the loop check, whose recipe failed
+     - 26.3 (sign-off); -13.1 before the ECO stage
+     - 0 (sign-off); -71.8 before the ECO stage
+     - 6.7 (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 11,466 (cells)
+   * - r21b release 1.1, sign-off and checks at 3f4fbca on run r21's build (record ``r21_release_1_1.rst``)
+     - 3f4fbca
+     - no stage rerun; SIGNOFF PASS and every project check passes, loop +62.5 ps before the ECO stage
+     - 26.3 (sign-off)
+     - 0 (sign-off)
+     - 6.7 (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 11,466 (cells)

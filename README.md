@@ -11,87 +11,149 @@ subordinate on the fabric clock holds the configuration, status and
 weights. The block is hardened flat in ASAP7 at 937.5 ps (1.067 GHz) as the
 level `algoma_rip`, with seven SRAM macros.
 
-![Routed layout of run r20](doc/routed.png)
+![Routed layout of run r21](doc/routed.png)
 
-Routed layout of run r20 (340.20 x 85.05 um), drawn from its final DEF by
+Routed layout of run r21 (340.20 x 85.05 um), drawn from its final DEF by
 `scripts/routed_picture.py`, cells coloured by unit.
 
-Run r20 is `make signoff` at commit 5be617a in a clean clone, with an
-empty build folder and the Makefile's defaults (`CLOCK_EDITS=1`, `ECO=1`),
-and no stage started by hand. Sign-off gave `SIGNOFF PASS` for
-`algoma_rip` (27 checks): setup +15.5 ps at SS and hold +9.8 ps at FF in
-both modes, clock-pin slew, slew and load within their limits, the static
-IR drop 1.30% on VDD and 1.13% on VSS, and routing, DRC and LVS clean.
-Every project check passes, the clock report with it: the latest register
-is reached 332.2 ps after the clock pin at SS, against the plan's 350 ps,
-with 31.2 ps of skew between registers that share a path and port
-registers within 14.6 ps of the mean arrival (record in
-`runs/r20_clean_make_signoff.rst`, figures in `runs/signoff.csv`).
+Release 1.1 is commit 3f4fbca. Its databases come from run r21, `make
+signoff` at commit 707948c in a clean clone, with an empty build folder and
+the Makefile's defaults (`CLOCK_EDITS=1`, `ECO=1`), and no stage started by
+hand. Commit 3f4fbca differs from 707948c only in the loop check's recipe
+and in documents; run r21b ran sign-off and every project check at 3f4fbca
+on run r21's build, with no stage rerun. Sign-off gave `SIGNOFF PASS` for
+`algoma_rip` (27 checks) in both runs: setup +26.3 ps at SS and hold +6.7
+ps at FF in both modes, clock-pin slew, slew and load within their limits,
+the static IR drop 1.31% on VDD and 1.13% on VSS, and routing, DRC and LVS
+clean. Every project check passes in run r21b. The latest register is
+reached 320.0 ps after the clock pin at SS, against the plan's 350 ps, with
+30.7 ps of skew between registers that share a path and port registers
+within 11.6 ps of the mean arrival. The compare-select loop is positive
+before the ECO stage (+62.5 ps routed) and the ECO stage buffers no net
+(record in `runs/r21_release_1_1.rst`, figures in `runs/signoff.csv`).
 
 ## Targets and results
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| core clock setup at SS, routed | 937.5 ps, slack >= 0 | +15.5 ps (sign-off, func) | r20, 5be617a |
-| hold at FF, routed | slack >= 0 | +9.8 ps in `func` and `shift` (sign-off) | r20, 5be617a |
-| forwarding loop, every path positive at SS, routed | no exception | +15.5 ps worst over 276 registers (`scripts/check_loop.tcl`) | r20, 5be617a |
-| placed setup at SS | within 5% of the period | +6.6 ps | r20, 5be617a |
-| point throughput | at most 1000 cycles per 1000 points | 1000 | bench `test=workload`, r20; `make workload` |
-| column time | at most 26,000 cycles | 8,192 | bench `test=workload`, r20; `make workload` |
-| size | planned 75,723 cells at synthesis (specification, Planned size) | 75,716 at synthesis, 84,714 placed and routed | r20 |
-| outline | 4:1 at 53% starting utilisation | 340.20 x 85.05 um at 52.8%, frozen | r20, 6ca99aa |
-| SLVT share | at most 25% of cells | 2.78% of 84,714 cells (`scripts/cell_report.tcl`) | r20 |
-| clock insertion at SS | under 350 ps | 332.2 ps to the latest register (`scripts/clock_report.tcl`); sign-off's mean arrival 288.4 ps. Run r17: 354.8 ps; run r14: 398.6 ps | r20, 5be617a |
-| skew between registers that share a path | under 50 ps | 31.2 ps (`scripts/clock_report.tcl`) | r20, 5be617a |
-| port registers against the mean arrival | within 30 ps | 14.6 ps (clock report); 20.6 ps in sign-off against its 46.9 | r20 |
-| clock-pin slew | 60 ps at TT | 34.1 ps | r20 |
-| slew | 320 ps at SS | 283.4 ps | r20 |
-| routing, DRC, LVS | clean | no router violations, sign-off drc and lvs pass; the kit has no antenna rules | r20 |
-| static IR drop | at most 2% per rail | 1.30% on VDD, 1.13% on VSS, at 61.4 mW | r20 |
-| coverage | 90% of lines and branches | 100% and 100% | r20 |
-| mutants | 26 of 30, 14 of 20 | 96.7% of all, 90% of control; three survivors, none seen at the ports | r20 |
+| core clock setup at SS, routed | 937.5 ps, slack >= 0 | +26.3 ps (sign-off, func) | r21, 707948c |
+| hold at FF, routed | slack >= 0 | +6.7 ps in `func` and `shift` (sign-off) | r21, 707948c |
+| forwarding loop, every path positive at SS, routed | no exception | +62.6 ps worst over 276 registers in the final design, +62.5 ps on the route stage's database before the ECO stage (`scripts/check_loop.tcl`) | r21b, 3f4fbca |
+| placed setup at SS | within 5% of the period | +7.5 ps | r21, 707948c |
+| point throughput | at most 1000 cycles per 1000 points | 1000 | bench `test=workload`, r21; `make workload` |
+| column time | at most 26,000 cycles | 8,192 | bench `test=workload`, r21; `make workload` |
+| size | planned 75,723 cells at synthesis (specification, Planned size) | 75,716 at synthesis, 84,134 placed and routed | r21 |
+| outline | 4:1 at 53% starting utilisation | 340.20 x 85.05 um at 52.85%, frozen; `die_area_um2` 28,934.01 against the specification's 28,934.1 | r21, 6ca99aa |
+| SLVT share | at most 25% of cells | 2.36% of 84,134 cells (`scripts/cell_report.tcl`) | r21 |
+| clock insertion at SS | under 350 ps | 320.0 ps to the latest register (`scripts/clock_report.tcl`); sign-off's mean arrival 273.1 ps | r21b, 3f4fbca |
+| skew between registers that share a path | under 50 ps | 30.7 ps (`scripts/clock_report.tcl`) | r21b |
+| port registers against the mean arrival | within 30 ps | 11.6 ps (clock report); 17.1 ps in sign-off against its 46.9 | r21 |
+| clock-pin slew | 60 ps at TT | 39.1 ps | r21 |
+| slew | 320 ps at SS | 250.5 ps | r21 |
+| routing, DRC, LVS | clean | no router violations, sign-off drc and lvs pass; the kit has no antenna rules | r21 |
+| static IR drop | at most 2% per rail | 1.31% on VDD, 1.13% on VSS, at 61.2 mW | r21 |
+| coverage | 90% of lines and branches | 100% and 100% | r21 |
+| mutants | 26 of 30, 14 of 20 | 96.7% of all, 90% of control; three survivors, none seen at the ports | r21 |
 
 ## Sign-off run
 
-`make signoff` of run r20 ran `signoff run signoff/algoma_rip.toml --record`
+`make signoff` of run r21 ran `signoff run signoff/algoma_rip.toml --record`
 and then the project's own checks on the final database. Its verdict was
-`SIGNOFF PASS algoma_rip: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`, and `runs/signoff.csv` holds its figures.
-The run took 167 minutes at 8 threads, with `make -j3`.
+`SIGNOFF PASS algoma_rip: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`.
+Every project check passed but the loop check, whose recipe read the route
+stage's database against the shift-mode record of the final one and
+stopped (commit 3f4fbca mends the recipe). Run r21b, on the same build at
+3f4fbca, gave the same verdict, and every project check passed;
+`runs/signoff.csv` holds its figures. Run r21 took 167 minutes at 8 threads (from 00:33 UTC),
+with `make -j3`.
 
 | Check | Result |
 |---|---|
 | design, bench, coverage, mutants, gatesim, goals | pass (1000 cycles per kpoint, 8,192 column cycles) |
 | size, structure, equiv, crossings, rtl | pass; every register proved |
-| placement, macros, grid, routing, power | pass (61.4 mW) |
-| ir | pass: 1.30% on VDD, 1.13% on VSS |
+| placement, macros, grid, routing, power | pass (61.2 mW) |
+| ir | pass: 1.31% on VDD, 1.13% on VSS |
 | drc, lvs | pass (the kit has no LVS deck; sign-off traces metal to the cells' pins) |
 | corners, parasitics, sdc, constrained, exceptions | pass |
 | slack | setup and hold pass at every corner in both modes |
-| clocks | pass: clock-pin slew 34.1 ps at TT, port registers 20.6 ps from the mean at SS |
-| electrical | pass: worst slew 283.4 ps at SS |
+| clocks | pass: clock-pin slew 39.1 ps at TT, port registers 17.1 ps from the mean at SS |
+| electrical | pass: worst slew 250.5 ps at SS |
 | antenna, frozen, rebuilt, levels, faults | not applicable (no antenna rules in the kit, nothing frozen or rebuilt, no hardened block, no fault list) |
 | lock, record | not applicable (the clone had no lock to compare; record wrote its figures) |
 
 Worst paths at sign-off:
 
-    func, SS, setup +15.5 ps: u_ingest.u_zbuf.u_cstage.c_select_low[5] to u_ingest.u_zbuf.u_bank2.u_gate_write.u_icg
-    func, SS, hold +26.7 ps: u_backend.u_knn.u_output.u_buffer.spare_data[9] to u_backend.u_knn.u_labels.g_column[1].labels[11][0]
-    func, FF, hold +9.8 ps: u_backend.u_knn.u_labels.g_column[7].labels[38][1] to u_backend.u_knn.u_labels.g_column[6].labels[35][2]
-    shift, SS, setup +668.6 ps: u_control.u_bridge_core.ack_error to u_control.u_ahb.hreadyout_reg
-    shift, FF, hold +9.8 ps: as in func
-    func, SS, slew 283.4 ps: u_backend.u_knn.u_depth._848_/A
+    func, SS, setup +26.3 ps: u_ingest.u_ring.limit[12] to u_ingest.u_skid.out_data[29]
+    func, SS, hold +28.2 ps: u_backend.u_window_a.return_column[0][1] to u_backend.u_knn.u_labels.g_column[4].labels[63][3]
+    func, FF, hold +6.7 ps: u_backend.u_window_a.pixel[59] to u_backend.u_window_a.g_column[2].rows[2][49]
+    shift, SS, setup +657.8 ps: u_control.u_bridge_core.ack_error to u_control.u_ahb.hreadyout_reg
+    shift, FF, hold +6.7 ps: as in func
+    func, SS, slew 250.5 ps: u_control.u_ahb._134_/A1
 
-The project's own checks in the same `make signoff`:
+The project's own checks in run r21b:
 
 | Check | Result |
 |---|---|
-| scan shift through every chain of the final netlist (`scripts/scan_shift.sh --full`) | pass: 11,370 flops on 8 chains (1,610 x 6, 1,609, 101), 560 s; fails on swapped links |
+| scan shift through every chain of the final netlist (`scripts/scan_shift.sh --full`) | pass: 11,370 flops on 8 chains (1,610 x 6, 1,609, 101), 659 s in run r21; fails on swapped links |
 | four-state reset simulation (`scripts/xcheck.sh`) | pass |
 | floorplan and scan targets (`scripts/check_floorplan.tcl`) | pass |
-| clock report (`scripts/clock_report.tcl`) | pass: insertion 332.2 ps against 350, skew 31.2 ps, port registers 14.6 ps; fails on a late port register |
-| cell report (`scripts/cell_report.tcl`) | pass: SLVT 2.78% of 84,714 cells, starting utilisation 52.85%; fails on an SLVT back end |
-| loop report (`scripts/check_loop.tcl`) | pass: 276 registers, 1,395 paths, worst +15.5 ps, no exception of either mode; fails on a bar of one period and on a multicycle path |
-| views (`scripts/check_views.tcl`, `scripts/check_view_pins.py`) | pass: slow and fast Liberty within 0.9 ps of STA, 244 LEF pins match the GDS and the floorplan; fails on a changed setup value and moved pins |
+| clock report (`scripts/clock_report.tcl`) | pass: insertion 320.0 ps against 350, skew 30.7 ps, port registers 11.6 ps; fails on a late port register |
+| cell report (`scripts/cell_report.tcl`) | pass: SLVT 2.36% of 84,134 cells, starting utilisation 52.85%; fails on an SLVT back end |
+| loop report (`scripts/check_loop.tcl`) | pass: 276 registers, 1,395 paths, worst +62.5 ps on the route stage's database and +62.6 ps in the final design against 20 ps, no exception of either mode; fails on a bar of one period and on a multicycle path |
+| views (`scripts/check_views.tcl`, `scripts/check_view_pins.py`) | pass: slow, typical and fast Liberty within 1.1 ps of STA, 244 LEF pins match the GDS and the floorplan; fails on a changed setup value in each view and moved pins |
+
+## Release 1.1
+
+Release 1.1 makes the flow's estimates agree with the extraction and makes
+the loop safe by construction. It changes no function; the RTL stays frozen
+at 6ca99aa. Each figure is run r21's against run r20's (release 1.0's
+successor, commit 5be617a).
+
+| Figure | Run r20 | Run r21 |
+|---|---|---|
+| WNS and TNS after detailed routing, before the ECO stage | -79.5 ps, -7,042 ps | -13.1 ps, -71.8 ps |
+| loop at placement, tree stage, global routing, detailed routing | +55.6, -1.4, +5.5, -79.5 ps | +131.4, +30.8, +67.9, +62.5 ps |
+| 200 worst endpoints, routed minus global-routing slack | -74.0 ps mean, 1 within 20 ps | -5.7 ps mean, 130 within 20 ps |
+| ECO stage | 177 cells resized, 13 slew buffers on 9 nets, 33 hold buffers, 282 nets rerouted | 67 cells resized (12 up, 55 in threshold), no slew or load buffer, 45 hold buffers, 190 nets rerouted |
+| hold cells (instances named `hold*`) in the final design | 6,466 (660 um2) | 5,843 (596 um2) |
+| cells, cell area | 84,714, 11,509 um2 | 84,134, 11,466 um2 |
+| routed wire length | 585,569 um | 566,981 um |
+| power at TT, workload (clock, sequential, combinational, macros) | 61.4 mW (6.3, 6.1, 4.3, 44.6) | 61.2 mW (6.2, 6.1, 4.3, 44.6) |
+| setup at SS, hold at FF (sign-off) | +15.5 ps, +9.8 ps | +26.3 ps, +6.7 ps |
+
+Closed in release 1.1:
+
+- the estimate: `flow/setup.tcl` takes M2 to M7's resistance and capacitance
+  per micron fitted to run r20's extraction, at placement, the tree stage and
+  global routing alike, and `make correlation` measures it again on any
+  build. Routed WNS before the ECO stage is -13.1 ps against the target of
+  -20 ps;
+- the loop: other logic is kept out of its region while the placer runs, a
+  buffer beside each of the 64 select gates drives the four bank masks, and
+  global routing repairs its paths with a setup margin (35 ps at the loop
+  registers, 60 ps at their captures). The loop is +62.5 ps on the route
+  stage's database and +62.6 ps in the final design, checked by `make
+  check-loop` against 0 and 20 ps;
+- slew after routing: global routing repairs slew to 35% under the limit,
+  and the ECO stage adds no buffer for slew or load. Sign-off's
+  `electrical` check passes on the route stage's database alone, and its
+  `slack` check does not (setup -13.1 ps);
+- the TT view is compared with STA, and `doc/integration.rst` gives the
+  views' input edge and the power by group with the macros' share.
+
+Open in release 1.1, each in `tb/pending` with its figure and cause:
+
+- the 200 worst endpoints within 20 ps of their global-routing slack: 130
+  of 200 in run r21. The configuration registers (137 of the 200, -14.7 ps
+  on average, -43.0 ps at worst) lose more than the rest, and their cause
+  was not isolated;
+- at most 500 hold cells: 5,843 in run r21. About 80% pad scan shift links
+  and 15% the macros' data inputs, and three tree changes left the count
+  between 6,209 and 6,471 (run record). Hold at FF is +6.7 ps in run r21,
+  under the +10 ps that the same item asks;
+- the kNN as one group: a region between the ring banks and the `px_` pins
+  works but costs 23% of the design's wire and 11% of the kNN's power for
+  no slack, so the flow keeps the placer's split.
 
 ## Status
 
@@ -103,23 +165,12 @@ buffer, the tile ports, the label window and the step start), coverage,
 the mutant runs, the four-state reset simulation, the sustained workload
 (`make workload`), the constraints for `func` and `shift`, the eight scan
 chains, routing with no router violations, setup and hold in both modes at
-every corner, clock-pin slew and signal slew, the loop report, the static
-IR drop, the clock insertion delay, clock skew and port registers, the
-SLVT share and starting utilisation, the hand-off views, the ECO stage
-(six routing passes to no violations in run r20), and every check of sign-off (`SIGNOFF PASS`, run
-r20 from a clean clone). Nothing is pending.
-
-The clock insertion delay, open since release 1.0 (398.6 ps in run r14,
-354.8 ps in run r17), is met in run r20 at 332.2 ps. The clock edits in the
-flow (`flow/clock_edits.tcl`) buffer the port, size the buffers of
-`core_clk`'s own two trees (to the clock gates and to the ungated
-registers) above their leaves as BUFx16f, take off the delay buffers that
-the tree builder adds where their branch ends late, and keep each clock
-gate's root buffer unless its branch ends after the ungated tree; the
-upper tree nets route on M6 and M7. The attempts that did not work (a
-repeater on long leaf nets, moving leaves between branches, the builder's
-delay-buffer derate, BUFx24 everywhere) are in the run record
-(`runs/r20_clean_make_signoff.rst`).
+every corner, clock-pin slew and signal slew, the loop before and after the
+ECO stage, the static IR drop, the clock insertion delay, clock skew and
+port registers, the SLVT share and starting utilisation, the hand-off views
+at all three corners, the ECO stage (five routing passes to no violations in
+run r21), and every check of sign-off (`SIGNOFF PASS`, runs r21 and r21b).
+Open items are listed above under Release 1.1 and in `tb/pending`.
 
 Known weaknesses, found by reading the design, by the mutant runs and by
 the runs, not yet addressed:
@@ -133,36 +184,31 @@ the runs, not yet addressed:
   layer 3 work on steps after a run has ended, whose results every later
   run rewrites before use; an idle bank's read enable stuck at 1 changes
   read data only in cycles that no reader samples;
-- the compare-select loop loses about 75 to 85 ps between global and
-  detailed routing (+5.5 to -79.5 ps in run r20, +8.2 to -66.6 ps in run
-  r17; 58 ps in run r12, 85 ps in runs r8 and r10) and is closed by the ECO
-  stage after routing (+15.5 ps in run r20). The cause is an overfull loop region and the merged word driven
-  across both bank channels by one gate; the fixes are tried at placement
-  and global routing but not yet in the flow (run r12's record);
-- the ECO stage buffers a few routed nets for slew (9 nets, 13 buffers in run r20;
-  8 nets, 13 buffers in run r17), where the plan asks that repair before
-  routing leave none;
-- the kNN's depth window and select are placed west of the ring banks and
-  its label window in the middle of the die, with the configuration
-  registers beside it. Every unit had positive slack at placement, so no
-  region holds them (runs r12 and r14);
-- hold at FF is met by 9.8 ps in run r20 (2.0 ps in run r14); the
-  insertion delay moves by 5 to 9 ps on one routed net from one routing to
-  the next (runs r16b, r17 and their probes), against 17.8 ps of margin
-  in run r20;
-- without the gates' roots taken out, the tree stage adds 2,943 hold
-  buffers in run r20 (54 in run r16 with them out, 3,423 in run r14 with no
-  edits);
+- hold at FF is met by 6.7 ps in run r21 (9.8 ps in run r20, 2.0 ps in run
+  r14), on the scan link from `u_backend.u_window_a.pixel[59]` to
+  `g_column[2].rows[2][49]`. The ECO stage's hold repair ended at +10.1 ps
+  on the route stage's extraction, and the extraction after its 190
+  rerouted nets gave 6.7 ps;
+- the hold cells were counted before from the resizer's RSZ-0032 line of
+  the tree stage (2,943 in run r20), which undercounts: run r20's tree
+  stage database held 6,383 and its final design 6,466, and run r16's tree,
+  given as 54, held 6,390;
+- the loop's setup margin at global routing (35 and 60 ps) comes from run
+  r12's trial and was kept for run r21, which lost 5.4 ps on the loop
+  between global and detailed routing; a smaller margin was not tried;
+- the insertion delay moves by 5 to 9 ps on one routed net from one routing
+  to the next (runs r16b, r17 and their probes), against 30.0 ps of margin
+  in run r21;
 - the trim's bound on a branch's earliest register lets it come up to 5 ps
   before the tree's earliest, and the skew is judged after routing only on
   the clock report's 500 worst setup and hold paths, not on every pair of
   registers;
-- the tree stage's sizing and the scan-input delay cells of the global
-  routing and ECO stages share the message number FLW-0064;
+- the header comment of `flow/clock_edits.tcl` does not name the tree
+  sizing, which its own comment describes;
 - the planned size (75,723 cells) is half again the requirements' estimate
   of about 50,000, and the locked limit on cells is 100,000;
 - the Liberty views take a 15 ps input edge in place of the sign-off
-  driver, and the TT view's timing is not compared with STA.
+  driver (`doc/integration.rst`, Input transition).
 
 ## RTL freeze
 
@@ -193,12 +239,12 @@ port budgets and scan chains for the SoC.
 Each Liberty corner is written in its own session from the SPEF, with no
 driving cell and no load on the ports, so every arc is the block's own.
 `make check-views` compares the slow, typical and fast views with STA of the
-same database at each view's corner and the LEF's pins with the GDS. In run r20 the slow view gave `pt_tvalid` setup
-48.3 ps (rise) and 76.6 ps (fall), `px_tvalid` clock to output 667.4 ps
-against STA's 668.3 ps at 10 fF, and a `core_clk` insertion of 312.0 ps
-(231.1 ps in the fast view), each as STA of the same database within 0.9
-ps. That insertion leaves out the port's driving cell, which the clock
-report's 332.2 ps includes.
+same database at each view's corner and the LEF's pins with the GDS. In run r21 the slow view gave `pt_tvalid` setup
+61.1 ps (rise) and 95.0 ps (fall), `px_tvalid` clock to output 665.3 ps
+against STA's 666.3 ps at 10 fF, and a `core_clk` insertion of 300.3 ps
+(247.6 ps in the typical view, 221.9 ps in the fast view), each as STA of
+the same database within 1.1 ps. That insertion leaves out the port's
+driving cell, which the clock report's 320.0 ps includes.
 
 ## Release 1.0
 
@@ -209,13 +255,12 @@ target of the plan, the clock insertion of 398.6 ps against 350 ps, which
 the project's clock report fails. The workload record
 (`runs/workload_sustained.rst`) belongs to this release; the loop report
 (`doc/loop_report.txt`), the views above, the integration notes
-(`doc/integration.rst`) and `runs/signoff.csv` now give run r20. Of the
-stages' inputs, later commits change `flow/eco.tcl` (commit 52b560b), add
-the clock edits (commit ecb6c8a), make `ECO=1` the default (commit
-3e12ca7), keep the clock gates' roots on early branches (commit ddf273a),
-change the delay-buffer trim (commits 8e80673 and 5be617a) and size
-`core_clk`'s own trees (commit 2899ae4); `make signoff CLOCK_EDITS=0 ECO=0`
-runs release 1.0's flow.
+(`doc/integration.rst`) and `runs/signoff.csv` now give run r21b. Release
+1.0 is rebuilt from its own commit: `git checkout 8670937` and `make
+signoff CLOCK_EDITS=0 ECO=0`. On later commits that command no longer gives
+release 1.0's flow, since release 1.1 changed the estimate, the placement
+and the global-routing stage for every setting. It was not run again for
+release 1.1.
 
 ## Build and test
 
@@ -227,9 +272,9 @@ It runs the model's own test, `signoff run signoff/algoma_rip.toml --only
 lock,design,bench,coverage,mutants`, and the flow through global placement with the
 checks for unconstrained endpoints, unmatched constraints, macro placement
 and supplies, `signoff run --early` on the placed database, and the
-floorplan and scan check with its failing case. It took 19 minutes (1,169 s) on a
-clean clone with an empty home folder at 6 threads, beside run r17's
-placement and tree stages (commit ddf273a).
+floorplan and scan check with its failing case. It took 19 minutes (1,121 s) on a
+clean clone of commit f5339bb with an empty home folder, beside run r21's
+routing stage.
 
 Other targets: `make synth`, `floorplan`, `grid`, `gplace`, `place`, `cts`,
 `groute`, `route`, `eco`, `swap` (a fresh extraction of the ECO's result and
@@ -249,9 +294,14 @@ of both modes' exceptions (`scripts/check_loop.tcl`, which also writes
 `doc/loop_report.txt`), and the views against STA and the GDS
 (`scripts/check_views.tcl`, `scripts/check_view_pins.py`). `ECO=1`, the
 default, repairs the routed database and routes the changes; `ECO=0` passes
-it to the swaps unchanged, as in release 1.0. `CLOCK_EDITS=1`, the
-default, adds `flow/clock_edits.tcl` to the tree stage; `CLOCK_EDITS=0`
-builds release 1.0's tree. `scripts/power_sources.tcl` writes the bump feed
+it to the swaps unchanged. `CLOCK_EDITS=1`, the default, adds
+`flow/clock_edits.tcl` to the tree stage; `CLOCK_EDITS=0` builds the tree
+builder's own tree. `make correlation` fits the routed SPEF's R and C per
+layer against the estimate's values and compares routed with
+global-routing setup slack at the 200 and 1,000 worst endpoints
+(`scripts/rc_correlation.py`, `scripts/slack_correlation.tcl`,
+`scripts/slack_compare.py`; a report, not a check, with
+`correlation-bad` as its failing case). `scripts/power_sources.tcl` writes the bump feed
 points of `signoff/algoma_rip.toml` from a grid database. `NUM_THREADS` pins the thread count (default 8).
 Each stage saves its database under `build/algoma_rip/` and reruns only
 when the content of its inputs changes. `python3 model/gen_cases.py`
@@ -267,11 +317,11 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 |---|---|
 | `doc/` | specification, interface, integration notes, design review, generated loop report, pictures |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the macro models |
-| `tb/` | top-level testbench and the four-state reset bench |
+| `tb/` | top-level testbench, the four-state reset bench (both locked) and the pending list |
 | `model/` | reference model, case generator and the model's test |
 | `tests/cases/` | generated testbench cases and the bad inputs of the project's checks |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | Tcl per stage, driven by the Makefile |
 | `scripts/` | the project's own checks and the layout pictures |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration and locked limits |
 | `runs/` | table and records of the runs |
