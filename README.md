@@ -29,8 +29,8 @@ clean. Every project check passes in run r21b. The latest register is
 reached 320.0 ps after the clock pin at SS, against the plan's 350 ps, with
 30.7 ps of skew between registers that share a path and port registers
 within 11.6 ps of the mean arrival. The compare-select loop is positive
-before the ECO stage (+62.5 ps routed) and the ECO stage buffers no net
-(record in `runs/r21_release_1_1.rst`, figures in `runs/signoff.csv`).
+before the ECO stage (+62.5 ps routed), and the ECO stage adds no buffer
+for slew or load (record in `runs/r21_release_1_1.rst`, figures in `runs/signoff.csv`).
 
 ## Targets and results
 
@@ -106,8 +106,7 @@ The project's own checks in run r21b:
 
 Release 1.1 makes the flow's estimates agree with the extraction and makes
 the loop safe by construction. It changes no function; the RTL stays frozen
-at 6ca99aa. Each figure is run r21's against run r20's (release 1.0's
-successor, commit 5be617a).
+at 6ca99aa. Each figure is run r21's against run r20's (commit 5be617a).
 
 | Figure | Run r20 | Run r21 |
 |---|---|---|
