@@ -271,9 +271,8 @@ It runs the model's own test, `signoff run signoff/algoma_rip.toml --only
 lock,design,bench,coverage,mutants`, and the flow through global placement with the
 checks for unconstrained endpoints, unmatched constraints, macro placement
 and supplies, `signoff run --early` on the placed database, and the
-floorplan and scan check with its failing case. It took 19 minutes (1,121 s) on a
-clean clone of commit f5339bb with an empty home folder, beside run r21's
-routing stage.
+floorplan and scan check with its failing case. It took 17 minutes (1,016 s) on a
+clean clone of commit 4278d86 with an empty home folder.
 
 Other targets: `make synth`, `floorplan`, `grid`, `gplace`, `place`, `cts`,
 `groute`, `route`, `eco`, `swap` (a fresh extraction of the ECO's result and
