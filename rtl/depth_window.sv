@@ -48,12 +48,23 @@ module depth_window (
 
   // bank of each window column, registered off the request path, so centre_slot
   // must settle one cycle before start
-  logic [19:0] bank_columns;
+  // Column j sits in bank column_bank[0] + j (mod 4), so only the bank of column 0
+  // is registered, one-hot, and the bank of each column is a wire from it. Twenty
+  // registers of four distinct values without reset were merged in synthesis, and
+  // the equivalence of the request logic then rested on proving the copies equal.
+  logic [3:0]  bank_columns;
+  logic [19:0] column_in_bank;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
+      bank_columns[b] <= column_bank[0] == 2'(b);
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
       for (int j = 0; j < 5; j++) begin
-        bank_columns[5*b + j] <= column_bank[j] == 2'(b);
+        column_in_bank[5*b + j] = bank_columns[2'(b - j)];
       end
     end
   end
@@ -78,7 +89,7 @@ module depth_window (
       found_column[b] = 3'd0;
       for (int i = 4; i >= 0; i--) begin
         for (int j = 4; j >= 0; j--) begin
-          if (pending[5*i + j] && bank_columns[5*b + j]) begin
+          if (pending[5*i + j] && column_in_bank[5*b + j]) begin
             bank_found[b] = 1'b1;
             found_row[b] = 3'(i);
             found_column[b] = 3'(j);
