@@ -31,7 +31,7 @@ REPORTS = flow/report_loop.tcl flow/report_units.tcl
 
 .PHONY: all ci model-test bench-signoff workload workload-case workload-bad picture synth floorplan grid gplace place cts groute route eco swap final views signoff ci-flow \
 	check-ci check-early check-floorplan check-floorplan-bad check-clock check-clock-bad check-cells check-cells-bad check-loop check-loop-bad check-floorplan-final check-scan check-scan-bad check-xcheck check-views check-views-bad \
-	correlation correlation-bad routed-picture clean FORCE
+	correlation correlation-bad hold-correlation hold-correlation-bad routed-picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/scan.tcl
 load_stage $out/5_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -195,6 +196,13 @@ if {[clock_edits]} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# the chains stitched again in the order of the built tree, so that a shift link's two flops share a leaf
+# wherever the chain allows and its hold check no longer spans the tree below their common point
+scan_link_report "as stitched at placement"
+scan_restitch
+scan_link_report "stitched in tree order"
+estimate_parasitics -placement
 report_clock_skew > $out/reports/6_cts_skew.rpt
 report_clock_latency -include_internal_latency > $out/reports/6_cts_latency.rpt
 
