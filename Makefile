@@ -48,7 +48,7 @@ FLOORPLAN_INPUTS = $(OUT)/1_synth.v $(SETUP) flow/scan.tcl flow/floorplan.tcl $(
 GRID_INPUTS = $(OUT)/2_floorplan.odb $(SETUP) flow/pdn.tcl
 GPLACE_INPUTS = $(OUT)/3_pdn.odb $(SETUP) flow/scan.tcl flow/gplace.tcl $(REPORTS) $(FLOW_SDC)
 PLACE_INPUTS = $(OUT)/4_gplace.odb $(SETUP) flow/place.tcl $(REPORTS) $(FLOW_SDC)
-CTS_INPUTS = $(OUT)/5_place.odb $(SETUP) flow/cts.tcl flow/clock_edits.tcl $(REPORTS) $(FLOW_SDC)
+CTS_INPUTS = $(OUT)/5_place.odb $(SETUP) flow/scan.tcl flow/cts.tcl flow/clock_edits.tcl $(REPORTS) $(FLOW_SDC)
 GROUTE_INPUTS = $(OUT)/6_cts.odb $(SETUP) flow/loop.tcl flow/groute.tcl $(REPORTS) $(FLOW_SDC)
 ROUTE_INPUTS = $(OUT)/7_1_groute.odb $(SETUP) flow/route.tcl $(REPORTS) $(FLOW_SDC)
 ECO_INPUTS = $(OUT)/7_route.odb $(OUT)/7_route.spef $(SETUP) flow/eco.tcl $(FLOW_SDC)
@@ -363,6 +363,30 @@ correlation-bad: $(OUT)/7_route.odb $(OUT)/7_route.spef
 	  echo "rc_correlation passed a truncated SPEF"; exit 1; fi
 	@grep "^FAIL correlation: .* ends inside net" $(LOGS)/correlation_bad.log
 	@echo "rc_correlation failed the truncated SPEF as expected"
+
+# hold slack at FF by endpoint class under each stage's estimate against the extraction of the same netlist:
+# the tree stage's placement estimate and global routing's estimate against the routed SPEF, and the routed
+# SPEF against the final one; a report only, from which the stages' hold margins are set
+HOLD_CORRELATION = $(OUT)/correlation/hold
+HOLD_SLACKS = ODB=$(1) $(2) SLACKS=$(HOLD_CORRELATION)/$(3).txt $(OPENROAD) -log $(LOGS)/hold_$(3).log \
+	  scripts/hold_correlation.tcl > /dev/null || { grep -E "^FAIL|ERROR|Error" $(LOGS)/hold_$(3).log; exit 1; }
+hold-correlation: $(OUT)/7_1_groute.odb $(OUT)/7_route.odb $(OUT)/7_route.spef $(OUT)/9_final.odb $(OUT)/views/algoma_rip.spef
+	@mkdir -p $(HOLD_CORRELATION) $(LOGS) $(OUT)/reports
+	$(call HOLD_SLACKS,$(OUT)/7_route.odb,SPEF=$(OUT)/7_route.spef,routed)
+	$(call HOLD_SLACKS,$(OUT)/7_route.odb,ESTIMATE=placement,placement)
+	$(call HOLD_SLACKS,$(OUT)/7_1_groute.odb,ESTIMATE=global_routing,groute)
+	$(call HOLD_SLACKS,$(OUT)/9_final.odb,SPEF=$(OUT)/views/algoma_rip.spef,final)
+	@{ for pair in "routed placement 30" "routed groute 40" "final routed 30"; do set -- $$pair; \
+	  echo "$$2 against $$1:"; $(PYTHON_EXE) scripts/hold_compare.py $(HOLD_CORRELATION)/$$1.txt $(HOLD_CORRELATION)/$$2.txt $$3 \
+	  || exit 1; echo; done; } > $(OUT)/reports/hold_correlation.txt || { cat $(OUT)/reports/hold_correlation.txt; exit 1; }
+	@grep -E "against|^HOLD" $(OUT)/reports/hold_correlation.txt
+
+# the comparison must fail on a slack file with a line it cannot read
+hold-correlation-bad: tests/cases/hold_slacks_bad.txt
+	@if $(PYTHON_EXE) scripts/hold_compare.py $< $< > $(LOGS)/hold_correlation_bad.log 2>&1; then \
+	  echo "hold_compare passed an unreadable slack file"; exit 1; fi
+	@grep "^FAIL hold compare: .* line 3 not understood" $(LOGS)/hold_correlation_bad.log
+	@echo "hold_compare failed the unreadable slack file as expected"
 
 $(OUT)/views/algoma_rip.spef: $(OUT)/9_final.odb ;
 $(OUT)/7_route.spef: $(OUT)/7_route.odb ;

@@ -229,23 +229,34 @@ flop has only ``QN``. ``scan_en`` high shifts and also opens every clock
 gate. ``scan_mode`` high bypasses the reset synchronisers, which are the
 only registers outside the chains.
 
+The chains are stitched twice. Global placement stitches them in a
+serpentine of 10 um stripes, so that the placer sees their wires. Once the
+clock tree is built, the tree stage stitches them again in the order of
+the tree: each clock's flip-flops are taken depth first from its port,
+with the sinks of every clock net in nearest-first order, so that a chain
+passes through all flip-flops of one leaf buffer before it moves to the
+next leaf under the same buffer or clock gate. The ``core_clk`` order is
+cut into seven chains of equal length and the ``fab_clk`` flip-flops form
+chain 7. The two stages of a synchroniser stay next to each other, and no
+chain ends on a first stage.
+
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flip-flops
-   * - 0 to 5
+   * - 0
      - ``core_clk``
-     - 1,610 each
-   * - 6
+     - 1,607
+   * - 1 to 6
      - ``core_clk``
-     - 1,609
+     - 1,606 each
    * - 7
      - ``fab_clk``
      - 101
 
-A full shift therefore takes 1,610 cycles. ``make check-scan`` shifts a
+A full shift therefore takes 1,607 cycles. ``make check-scan`` shifts a
 pattern through every chain of the final netlist in simulation.
 
 Views

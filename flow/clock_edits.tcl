@@ -271,3 +271,56 @@ proc size_tree_buffers {clock from_name to_name} {
   }
   utl::info FLW 75 "cts: $swapped buffers of the $clock trees above their leaves from $from_name to $to_name"
 }
+
+# the macros' branch buffers hang on a buffer of their own, some buffers up the trunk above the register
+# tree's root net, so that each macro clocks ahead of the registers that launch into it
+# The macros' view asks for 50 ps of hold at every corner, which run r21 met with 1,401 delay cells on their
+# inputs. On its routed database the paths into the macros had 144 to 451 ps of setup at SS, and a feed two
+# buffers above core_clk_regs gave the macros 27 to 80 ps of lead at FF on the placement estimate.
+proc lead_macro_clocks {root_name master_name levels} {
+  set block [ord::get_db_block]
+  set net [$block findNet $root_name]
+  if {$net eq "NULL"} {
+    utl::error FLW 84 "cts: no clock net $root_name to lead the macros from"
+  }
+  set anchor ""
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set anchor $driver
+    set net [[$anchor findITerm A] getNet]
+  }
+  if {$anchor eq ""} {
+    utl::error FLW 84 "cts: $root_name has no buffer above it"
+  }
+
+  set master [[ord::get_db] findMaster $master_name]
+  set lead [odb::dbInst_create $block $master macro_clock_lead]
+  set lead_net [odb::dbNet_create $block macro_clock_lead_net]
+  $lead_net setSigType CLOCK
+  [$lead findITerm A] connect $net
+  [$lead findITerm Y] connect $lead_net
+  lassign [$anchor getLocation] x y
+  $lead setLocation $x $y
+  $lead setPlacementStatus PLACED
+
+  # branch copies, and macro buffers that hang on a tree net without one
+  set fed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} continue
+    if {[string match macro_clock_branch_* $name] || ([string match macro_clock_buffer_* $name] \
+        && ![string match macro_clock_branch_net_* [[$input getNet] getName]])} {
+      $input disconnect
+      $input connect $lead_net
+      incr fed
+    }
+  }
+  utl::info FLW 84 "cts: $fed macro clock feeds on $master_name macro_clock_lead, from [$net getName] above [$anchor getName]"
+}

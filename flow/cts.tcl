@@ -193,6 +193,7 @@ estimate_parasitics -placement
 if {[clock_edits]} {
   trim_delay_buffers core_clk 5 60
   collapse_gate_roots core_clk ICGx4_ASAP7_75t_SL 4
+  lead_macro_clocks core_clk_regs BUFx24_ASAP7_75t_SL 2
   detailed_placement
   estimate_parasitics -placement
 }
@@ -207,9 +208,12 @@ report_clock_skew > $out/reports/6_cts_skew.rpt
 report_clock_latency -include_internal_latency > $out/reports/6_cts_latency.rpt
 
 # setup, then hold at the fast corner with the delay cells free, including the macros' 50 ps inputs
+# The hold margin covers the estimate's error for a final +5 ps. On run r21's routed netlist the placement
+# estimate read hold at FF within -0.1 ps of the extraction in the median and -3.2 ps at the 5th percentile
+# (10,331 endpoints under 30 ps); the tail is left to global routing and the ECO stage.
 repair_timing -setup -setup_margin 10 -max_utilization 75
 unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
-repair_timing -hold -hold_margin 15 -max_utilization 80
+repair_timing -hold -hold_margin 8 -max_utilization 80
 apply_dont_use $dont_use_patterns
 detailed_placement
 check_placement -verbose

@@ -11,10 +11,11 @@ set_global_routing_layer_adjustment M4-M7 0.2
 global_route -congestion_iterations 50 -congestion_report_file $out/reports/7_1_congestion.rpt -verbose
 
 # repair on the routed estimate, then route the changes
-# The loop's capture clocks take a setup margin here for the slack that its paths still lose from global to
-# detailed routing with the calibrated estimate.
-set loop_register_margin 35
-set loop_capture_margin 60
+# The loop's registers and capture clocks take a setup margin here for the slack that its paths still lose
+# from global to detailed routing. Run r21 lost 5.4 ps there and gained 0.1 ps to the final design, so 30 ps
+# (with the stage's own 5 ps) leaves about 30 ps after routing against the final bar of 20 ps.
+set loop_register_margin 30
+set loop_capture_margin 30
 estimate_parasitics -global_routing
 
 # Slew is repaired to 35% under the library's limit. In run r20 nine long nets behind weak drivers routed at
@@ -23,9 +24,12 @@ repair_design -slew_margin 35 -cap_margin 10
 loop_margin_set $loop_register_margin $loop_capture_margin
 repair_timing -setup -setup_margin 5 -max_utilization 80
 loop_margin_clear
+
+# Run r21's global-routing estimate read hold at FF -0.6 ps from the extraction in the median and -3.0 ps at
+# the 5th percentile (13,040 endpoints under 40 ps), so 8 ps leaves a final +5 ps to all but the tail
 unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
-repair_timing -hold -hold_margin 10 -max_utilization 85
-repair_scan_hold groute 10
+repair_timing -hold -hold_margin 8 -max_utilization 85
+repair_scan_hold groute 8
 apply_dont_use $dont_use_patterns
 detailed_placement
 check_placement -verbose

@@ -188,6 +188,8 @@ foreach key [lsort -index 0 [lsort -index 1 [dict keys $units]]] {
 
 # skew on the worst setup and hold paths between sinks of one clock
 # both ends take the late arrival, so the figure is the skew of the tree itself without the early and late derate
+# The macros are clocked ahead of their registers on purpose, for their input hold, so pairs with a macro are
+# left out here and each macro's lead is listed below.
 set pairs {}
 foreach delay {max min} {
   foreach end [find_timing_paths -path_delay $delay -group_path_count $path_count] {
@@ -202,6 +204,7 @@ foreach delay {max min} {
     }
     if {$launch eq "" || ![dict exists $sinks $capture]} continue
     if {[dict get $sinks $launch clock] ne [dict get $sinks $capture clock]} continue
+    if {[dict get $sinks $launch kind] eq "macro" || [dict get $sinks $capture kind] eq "macro"} continue
     set skew [expr {[dict get $sinks $launch arrival] - [dict get $sinks $capture arrival]}]
     lappend pairs [list $skew [expr {$delay eq "max" ? "setup" : "hold"}] [get_property $end slack] $launch $capture]
   }
@@ -299,6 +302,76 @@ if {[dict size $port_registers] == 0} {
 } else {
   check port_registers [expr {abs($worst_offset) <= $port_limit}] \
     [format "%d registers, worst %+.1f ps at %s, limit %.1f ps" [dict size $port_registers] $worst_offset $worst_pin $port_limit]
+}
+
+# information, no check: each macro clock pin against the registers of its data paths, those that launch into
+# the inputs on that clock (a register file's r* pins on rclk, its w* pins on wclk) and those that capture from
+# its outputs, found through the netlist up to the first register, macro or port (clock gates are no sinks and
+# are left out); a negative offset is a macro clocked earlier than its registers
+proc macro_side_registers {iterm toward_inputs} {
+  set found {}
+  set seen {}
+  set nets [list [$iterm getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach other [$net getITerms] {
+      if {$toward_inputs ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+      set inst [$other getInst]
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        if {[dict exists $::registers [$inst getName]]} {
+          dict set found [dict get $::registers [$inst getName]] 1
+        }
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {[$next getNet] eq "NULL" || [$next getSigType] in {POWER GROUND}} continue
+        if {$toward_inputs ? [$next isInputSignal] : [$next isOutputSignal]} {
+          lappend nets [$next getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+puts "\nmacro clock pins against the registers of their data paths, ps (information)"
+puts [format "%-38s %8s | %6s %8s %8s %8s %8s | %6s %8s %8s %8s %8s" "macro clock pin" arrival launch min mean max \
+  offset capture min mean max offset]
+foreach {name sink} $sinks {
+  if {[dict get $sink kind] ne "macro"} continue
+  set inst [$block findInst [dict get $sink instance]]
+  set clock_pin [lindex [split $name /] end]
+  set clock_pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+      lappend clock_pins [[$iterm getMTerm] getName]
+    }
+  }
+  set sides {launch {} capture {}}
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || $pin_name in $clock_pins || [$iterm getSigType] in {POWER GROUND}} continue
+    if {[llength $clock_pins] > 1 && [string index $pin_name 0] ne [string index $clock_pin 0]} continue
+    set side [expr {[$iterm isInputSignal] ? "launch" : "capture"}]
+    foreach register [macro_side_registers $iterm [expr {$side eq "launch"}]] {
+      dict set sides $side $register 1
+    }
+  }
+  set arrival [dict get $sink arrival]
+  set fields {}
+  foreach side {launch capture} {
+    set arrivals [lmap register [dict keys [dict get $sides $side]] {dict get $sinks $register arrival}]
+    if {[llength $arrivals] == 0} {
+      lappend fields 0 - - - -
+      continue
+    }
+    lassign [stats $arrivals] minimum mean maximum
+    lappend fields [llength $arrivals] [format %.1f $minimum] [format %.1f $mean] [format %.1f $maximum] \
+      [format %+.1f [expr {$arrival - $mean}]]
+  }
+  puts [format "%-38s %8.1f | %6s %8s %8s %8s %8s | %6s %8s %8s %8s %8s" $name $arrival {*}$fields]
 }
 
 if {$failures} {
