@@ -64,7 +64,7 @@ module depth_window (
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       for (int j = 0; j < 5; j++) begin
-        column_in_bank[5*b + j] = bank_columns[2'(b - j)];
+        column_in_bank[5*b + j] = bank_columns[(b - j) & 3];
       end
     end
   end

@@ -154,6 +154,21 @@ Open in release 1.1, each in `tb/pending` with its figure and cause:
   works but costs 23% of the design's wire and 11% of the kNN's power for
   no slack, so the flow keeps the placer's split.
 
+A second clean `make signoff` of the release 1.1 checkout (commit 822fe3b,
+which differs from 3f4fbca in documents only), with the locked files in
+place, reproduced every figure of run r21 and passed every project check,
+but sign-off did not pass: its `rtl` check failed after 2,600 s on 85
+registers of the kNN depth window's request logic, and 13 registers of
+the RTL had no partner in the netlist, 8 of them bank registers of that
+window. The window kept the bank of each of its 20 positions in a register
+of its own, without reset, though the 20 hold only four distinct values,
+and synthesis merged them, so the check had to prove the copies equal
+before it could pair them. Its folder showed the proof run with a conflict
+limit of 100 in the full run against 3,000 when the check ran alone on the
+same build, where it passed in 686 s. Release 1.1's verdict therefore
+depended on the load of the machine. Release 1.2 registers the bank once
+(commit 3f4ebdd), so that nothing is left to merge there.
+
 ## Status
 
 Closed: the specification and interface, the reference model and its
