@@ -107,8 +107,10 @@ utl::info FLW 63 "eco: $upsized of [dict size $clock_drivers] clock buffers with
 # repaired to a 30 ps margin
 repair_timing -setup -setup_margin 30 -max_utilization 85 -skip_buffer_removal -skip_gate_cloning
 unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
-# On run r21 the final extraction moved hold at FF by at most -5.4 ps from the routed one on endpoints under
-# 30 ps, where the ECO stage had rerouted nets, so 10 ps keeps the final +5 ps
+# Nets that this stage reroutes move hold at FF on the final extraction: by -5.4 ps at worst in run r21 (190
+# nets) and by -9.7 ps in run r23 (732 nets, +10.0 ps here and +0.3 ps final, px_tready into the output
+# buffer). A 15 ps margin on run r23's routed database added hold buffers on 3,685 nets and global routing
+# then overflowed (GRT-0116), so the margin stays at 10 ps.
 repair_timing -hold -hold_margin 10 -max_utilization 90
 repair_scan_hold eco 10
 apply_dont_use $dont_use_patterns

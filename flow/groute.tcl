@@ -12,10 +12,11 @@ global_route -congestion_iterations 50 -congestion_report_file $out/reports/7_1_
 
 # repair on the routed estimate, then route the changes
 # The loop's registers and capture clocks take a setup margin here for the slack that its paths still lose
-# from global to detailed routing. Run r21 lost 5.4 ps there and gained 0.1 ps to the final design, so 30 ps
-# (with the stage's own 5 ps) leaves about 30 ps after routing against the final bar of 20 ps.
-set loop_register_margin 30
-set loop_capture_margin 30
+# from global to detailed routing and through the ECO stage. With 30 ps at both, run r23 went from +35.5 ps
+# here to +23.9 ps routed and +12.1 ps final, under the final bar of 20 ps; with 35 and 60 ps, run r21 ended
+# at +62.6 ps.
+set loop_register_margin 35
+set loop_capture_margin 60
 estimate_parasitics -global_routing
 
 # Slew is repaired to 35% under the library's limit. In run r20 nine long nets behind weak drivers routed at
