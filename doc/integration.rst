@@ -162,9 +162,17 @@ Clocks
      - 76.3 ps
      - 51.5 ps
 
-The mean arrival is taken over the registers, as sign-off reports it. The
-latest ``core_clk`` register is reached 320.0 ps after the pin at SS, and
-registers that share a path lie within 30.7 ps of each other.
+The mean arrival is taken over the registers, as sign-off reports it, in
+run r21 (release 1.1). The latest ``core_clk`` register is reached
+320.0 ps after the pin at SS, and registers that share a path lie within
+30.7 ps of each other.
+
+The seven SRAM macros are clocked ahead of the registers that launch
+into them, from a buffer of their own two buffers up the ``core_clk``
+trunk, so that the 50 ps hold of their inputs is met by the clock. In run
+r23 the lead at SS was 23 to 87 ps, and every input path into a macro kept
+at least 260 ps of setup. Release 1.1 clocks the macros with their
+nearest registers.
 
 ``core_clk`` and ``fab_clk`` are asynchronous to each other and every
 crossing between them goes through a two-flop synchroniser, so the SoC must
@@ -246,17 +254,19 @@ chain ends on a first stage.
    * - Chain
      - Clock
      - Flip-flops
-   * - 0
+   * - 0 to 2, 4, 5
      - ``core_clk``
-     - 1,607
-   * - 1 to 6
+     - 1,609 each
+   * - 3, 6
      - ``core_clk``
-     - 1,606 each
+     - 1,608 each
    * - 7
      - ``fab_clk``
      - 101
 
-A full shift therefore takes 1,607 cycles. ``make check-scan`` shifts a
+These are run r23's chains, on the netlist of commit 2c34302, and a full
+shift takes 1,609 cycles. Release 1.1 (run r21) has chains of 1,610
+flip-flops (1,609 in chain 6) in placement order. ``make check-scan`` shifts a
 pattern through every chain of the final netlist in simulation.
 
 Views

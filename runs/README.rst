@@ -5,7 +5,8 @@ Each run that decided something has a record in this folder. Figures are
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and ideal clocks unless
 a record says otherwise. The RTL was frozen at commit 7c29055 (run r5) and,
 at two columns, again at commit 6ca99aa (run r12). Run r14 is release 1.0,
-and runs r21 and r21b are release 1.1.
+runs r21 and r21b are release 1.1, and run r23 is the candidate for
+release 1.2, which did not sign off.
 The sustained workload runs of ``make workload`` have a record of their
 own (``workload_sustained.rst``).
 
@@ -228,3 +229,57 @@ own (``workload_sustained.rst``).
      - 0
      - 0 router violations; drc and lvs pass
      - 11,466 (cells)
+   * - r22 release 1.2 attempt (record ``r23_release_1_2.rst``)
+     - d824069
+     - stopped in detailed routing: the landing test of its commit failed on the depth window's first form
+     - 5.5 at global routing
+     - 0
+     - 8.0 at global routing
+     - 0
+     - not routed
+     - not recorded
+   * - r22a probe: chains stitched on the tree, on run r21's placement, 4 threads
+     - c1e3c6b (working tree)
+     - tree stage; 1,894 hold cells against 5,775, scan shift simulation passes
+     - 8.8
+     - 0
+     - 14.9
+     - not routed
+     - not routed
+     - not recorded
+   * - r22b probe: tree stage of commit d824069 without the macros' lead, 6 threads
+     - d824069 (working tree)
+     - tree stage; 1,505 hold cells against 599 with the lead
+     - 6.3
+     - 0
+     - 8.0
+     - not routed
+     - not routed
+     - not recorded
+   * - r22c working build of commit d824069, stage by stage, sign-off with the next commit's RTL
+     - d824069
+     - GDS; setup, hold, clocks, electrical, drc and lvs pass; gatesim, rtl, power and ir fail on the depth window's first form
+     - 29.8 (flow); -8.7 before the ECO stage
+     - 0; -18.0 before the ECO stage
+     - 5.7 (flow)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - not recorded
+   * - r23 release 1.2 candidate, chains stitched on the tree, hold margins from measurement, macros clocked ahead (record ``r23_release_1_2.rst``)
+     - 2c34302
+     - GDS; SIGNOFF FAIL on clocks (port skew 62.0 ps against 46.9 ps); clock report and final loop check fail; scan shift ended without a result (work folder shared with a copy started by hand), passes run again alone
+     - 12.1 (sign-off); -23.3 before the ECO stage
+     - 0 (sign-off); -504.5 before the ECO stage
+     - 0.9 (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 11,032 (cells)
+   * - r23a probe: the ECO stage at a hold margin of 15 ps on run r23's routed database, 8 threads
+     - 2c34302, ECO margin 15 ps (working tree)
+     - ECO stage stopped: hold cells on 1,953 endpoints, 3,685 nets rerouted, global routing overflowed (GRT-0116)
+     - not timed
+     - not timed
+     - not timed
+     - overflow
+     - not routed
+     - not recorded

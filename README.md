@@ -32,6 +32,16 @@ within 11.6 ps of the mean arrival. The compare-select loop is positive
 before the ECO stage (+62.5 ps routed), and the ECO stage adds no buffer
 for slew or load (record in `runs/r21_release_1_1.rst`, figures in `runs/signoff.csv`).
 
+Release 1.2, which takes the hold cells back by design, is not reached.
+Its candidate, run r23, is `make signoff` of commit 2c34302 in a clean
+clone beside the locked files: sign-off gave `SIGNOFF FAIL`
+on one check, `clocks`, where seven registers of the kNN output buffer,
+which face the `px_` ports, are clocked 62.0 ps after the mean arrival
+against the allowed 46.9 ps. The project's clock report and the final
+loop check failed too (below). It left 1,331 hold cells in
+the final design against run r21's 5,843. Commit e054923 restores the
+loop's margin and has not been run (record in `runs/r23_release_1_2.rst`).
+
 ## Targets and results
 
 | Target | Specification | Result | Run, commit |
@@ -101,6 +111,67 @@ The project's own checks in run r21b:
 | cell report (`scripts/cell_report.tcl`) | pass: SLVT 2.36% of 84,134 cells, starting utilisation 52.85%; fails on an SLVT back end |
 | loop report (`scripts/check_loop.tcl`) | pass: 276 registers, 1,395 paths, worst +62.5 ps on the route stage's database and +62.6 ps in the final design against 20 ps, no exception of either mode; fails on a bar of one period and on a multicycle path |
 | views (`scripts/check_views.tcl`, `scripts/check_view_pins.py`) | pass: slow, typical and fast Liberty within 1.1 ps of STA, 244 LEF pins match the GDS and the floorplan; fails on a changed setup value in each view and moved pins |
+
+## Release 1.2 candidate
+
+Release 1.2 is to take back the hold cells' area and power by design,
+with no change of function. Run r23 (commit 2c34302) is its candidate and
+did not sign off. Each figure is run r23's against run r21's.
+
+| Figure | Run r21 | Run r23 |
+|---|---|---|
+| hold cells in the final design (scan inputs, macro inputs, other) | 5,843 (4,059, 642, 1,142), 595.8 um2 | 1,331 (7, 271, 1,053), 135.8 um2 |
+| hold cells at the tree stage, global routing | 5,775, 5,794 | 953, 1,046 |
+| hold cells' own power at TT, workload | 0.208 mW | 0.165 mW |
+| cells, standard-cell area | 84,134, 11,466 um2 | 79,817, 11,032 um2 |
+| routed wire length | 567,023 um | 561,848 um |
+| power at TT, workload (clock, sequential, combinational, macros) | 61.25 mW (6.21, 6.13, 4.30, 44.60) | 61.44 mW (6.44, 6.13, 4.27, 44.60) |
+| setup at the tree stage, global routing, detailed routing, final | +8.3, +4.9, -13.1, +26.3 ps | +0.4, +5.0, -23.3, +12.1 ps |
+| hold at the tree stage, global routing, detailed routing (flow), final at FF (sign-off) | +14.7, +10.1, +1.5, +6.7 ps | +8.0, +8.0, -9.1, +0.9 ps |
+| loop at the tree stage, global routing, detailed routing, final | +30.8, +67.9, +62.5, +62.6 ps | +13.1, +35.5, +23.9, +12.1 ps |
+| ECO stage | 67 resized, 49 hold cells, 190 nets rerouted | 282 resized (45 up, 237 in threshold), 2 setup buffers splitting loads, 285 hold cells, 732 nets rerouted; no slew or load buffer |
+| clock report: insertion, skew, port registers | 320.0, 30.7, 11.6 ps | 383.2, 66.1, 35.4 ps |
+| static IR drop | 1.31% | 1.44% |
+
+Done in run r23:
+
+- sign-off's `rtl` check passes inside the full run with no register of
+  the depth window in its `points.txt` (commits 3f4ebdd and 2c34302);
+- the scan chains are stitched again on the built tree: 10,680 of 11,354
+  links join two flip-flops of one leaf (4,154 as stitched at placement)
+  and 41 cross clock gates (3,971), and the scan inputs need 7 hold cells
+  (4,059 in run r21);
+- the hold repair margins are set from `make hold-correlation` (8 ps at
+  the tree stage and global routing, 10 ps at the ECO stage);
+- the macros clock 23 to 87 ps ahead of their registers from a buffer of
+  their own on the trunk, and the cells on their inputs fell from 1,401 to
+  799 (`scripts/macro_paths.tcl`, `scripts/clock_report.tcl`);
+- the hold cells are under the target of 2,000.
+
+Open after run r23, with a row in `tb/pending` for each failed check or
+missed target:
+
+- sign-off's `clocks` and the project's clock report. The tree stage's
+  tree was already 357.1 ps deep with the output buffer's port registers
+  39.2 ps late on the placement estimate, where the same flow at commit
+  d824069 gave 329.8 and 23.5 ps. The tree builder hung the leaf of the
+  output buffer's `spare_data` registers (at x = 96 um) on a buffer at
+  x = 41 um, below a branch at x = 79 um. Why one changed netlist gave
+  such a tree was not analysed;
+- the final loop (+12.1 ps against 20 ps): commit e054923 restores the
+  margin of release 1.1, not yet run;
+- hold at FF of +5 ps: +0.9 ps in both modes, on `px_tready` into the
+  output buffer, whose registers are the late ones above;
+- routed WNS before the ECO stage: -23.3 ps against -20 ps, on the
+  configuration registers, as under `estimate_correlation`;
+- the power: 61.44 mW against 61.25 mW. The hold cells' own power fell by
+  0.04 mW and their area by 460 um2, and the clock's power rose by
+  0.22 mW;
+- the scan shift simulation of run r23 ended without a result, because a
+  second copy of the check, started by hand on the same database while the
+  run's own was simulating, shared its work folder and truncated its log.
+  Run again alone on run r23's final database in a folder of its own, it
+  passed (11,362 flops on 8 chains, 552 s).
 
 ## Release 1.1
 
@@ -184,7 +255,8 @@ ECO stage, the static IR drop, the clock insertion delay, clock skew and
 port registers, the SLVT share and starting utilisation, the hand-off views
 at all three corners, the ECO stage (five routing passes to no violations in
 run r21), and every check of sign-off (`SIGNOFF PASS`, runs r21 and r21b).
-Open items are listed above under Release 1.1 and in `tb/pending`.
+Open items are listed above under Release 1.1 and Release 1.2 candidate,
+and in `tb/pending`.
 
 Known weaknesses, found by reading the design, by the mutant runs and by
 the runs, not yet addressed:
@@ -208,8 +280,16 @@ the runs, not yet addressed:
   stage database held 6,383 and its final design 6,466, and run r16's tree,
   given as 54, held 6,390;
 - the loop's setup margin at global routing (35 and 60 ps) comes from run
-  r12's trial and was kept for run r21, which lost 5.4 ps on the loop
-  between global and detailed routing; a smaller margin was not tried;
+  r12's trial. Run r23 tried 30 ps from run r21's measured loss of 5.4 ps,
+  lost 23.4 ps from global routing to the final design and ended under the
+  bar, so the margin went back (commit e054923, not yet run);
+- the tree builder's result moves with the netlist: run r23's tree, on a
+  netlist that differs from commit d824069's in two flip-flops, reached
+  357.1 ps instead of 329.8 ps on the tree stage's estimate, with port
+  registers 39.2 ps late, and no stage checks the tree before routing;
+- the ECO stage's RSZ-0032 line gave 2 hold buffers in run r23, while its
+  database holds 285 more hold cells than the route stage's; counts come
+  from `scripts/hold_cells.py`;
 - the insertion delay moves by 5 to 9 ps on one routed net from one routing
   to the next (runs r16b, r17 and their probes), against 30.0 ps of margin
   in run r21;
@@ -233,7 +313,11 @@ the default `DIE_AREA` of the Makefile and the outline in the specification.
 The first freeze (7c29055, four columns, 353.16 x 88.29 um) was reopened
 once for the changes of the review of the two-column change, each with its
 reason in `doc/design_review.rst`. Later RTL changes need a reason from a
-report, a review or a failing test.
+report, a review or a failing test. One has been made since: the depth
+window registers the bank of its first column once, in place of twenty
+copies that synthesis merged and sign-off's `rtl` check had to prove
+equal (commits 3f4ebdd and 2c34302, release 1.1 section above). The
+synthesised netlist then holds 75,924 cells and 11,366 flip-flops.
 
 ## Hand-off views
 
@@ -286,8 +370,9 @@ It runs the model's own test, `signoff run signoff/algoma_rip.toml --only
 lock,design,bench,coverage,mutants`, and the flow through global placement with the
 checks for unconstrained endpoints, unmatched constraints, macro placement
 and supplies, `signoff run --early` on the placed database, and the
-floorplan and scan check with its failing case. It took 17 minutes (1,016 s) on a
-clean clone of commit 4278d86 with an empty home folder.
+floorplan and scan check with its failing case. It took 28 minutes (1,703 s) on a
+clean clone of commit 2c34302 with an empty home folder, beside two
+flow runs on the same machine (17 minutes for commit 4278d86 alone).
 
 Other targets: `make synth`, `floorplan`, `grid`, `gplace`, `place`, `cts`,
 `groute`, `route`, `eco`, `swap` (a fresh extraction of the ECO's result and
@@ -314,7 +399,14 @@ layer against the estimate's values and compares routed with
 global-routing setup slack at the 200 and 1,000 worst endpoints
 (`scripts/rc_correlation.py`, `scripts/slack_correlation.tcl`,
 `scripts/slack_compare.py`; a report, not a check, with
-`correlation-bad` as its failing case). `scripts/power_sources.tcl` writes the bump feed
+`correlation-bad` as its failing case). `make hold-correlation` compares
+hold slack at FF under the tree stage's and global routing's estimates
+with the extraction of the same netlist, by endpoint class
+(`scripts/hold_correlation.tcl`, `scripts/hold_compare.py`; a report, with
+`hold-correlation-bad` as its failing case), and
+`scripts/hold_cells.py` and `scripts/macro_paths.tcl` count the hold
+cells by the inputs they delay and report each macro's paths and clock
+lead. `scripts/power_sources.tcl` writes the bump feed
 points of `signoff/algoma_rip.toml` from a grid database. `NUM_THREADS` pins the thread count (default 8).
 Each stage saves its database under `build/algoma_rip/` and reruns only
 when the content of its inputs changes. `python3 model/gen_cases.py`
