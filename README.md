@@ -237,8 +237,9 @@ and synthesis merged them, so the check had to prove the copies equal
 before it could pair them. Its folder showed the proof run with a conflict
 limit of 100 in the full run against 3,000 when the check ran alone on the
 same build, where it passed in 686 s. Release 1.1's verdict therefore
-depended on the load of the machine. Release 1.2 registers the bank once
-(commit 3f4ebdd), so that nothing is left to merge there.
+depended on the load of the machine. Commits 3f4ebdd and 2c34302 register the
+bank once, so that nothing is left to merge there, and in run r23 the
+check passed inside the full run.
 
 ## Status
 
