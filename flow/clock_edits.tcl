@@ -1,4 +1,5 @@
-# Clock tree edits after the tree builder, sourced by flow/cts.tcl with CLOCK_EDITS=1 (make's default):
+# Clock tree edits after the tree builder, sourced by flow/cts.tcl with CLOCK_EDITS=1 (make's default): the
+# branch buffers moved to their pins' median and far registers moved to a nearer leaf of their gate, then
 # a buffer at the clock port, delay buffers taken off branches that arrive after the latest branch that waits
 # behind none, and then the clock gates' root buffers taken out where they feed at most four buffers and the
 # branch below ends after the ungated tree's latest register.
@@ -323,4 +324,181 @@ proc lead_macro_clocks {root_name master_name levels} {
     }
   }
   utl::info FLW 84 "cts: $fed macro clock feeds on $master_name macro_clock_lead, from [$net getName] above [$anchor getName]"
+}
+
+# the branch buffers of every tree, above the leaves, move to the median of their pins (their loads and the
+# pin that drives them), where the builder left them more than min_shift um from it, and out of the macros
+# The builder assigns sinks to its branches by count, not by place, and puts the branch buffers at the
+# points of its H-tree: on run r23's placement clkbuf_4_13__f_core_clk_regs stood at x = 184 um and drove
+# nine of its ten leaves at x = 104 to 129 um, and clkbuf_4_2__f stood at x = 41 um with leaves up to
+# x = 96 um; those leaves' registers ended 35 to 44 ps after the clock's mean arrival on the placement
+# estimate, the kNN output buffer's among them. Probe r23b, the tree stage on run r23's placement with this
+# and rehome_far_registers: the latest sink 354.7 -> 339.5 ps, the port registers' latest +42.5 -> +23.0 ps
+# against the mean, WNS +0.4 -> +10.0 ps, hold cells 186 -> 54, all on the placement estimate.
+proc median {values} {
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  if {$count % 2} {
+    return [lindex $sorted [expr {$count / 2}]]
+  }
+  return [expr {([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
+}
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc recentre_tree_buffers {min_shift halo} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [expr {[$box xMin] - $halo * $dbu}] [expr {[$box yMin] - $halo * $dbu}] \
+        [expr {[$box xMax] + $halo * $dbu}] [expr {[$box yMax] + $halo * $dbu}]]
+    }
+  }
+  set moved 0
+  set shifts {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^clkbuf_[0-9]} $name]} continue
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set xs {}
+    set ys {}
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[[$load getMaster] isSequential] && ![string match ICG* [[$load getMaster] getName]]} {
+        set leaf 1
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {$leaf || [llength $xs] == 0} continue
+    set driver [tree_driver [[$inst findITerm A] getNet]]
+    if {$driver ne ""} {
+      lassign [$driver getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set x [expr {round([median $xs]) - $width / 2}]
+    set y [expr {round([median $ys]) - $height / 2}]
+    foreach box $macros {
+      lassign $box x0 y0 x1 y1
+      if {$x + $width <= $x0 || $x >= $x1 || $y + $height <= $y0 || $y >= $y1} continue
+      # out of the macro by the shortest way
+      set ways [list [list [expr {$x + $width - $x0}] [expr {$x0 - $width}] $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y + $height - $y0}] $x [expr {$y0 - $height}]] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -integer -index 0 $ways] 0] cost x y
+    }
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+    lassign [$inst getLocation] old_x old_y
+    set shift [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
+    if {$shift < $min_shift} continue
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend shifts $shift
+    incr moved
+  }
+  set largest [expr {[llength $shifts] ? [tcl::mathfunc::max {*}$shifts] : 0}]
+  utl::info FLW 85 "cts: $moved tree buffers above the leaves moved to the median of their pins, by up to [format %.1f $largest] um"
+}
+
+# registers still further than reach um from their leaf buffer, once the leaves of the same parent net have
+# taken what they could, move to the nearest leaf of the same clock gate (or of the ungated tree) that stands
+# at least gain um nearer and holds fewer than limit pins
+# On run r23's placement 124 registers stayed 20 to 51 um from their leaf, among them six registers of the
+# kNN output buffer beside the px_ pins at x = 159 to 164 um on a leaf at x = 113 um, 27 ps after the clock's
+# mean arrival on the placement estimate once the branch buffers stood at their pins' median. A leaf buffer
+# of their own, fed from the old leaf's parent net, put them at 40 ps, since that net then reached 104 um, and
+# the tree stage then held 843 hold cells; moved to a leaf of their gate they arrive within 23 ps (probe r23b:
+# 60 registers moved, 64 stay over 20 um).
+proc clock_domain {net} {
+  for {set step 0} {$step < 64} {incr step} {
+    set driver [tree_driver $net]
+    if {$driver eq ""} {
+      # the clock port's own net, which tells core_clk's ungated tree from fab_clk's
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+proc rehome_far_registers {reach gain limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [tree_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set registers 0
+    foreach sink [$net getITerms] {
+      set flop [$sink getInst]
+      if {![$sink isInputSignal] || ![[$flop getMaster] isSequential] || [string match ICG* [[$flop getMaster] getName]]} continue
+      incr registers
+      lassign [$sink getAvgXY] found x y
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      if {$distance > $reach} {
+        lappend far [list $sink $distance]
+      }
+    }
+    if {$registers && [clock_domain $net] ne ""} {
+      dict lappend leaves [clock_domain $net] [list $net $driver_x $driver_y]
+    }
+  }
+  set moved 0
+  set left 0
+  foreach entry $far {
+    lassign $entry sink distance
+    set domain [clock_domain [$sink getNet]]
+    if {$domain eq ""} {
+      incr left
+      continue
+    }
+    lassign [$sink getAvgXY] found x y
+    set best ""
+    set nearest [expr {$distance - $gain}]
+    foreach leaf [expr {[dict exists $leaves $domain] ? [dict get $leaves $domain] : {}}] {
+      lassign $leaf net leaf_x leaf_y
+      set d [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
+      if {$d < $nearest && [llength [$net getITerms]] <= $limit} {
+        set nearest $d
+        set best $net
+      }
+    }
+    if {$best eq ""} {
+      incr left
+      continue
+    }
+    $sink disconnect
+    $sink connect $best
+    incr moved
+  }
+  utl::info FLW 86 "cts: $moved registers over $reach um from their leaf moved to a leaf of their clock gate at least $gain um nearer; $left stay"
 }

@@ -58,6 +58,10 @@ set buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_AS
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx24_ASAP7_75t_SL -distance_between_buffers $buffer_distance \
   -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -num_static_layers 1 -apply_ndr none -repair_clock_nets
+if {[clock_edits]} {
+  source flow/clock_edits.tcl
+  recentre_tree_buffers 10 2
+}
 
 # registers left outside their cluster's diameter move to the nearest leaf on the same parent net that lies
 # within it, and a leaf may then hold a sixth more than a cluster
@@ -128,6 +132,9 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 53 "cts: $moved registers moved to a nearer leaf, $left left over $cluster_diameter um from theirs"
+if {[clock_edits]} {
+  rehome_far_registers $cluster_diameter 10 $leaf_limit
+}
 
 # each macro gets a buffer of its own beside its clock pin, in place of a leaf buffer, so that it arrives
 # with the nearest register's leaf and loads no leaf
@@ -179,7 +186,6 @@ dict for {feed members} $groups {
   }
 }
 if {[clock_edits]} {
-  source flow/clock_edits.tcl
   buffer_clock_port core_clk BUFx24_ASAP7_75t_SL
   size_tree_buffers core_clk BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 }

@@ -229,43 +229,46 @@ if {[llength $pairs] == 0} {
     [format "largest %.1f ps over %d pairs, limit %.1f ps" [lindex $worst 0] [llength $pairs] $skew_limit]
 }
 
-# port registers: reached from pt_*, px_* and ahb_* through buffers and inverters alone
-set buffering {}
-proc passes {inst} {
-  set master [[$inst getMaster] getName]
-  if {![dict exists $::buffering $master]} {
-    set cell [lindex [get_lib_cells -quiet */$master] 0]
-    dict set ::buffering $master [expr {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])}]
-  }
-  return [dict get $::buffering $master]
-}
 set registers {}
 foreach {name sink} $sinks {
   dict set registers [dict get $sink instance] $name
 }
+# port registers: those on a timed path from or to a pt_*, px_*, ahb_* or scan_in/scan_out port, found through
+# the netlist across any logic up to the first register or macro, as sign-off's port budgets count them from the
+# clock's mean arrival (a register reached only at its scan input SI or enable SE is left out, since the
+# functional mode holds scan_en at 0)
+# Until run r23 the search crossed buffers and inverters alone, and missed the kNN output buffer's spare_data
+# registers behind px_tready, which sign-off then found 62.0 ps after the mean.
 set port_registers {}
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
-  if {![regexp {^(pt|px|ahb)_} $port -> interface]} continue
+  if {![regexp {^(pt|px|ahb)_} $port -> interface]} {
+    if {![regexp {^scan_(in|out)\[} $port]} continue
+    set interface scan
+  }
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
   set nets [list [$bterm getNet]]
   set seen {}
   while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
     foreach iterm [$net getITerms] {
+      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      set toward [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
-      if {!$toward} continue
-      if {[dict exists $registers [$inst getName]]} {
-        dict set port_registers [dict get $registers [$inst getName]] $interface
-      } elseif {[passes $inst]} {
-        foreach other [$inst getITerms] {
-          if {[$other isOutputSignal] != [$iterm isOutputSignal] && [$other getNet] ne "NULL" \
-              && ([$other isInputSignal] || [$other isOutputSignal])} {
-            lappend nets [$other getNet]
-          }
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[$master isSequential]} {
+        if {[dict exists $registers [$inst getName]] && !($input && [[$iterm getMTerm] getName] in {SI SE})} {
+          dict set port_registers [dict get $registers [$inst getName]] $interface
+        }
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other getNet] eq "NULL"} continue
+        if {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
+          lappend nets [$other getNet]
         }
       }
     }
@@ -275,7 +278,7 @@ puts "\nport registers against the mean arrival of their clock, ps"
 puts [format "%-9s %-9s %6s %8s %8s %8s" interface clock sinks min max worst]
 set worst_offset 0.0
 set worst_pin ""
-foreach interface {pt px ahb} {
+foreach interface {pt px ahb scan} {
   set offsets {}
   foreach {name found} $port_registers {
     if {$found ne $interface} continue
