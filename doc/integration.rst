@@ -170,9 +170,10 @@ run r21 (release 1.1). The latest ``core_clk`` register is reached
 The seven SRAM macros are clocked ahead of the registers that launch
 into them, from a buffer of their own two buffers up the ``core_clk``
 trunk, so that the 50 ps hold of their inputs is met by the clock. In run
-r23 the lead at SS was 23 to 87 ps, and every input path into a macro kept
-at least 260 ps of setup. Release 1.1 clocks the macros with their
-nearest registers.
+r24 (commit ea8109c, ``scripts/macro_paths.tcl`` on its final database)
+the lead at SS over the registers that launch into them was 47 to 127 ps,
+and every input path into a macro kept at least 283 ps of setup. Release
+1.1 clocks the macros with their nearest registers.
 
 ``core_clk`` and ``fab_clk`` are asynchronous to each other and every
 crossing between them goes through a two-flop synchroniser, so the SoC must
@@ -264,8 +265,8 @@ chain ends on a first stage.
      - ``fab_clk``
      - 101
 
-These are run r23's chains, on the netlist of commit 2c34302, and a full
-shift takes 1,609 cycles. Release 1.1 (run r21) has chains of 1,610
+These are the chains of runs r23 and r24 (commits 2c34302 and ea8109c),
+and a full shift takes 1,609 cycles. Release 1.1 (run r21) has chains of 1,610
 flip-flops (1,609 in chain 6) in placement order. ``make check-scan`` shifts a
 pattern through every chain of the final netlist in simulation.
 

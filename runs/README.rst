@@ -5,8 +5,9 @@ Each run that decided something has a record in this folder. Figures are
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and ideal clocks unless
 a record says otherwise. The RTL was frozen at commit 7c29055 (run r5) and,
 at two columns, again at commit 6ca99aa (run r12). Run r14 is release 1.0,
-runs r21 and r21b are release 1.1, and run r23 is the candidate for
-release 1.2, which did not sign off.
+runs r21 and r21b are release 1.1. Run r23 was the first candidate for
+release 1.2 and did not sign off; run r24 signs off, and misses release
+1.2 on the clock report's insertion delay alone.
 The sustained workload runs of ``make workload`` have a record of their
 own (``workload_sustained.rst``).
 
@@ -283,3 +284,48 @@ own (``workload_sustained.rst``).
      - overflow
      - not routed
      - not recorded
+   * - r23b probe: the tree stage on run r23's placement with the branch buffers at their pins' median and far registers on a nearer leaf of their gate, 8 threads
+     - ea8109c (working tree)
+     - tree stage; latest sink 339.5 ps against 354.7 ps in run r23, port registers' latest +23.0 ps against +42.5 ps, 54 hold cells against 186; the clock report passes on its estimate
+     - 10.0
+     - 0
+     - 7.8
+     - not routed
+     - not routed
+     - not recorded
+   * - r23c probe: as r23b with the branch buffers moved alone, 8 threads
+     - ea8109c, without rehome_far_registers (working tree)
+     - tree stage; latest sink 343.6 ps, port registers' latest +27.0 ps (six output-buffer registers 46 um from their leaf), 52 hold cells
+     - 10.0
+     - 0
+     - 7.8
+     - not routed
+     - not routed
+     - not recorded
+   * - r23d probe: as r23c with a leaf buffer of their own for registers over 20 um from their leaf, fed from the old leaf's parent net, 8 threads
+     - ea8109c, first form (working tree)
+     - tree stage; 124 registers on 29 new leaf buffers, latest sink 351.8 ps, port registers' latest +40.2 ps, 843 hold cells; not taken
+     - 9.9
+     - 0
+     - 7.9
+     - not routed
+     - not routed
+     - not recorded
+   * - r23e probe: r23b's rehoming in a first form that did not tell core_clk's ungated tree from fab_clk's, 8 threads
+     - ea8109c, first form (working tree)
+     - tree stage; two fab_clk registers moved onto core_clk leaves, 819 hold cells; the domain is now the clock port's net
+     - -1,407.2
+     - -3,566.4
+     - 7.8
+     - not routed
+     - not routed
+     - not recorded
+   * - r24 release 1.2 candidate, branch buffers at their pins' median and far registers on a nearer leaf, loop margin 35/60 ps (record ``r24_release_1_2.rst``)
+     - ea8109c
+     - GDS; SIGNOFF PASS with the lock (28 passed); every project check passes but the clock report, insertion 352.0 ps against 350 ps
+     - 29.7 (sign-off); -7.3 before the ECO stage
+     - 0 (sign-off); -45.0 before the ECO stage
+     - 10.4 (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 10,989 (cells)

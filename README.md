@@ -11,10 +11,10 @@ subordinate on the fabric clock holds the configuration, status and
 weights. The block is hardened flat in ASAP7 at 937.5 ps (1.067 GHz) as the
 level `algoma_rip`, with seven SRAM macros.
 
-![Routed layout of run r21](doc/routed.png)
+![Routed layout of run r24](doc/routed.png)
 
-Routed layout of run r21 (340.20 x 85.05 um), drawn from its final DEF by
-`scripts/routed_picture.py`, cells coloured by unit.
+Routed layout of run r24 (commit ea8109c, 340.20 x 85.05 um), drawn from
+its final DEF by `scripts/routed_picture.py`, cells coloured by unit.
 
 Release 1.1 is commit 3f4fbca. Its databases come from run r21, `make
 signoff` at commit 707948c in a clean clone, with an empty build folder and
@@ -30,17 +30,20 @@ reached 320.0 ps after the clock pin at SS, against the plan's 350 ps, with
 30.7 ps of skew between registers that share a path and port registers
 within 11.6 ps of the mean arrival. The compare-select loop is positive
 before the ECO stage (+62.5 ps routed), and the ECO stage adds no buffer
-for slew or load (record in `runs/r21_release_1_1.rst`, figures in `runs/signoff.csv`).
+for slew or load (record in `runs/r21_release_1_1.rst`).
 
 Release 1.2, which takes the hold cells back by design, is not reached.
-Its candidate, run r23, is `make signoff` of commit 2c34302 in a clean
-clone beside the locked files: sign-off gave `SIGNOFF FAIL`
-on one check, `clocks`, where seven registers of the kNN output buffer,
-which face the `px_` ports, are clocked 62.0 ps after the mean arrival
-against the allowed 46.9 ps. The project's clock report and the final
-loop check failed too (below). It left 1,331 hold cells in
-the final design against run r21's 5,843. Commit e054923 restores the
-loop's margin and has not been run (record in `runs/r23_release_1_2.rst`).
+Its second candidate, run r24, is `make signoff` of commit ea8109c in a
+clean clone beside the locked files, with empty build and home folders:
+sign-off gave `SIGNOFF PASS` for `algoma_rip` with the lock check (28
+checks), setup +29.7 ps at SS, hold +10.4 ps at FF in both modes and port
+registers within 26.7 ps of the mean arrival, with 914 hold cells against
+run r21's 5,843 and 61.14 mW against 61.25 mW. Every project check passed
+but the clock report, whose insertion delay came out at 352.0 ps against
+the plan's 350 ps, so the release's condition that every project check
+passes is not met (record in `runs/r24_release_1_2.rst`; the first
+candidate, run r23, in `runs/r23_release_1_2.rst`). `runs/signoff.csv`,
+`doc/loop_report.txt` and the picture above come from run r24.
 
 ## Targets and results
 
@@ -74,7 +77,7 @@ Every project check passed but the loop check, whose recipe read the route
 stage's database against the shift-mode record of the final one and
 stopped (commit 3f4fbca mends the recipe). Run r21b, on the same build at
 3f4fbca, gave the same verdict, and every project check passed;
-`runs/signoff.csv` holds its figures. Run r21 took 167 minutes at 8 threads (from 00:33 UTC),
+`runs/signoff.csv` held its figures until run r24 recorded its own. Run r21 took 167 minutes at 8 threads (from 00:33 UTC),
 with `make -j3`.
 
 | Check | Result |
@@ -115,63 +118,67 @@ The project's own checks in run r21b:
 ## Release 1.2 candidate
 
 Release 1.2 is to take back the hold cells' area and power by design,
-with no change of function. Run r23 (commit 2c34302) is its candidate and
-did not sign off. Each figure is run r23's against run r21's.
+with no change of function. Run r23 (commit 2c34302) was its first
+candidate and failed sign-off's `clocks` check; run r24 (commit ea8109c)
+is the second and signs off, with one project check failed. Each figure
+is from the run named in its column.
 
-| Figure | Run r21 | Run r23 |
-|---|---|---|
-| hold cells in the final design (scan inputs, macro inputs, other) | 5,843 (4,059, 642, 1,142), 595.8 um2 | 1,331 (7, 271, 1,053), 135.8 um2 |
-| hold cells at the tree stage, global routing | 5,775, 5,794 | 953, 1,046 |
-| hold cells' own power at TT, workload | 0.208 mW | 0.165 mW |
-| cells, standard-cell area | 84,134, 11,466 um2 | 79,817, 11,032 um2 |
-| routed wire length | 567,023 um | 561,848 um |
-| power at TT, workload (clock, sequential, combinational, macros) | 61.25 mW (6.21, 6.13, 4.30, 44.60) | 61.44 mW (6.44, 6.13, 4.27, 44.60) |
-| setup at the tree stage, global routing, detailed routing, final | +8.3, +4.9, -13.1, +26.3 ps | +0.4, +5.0, -23.3, +12.1 ps |
-| hold at the tree stage, global routing, detailed routing (flow), final at FF (sign-off) | +14.7, +10.1, +1.5, +6.7 ps | +8.0, +8.0, -9.1, +0.9 ps |
-| loop at the tree stage, global routing, detailed routing, final | +30.8, +67.9, +62.5, +62.6 ps | +13.1, +35.5, +23.9, +12.1 ps |
-| ECO stage | 67 resized, 49 hold cells, 190 nets rerouted | 282 resized (45 up, 237 in threshold), 2 setup buffers splitting loads, 285 hold cells, 732 nets rerouted; no slew or load buffer |
-| clock report: insertion, skew, port registers | 320.0, 30.7, 11.6 ps | 383.2, 66.1, 35.4 ps |
-| static IR drop | 1.31% | 1.44% |
+| Figure | Run r21 | Run r23 | Run r24 |
+|---|---|---|---|
+| sign-off | PASS | FAIL (`clocks`, port skew 62.0 ps) | PASS with the lock |
+| hold cells in the final design (scan inputs, macro inputs, other) | 5,843 (4,059, 642, 1,142), 595.8 um2 | 1,331 (7, 271, 1,053), 135.8 um2 | 914 (5, 221, 688), 93.3 um2 |
+| hold cells at the tree stage, global routing | 5,775, 5,794 | 953, 1,046 | 814, 821 |
+| hold cells' own power at TT, workload | 0.208 mW | 0.165 mW | 0.141 mW |
+| cells, standard-cell area | 84,134, 11,466 um2 | 79,817, 11,032 um2 | 79,404, 10,989 um2 |
+| routed wire length | 567,023 um | 561,848 um | 560,288 um |
+| power at TT, workload (clock, sequential, combinational, macros) | 61.25 mW (6.21, 6.13, 4.30, 44.60) | 61.44 mW (6.44, 6.13, 4.27, 44.60) | 61.14 mW (6.16, 6.12, 4.25, 44.60) |
+| setup at the tree stage, global routing, detailed routing, final | +8.3, +4.9, -13.1, +26.3 ps | +0.4, +5.0, -23.3, +12.1 ps | +10.0, +5.3, -7.3, +29.7 ps |
+| hold at the tree stage, global routing, detailed routing (flow), final at FF (sign-off) | +14.7, +10.1, +1.5, +6.7 ps | +8.0, +8.0, -9.1, +0.9 ps | +7.8, +8.4, +5.7, +10.4 ps |
+| loop at the tree stage, global routing, detailed routing, final | +30.8, +67.9, +62.5, +62.6 ps | +13.1, +35.5, +23.9, +12.1 ps | +54.4, +71.8, +62.9, +64.5 ps |
+| ECO stage | 67 resized, 49 hold cells, 190 nets rerouted | 282 resized, 2 setup buffers splitting loads, 285 hold cells, 732 nets rerouted | 184 resized (36 up, 148 in threshold), 93 hold cells, 325 nets rerouted; no setup, slew or load buffer |
+| clock report: insertion, skew, port registers | 320.0, 30.7, 11.6 ps | 383.2, 66.1, 35.4 ps | 352.0, 44.4, 28.3 ps |
+| sign-off port skew at SS (limit 46.9 ps) | 17.1 ps | 62.0 ps | 26.7 ps |
+| static IR drop on VDD | 1.31% | 1.44% | 1.29% |
 
-Done in run r23:
+The clock report's port registers for runs r21 and r23 come from its
+search before commit ea8109c, which crossed buffers and inverters alone;
+the present search, across any logic as sign-off counts them, gives
++67.8 ps on run r23's final database.
+
+Done in runs r23 and r24:
 
 - sign-off's `rtl` check passes inside the full run with no register of
   the depth window in its `points.txt` (commits 3f4ebdd and 2c34302);
 - the scan chains are stitched again on the built tree: 10,680 of 11,354
   links join two flip-flops of one leaf (4,154 as stitched at placement)
-  and 41 cross clock gates (3,971), and the scan inputs need 7 hold cells
+  and 41 cross clock gates (3,971), and the scan inputs need 5 hold cells
   (4,059 in run r21);
 - the hold repair margins are set from `make hold-correlation` (8 ps at
-  the tree stage and global routing, 10 ps at the ECO stage);
-- the macros clock 23 to 87 ps ahead of their registers from a buffer of
-  their own on the trunk, and the cells on their inputs fell from 1,401 to
-  799 (`scripts/macro_paths.tcl`, `scripts/clock_report.tcl`);
-- the hold cells are under the target of 2,000.
+  the tree stage and global routing, 10 ps at the ECO stage), and hold at
+  FF is +10.4 ps in both modes against the target of +5 ps;
+- the macros clock ahead of their registers from a buffer of their own on
+  the trunk, 47 to 127 ps at SS in run r24 (`scripts/macro_paths.tcl`,
+  `scripts/clock_report.tcl`);
+- the loop keeps the margin of release 1.1 (35 and 60 ps, commit e054923)
+  and ends at +64.5 ps;
+- the tree stage moves the branch buffers that the tree builder leaves far
+  from their leaves to their pins' median and takes registers over 20 um
+  from their leaf to a nearer leaf of their gate (commit ea8109c), which
+  brought the port registers from +42.5 to +23.0 ps on run r23's placement
+  and sign-off's port skew to 26.7 ps;
+- the hold cells are under the target of 2,000, routed WNS before the ECO
+  stage is within -20 ps, and the power is under run r21's.
 
-Open after run r23, with a row in `tb/pending` for each failed check or
-missed target:
+Open after run r24, with a row in `tb/pending`:
 
-- sign-off's `clocks` and the project's clock report. The tree stage's
-  tree was already 357.1 ps deep with the output buffer's port registers
-  39.2 ps late on the placement estimate, where the same flow at commit
-  d824069 gave 329.8 and 23.5 ps. The tree builder hung the leaf of the
-  output buffer's `spare_data` registers (at x = 96 um) on a buffer at
-  x = 41 um, below a branch at x = 79 um. Why one changed netlist gave
-  such a tree was not analysed;
-- the final loop (+12.1 ps against 20 ps): commit e054923 restores the
-  margin of release 1.1, not yet run;
-- hold at FF of +5 ps: +0.9 ps in both modes, on `px_tready` into the
-  output buffer, whose registers are the late ones above;
-- routed WNS before the ECO stage: -23.3 ps against -20 ps, on the
-  configuration registers, as under `estimate_correlation`;
-- the power: 61.44 mW against 61.25 mW. The hold cells' own power fell by
-  0.04 mW and their area by 460 um2, and the clock's power rose by
-  0.22 mW;
-- the scan shift simulation of run r23 ended without a result, because a
-  second copy of the check, started by hand on the same database while the
-  run's own was simulating, shared its work folder and truncated its log.
-  Run again alone on run r23's final database in a folder of its own, it
-  passed (11,362 flops on 8 chains, 552 s).
+- the clock report's insertion delay, 352.0 ps against 350 ps (339.5 ps
+  on the tree stage's estimate). The latest registers are in
+  `u_control.u_bridge_core`, `u_ingest.u_zbuf` and `u_backend.u_knn`, and
+  the register tree's root at the die's centre is fed along the trunk
+  from the clock pin at the left edge. No change for it was tried, and
+  release 1.2 needs one more clean run once it is met;
+- sign-off's `rtl` check ran at a conflict limit of 3,000 in both runs,
+  so a pass at the lower limit seen before is still not shown.
 
 ## Release 1.1
 
@@ -271,7 +278,7 @@ the runs, not yet addressed:
   layer 3 work on steps after a run has ended, whose results every later
   run rewrites before use; an idle bank's read enable stuck at 1 changes
   read data only in cycles that no reader samples;
-- hold at FF is met by 6.7 ps in run r21 (9.8 ps in run r20, 2.0 ps in run
+- hold at FF is met by 10.4 ps in run r24 and 6.7 ps in run r21 (9.8 ps in run r20, 2.0 ps in run
   r14), on the scan link from `u_backend.u_window_a.pixel[59]` to
   `g_column[2].rows[2][49]`. The ECO stage's hold repair ended at +10.1 ps
   on the route stage's extraction, and the extraction after its 190
@@ -283,17 +290,20 @@ the runs, not yet addressed:
 - the loop's setup margin at global routing (35 and 60 ps) comes from run
   r12's trial. Run r23 tried 30 ps from run r21's measured loss of 5.4 ps,
   lost 23.4 ps from global routing to the final design and ended under the
-  bar, so the margin went back (commit e054923, not yet run);
+  bar, so the margin went back (commit e054923; run r24 ended at +64.5 ps);
 - the tree builder's result moves with the netlist: run r23's tree, on a
   netlist that differs from commit d824069's in two flip-flops, reached
   357.1 ps instead of 329.8 ps on the tree stage's estimate, with port
-  registers 39.2 ps late, and no stage checks the tree before routing;
+  registers 39.2 ps late. Commit ea8109c moves the branch buffers that the
+  builder leaves far from their leaves (339.5 ps and +23.0 ps on the same
+  placement), but no stage checks the tree before routing, and the routed
+  insertion came out 12.5 ps over the tree stage's estimate in run r24;
 - the ECO stage's RSZ-0032 line gave 2 hold buffers in run r23, while its
   database holds 285 more hold cells than the route stage's; counts come
   from `scripts/hold_cells.py`;
 - the insertion delay moves by 5 to 9 ps on one routed net from one routing
   to the next (runs r16b, r17 and their probes), against 30.0 ps of margin
-  in run r21;
+  in run r21 and 2.0 ps over the target in run r24;
 - the trim's bound on a branch's earliest register lets it come up to 5 ps
   before the tree's earliest, and the skew is judged after routing only on
   the clock report's 500 worst setup and hold paths, not on every pair of
@@ -353,8 +363,9 @@ Sign-off passes every check. The block misses one
 target of the plan, the clock insertion of 398.6 ps against 350 ps, which
 the project's clock report fails. The workload record
 (`runs/workload_sustained.rst`) belongs to this release; the loop report
-(`doc/loop_report.txt`), the views above, the integration notes
-(`doc/integration.rst`) and `runs/signoff.csv` now give run r21b. Release
+(`doc/loop_report.txt`) and `runs/signoff.csv` now give run r24, and the
+views above and the integration notes (`doc/integration.rst`) run r21b,
+with run r24's chains and macro lead. Release
 1.0 is rebuilt from its own commit: `git checkout 8670937` and `make
 signoff CLOCK_EDITS=0 ECO=0`. On later commits that command no longer gives
 release 1.0's flow, since release 1.1 changed the estimate, the placement
