@@ -329,3 +329,12 @@ own (``workload_sustained.rst``).
      - 0
      - 0 router violations; drc and lvs pass
      - 10,989 (cells)
+   * - r24a probe: the 173 clock nets above the leaves at twice the width and spacing on M6 and M7 (create_ndr, assign_ndr) ahead of global routing, on run r24's tree-stage database, 6 threads
+     - 8246efb, global-routing stage with the rule (working tree)
+     - global routing; still removing overflow at extra iteration 45 of 50 after 15 minutes (run r24 needed a few), stopped; not taken
+     - not timed
+     - not timed
+     - not timed
+     - overflow
+     - not routed
+     - not recorded

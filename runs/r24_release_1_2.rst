@@ -210,7 +210,12 @@ and ``u_ingest.u_projection`` (348.1 ps). On the placement estimate of
 probe r23c the register tree's root ``clkbuf_0_core_clk_regs``, at the
 die's centre (x = 162 um), put out its edge 190 ps after the clock pin at
 the left edge (x = 2 um), through three BUFx24 repeaters on the trunk. No
-change for the insertion delay was made or tried in this run.
+change for the insertion delay was made or tried in this run. After it,
+probe r24a gave the 173 clock nets above the leaves twice the width and
+spacing on M6 and M7 ahead of global routing, on this run's tree-stage
+database; global routing was still removing overflow at its 45th of 50
+extra iterations after 15 minutes and was stopped, so the rule's effect
+on the insertion delay is not known.
 
 Against run r21
 ---------------

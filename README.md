@@ -175,8 +175,11 @@ Open after run r24, with a row in `tb/pending`:
   on the tree stage's estimate). The latest registers are in
   `u_control.u_bridge_core`, `u_ingest.u_zbuf` and `u_backend.u_knn`, and
   the register tree's root at the die's centre is fed along the trunk
-  from the clock pin at the left edge. No change for it was tried, and
-  release 1.2 needs one more clean run once it is met;
+  from the clock pin at the left edge. A probe with the 173 clock nets
+  above the leaves at twice the width and spacing on M6 and M7 (r24a)
+  was still removing overflow in global routing after 15 minutes and was
+  stopped, so its effect on the delay is not known. Release 1.2 needs one
+  more clean run once the insertion is met;
 - sign-off's `rtl` check ran at a conflict limit of 3,000 in both runs,
   so a pass at the lower limit seen before is still not shown.
 
@@ -382,9 +385,9 @@ It runs the model's own test, `signoff run signoff/algoma_rip.toml --only
 lock,design,bench,coverage,mutants`, and the flow through global placement with the
 checks for unconstrained endpoints, unmatched constraints, macro placement
 and supplies, `signoff run --early` on the placed database, and the
-floorplan and scan check with its failing case. It took 28 minutes (1,703 s) on a
-clean clone of commit 2c34302 with an empty home folder, beside two
-flow runs on the same machine (17 minutes for commit 4278d86 alone).
+floorplan and scan check with its failing case. It took 13 minutes (801 s) on a
+clean clone of commit 8246efb with an empty home folder, beside one
+probe, and 28 minutes (1,703 s) on commit 2c34302 beside two flow runs.
 
 Other targets: `make synth`, `floorplan`, `grid`, `gplace`, `place`, `cts`,
 `groute`, `route`, `eco`, `swap` (a fresh extraction of the ECO's result and
