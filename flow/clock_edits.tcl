@@ -1,6 +1,7 @@
 # Clock tree edits after the tree builder, sourced by flow/cts.tcl with CLOCK_EDITS=1 (make's default): the
 # branch buffers moved to their pins' median and far registers moved to a nearer leaf of their gate, then
-# a buffer at the clock port, delay buffers taken off branches that arrive after the latest branch that waits
+# a buffer at the clock port, the ungated register tree's root moved along its trunk to where its latest
+# register arrives earliest, delay buffers taken off branches that arrive after the latest branch that waits
 # behind none, and then the clock gates' root buffers taken out where they feed at most four buffers and the
 # branch below ends after the ungated tree's latest register.
 # They serve the plan's insertion target at SS (350 ps). On run r14's placement the tree stage gave 352.4 ps
@@ -501,4 +502,81 @@ proc rehome_far_registers {reach gain limit} {
     incr moved
   }
   utl::info FLW 86 "cts: $moved registers over $reach um from their leaf moved to a leaf of their clock gate at least $gain um nearer; $left stay"
+}
+
+# the ungated register tree's root buffers (the builder's root and the buffer that feeds it alone) move along
+# the line to the trunk's buffer above them, in steps of step um up to steps steps, to the place where the
+# tree's latest register arrives earliest on the placement estimate
+# The builder puts the root at the centre of its registers, but the trunk comes from the clock port at the
+# die's left edge, and most of the ungated registers lie west of the centre. In run r24 the root stood at
+# x = 162 um, 39 um east of the trunk's last delay buffer, and its west branch buffer at x = 35 um: the
+# west half's registers ended latest, at 339.5 ps on the tree stage's estimate (352.0 ps routed), against
+# 323 to 325 ps for the east half. On run r24's tree-stage database the root 20 um west gave the ungated
+# tree's latest register 328.6 ps, with the east half at 327 to 329 ps; 40 um gave 335.9 ps and 60 um
+# 353.2 ps, as the east half then ended latest.
+proc place_register_root {clock root_name step steps} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set root [$block findInst $root_name]
+  if {$root eq "NULL"} {
+    utl::error FLW 87 "cts: no register tree root $root_name"
+  }
+  set movers [list $root]
+  set feed [tree_driver [[$root findITerm A] getNet]]
+  if {$feed eq ""} {
+    utl::error FLW 87 "cts: $root_name has no driver"
+  }
+  set upstream [$feed getInst]
+  if {[string match BUF* [[$upstream getMaster] getName]] && [llength [[$feed getNet] getITerms]] == 2} {
+    lappend movers $upstream
+    set feed [tree_driver [[$upstream findITerm A] getNet]]
+    if {$feed eq ""} {
+      utl::error FLW 87 "cts: [$upstream getName] has no driver"
+    }
+  }
+  lassign [[lindex $movers 0] getLocation] x0 y0
+  lassign [$feed getAvgXY] found feed_x feed_y
+  set length [expr {hypot($feed_x - $x0, $feed_y - $y0) / $dbu}]
+  set origins {}
+  foreach inst $movers {
+    lappend origins [$inst getLocation]
+  }
+  set sinks [clock_cone [[$root findITerm Y] getNet]]
+  set results {}
+  set best_shift 0
+  set best_late 1e9
+  for {set index 0} {$index <= $steps} {incr index} {
+    set shift [expr {min($index * $step, $length)}]
+    set fraction [expr {$length > 0 ? $shift / $length : 0}]
+    foreach inst $movers origin $origins {
+      lassign $origin x y
+      $inst setLocation [expr {round($x + ($feed_x - $x0) * $fraction)}] [expr {round($y + ($feed_y - $y0) * $fraction)}]
+    }
+    estimate_parasitics -placement
+    set arrivals [clock_sink_arrivals $clock]
+    set times {}
+    foreach sink $sinks {
+      if {[dict exists $arrivals $sink]} {
+        lappend times [dict get $arrivals $sink]
+      }
+    }
+    if {[llength $times] == 0} {
+      utl::error FLW 87 "cts: no timed register below $root_name"
+    }
+    set late [tcl::mathfunc::max {*}$times]
+    lappend results "[format %.0f $shift] um [format %.1f $late] ps"
+    if {$late < $best_late - 0.05} {
+      set best_late $late
+      set best_shift $shift
+    }
+    if {$shift >= $length} break
+  }
+  set fraction [expr {$length > 0 ? $best_shift / $length : 0}]
+  foreach inst $movers origin $origins {
+    lassign $origin x y
+    $inst setLocation [expr {round($x + ($feed_x - $x0) * $fraction)}] [expr {round($y + ($feed_y - $y0) * $fraction)}]
+    $inst setPlacementStatus PLACED
+  }
+  estimate_parasitics -placement
+  utl::info FLW 87 "cts: $root_name moved [format %.0f $best_shift] um towards [[$feed getInst] getName], its latest register at [format %.1f $best_late] ps (tried [join $results {, }])"
 }

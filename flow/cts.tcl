@@ -197,6 +197,7 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 if {[clock_edits]} {
+  place_register_root core_clk clkbuf_0_core_clk_regs 10 6
   trim_delay_buffers core_clk 5 60
   collapse_gate_roots core_clk ICGx4_ASAP7_75t_SL 4
   lead_macro_clocks core_clk_regs BUFx24_ASAP7_75t_SL 2
