@@ -7,8 +7,8 @@ shifter. This document gives what the SoC needs to place the block, feed
 it, clock it and test it. The function and the registers are in the
 specification and the interface description (Algoma-RIP specification,
 Algoma-RIP interface). Figures named below come from the run that the README
-names as the block's current result, run r21b (release 1.1, commit 3f4fbca,
-on the databases of run r21).
+names as the block's current result, run r25 (release 1.2, commit a587a75),
+unless a figure names another run.
 
 Outline and layers
 ------------------
@@ -79,8 +79,8 @@ same way, so the SoC's bumps or its own M9 must feed the straps from above.
 The block was analysed under bumps every 21.6 um along its length, supplies
 alternating, in two rows 43.6 um apart about the middle, each bump a 14 um
 pad that feeds the straps of its supply lying under it. Under those feeds
-the static drop inside the block is 1.31% on ``VDD`` and 1.13% on ``VSS`` at
-61.2 mW (typical corner, activity from the workload run). That drop is the block's share of the
+the static drop inside the block is 1.29% on ``VDD`` and 1.13% on ``VSS`` at
+61.15 mW (typical corner, activity from the workload run). That drop is the block's share of the
 SoC's budget, since drops add in a hierarchy: the SoC's grid and bumps come
 on top. A feed at one point of one strap gave about 2% in an earlier run, so
 the bumps should cover several straps each.
@@ -88,7 +88,7 @@ the bumps should cover several straps each.
 Power
 -----
 
-Sign-off reports the power of run r21 at the typical corner in the
+Sign-off reports the power of run r25 at the typical corner in the
 functional mode, with the activity of the workload run and the extracted
 parasitics. Glitches are not counted.
 
@@ -100,20 +100,20 @@ parasitics. Glitches are not counted.
    * - macros (seven)
      - 44.60
    * - clock
-     - 6.21
+     - 6.17
    * - sequential
-     - 6.13
+     - 6.12
    * - combinational
-     - 4.30
+     - 4.26
    * - total
-     - 61.25
+     - 61.15
 
 The macro figure is the sum of two parts. Each macro's typical Liberty view
 gives its power at the workload's activity, 32.50 mW for the seven, and
 sign-off adds to every instance the figure that the specification gives for
 its macro (Algoma-RIP specification, Power), 12.10 mW for the seven. The
-split into internal, switching and leakage power (42.73, 5.32 and 1.10 mW)
-covers the Liberty part alone, 49.15 mW in all.
+split into internal, switching and leakage power (42.68, 5.26 and 1.10 mW)
+covers the Liberty part alone, 49.05 mW in all.
 
 .. list-table::
    :header-rows: 1
@@ -155,25 +155,27 @@ Clocks
      - Mean arrival at FF
    * - ``core_clk``
      - 937.5 ps
-     - 273.1 ps
-     - 196.8 ps
+     - 283.9 ps
+     - 202.0 ps
    * - ``fab_clk``
      - 2,500 ps
-     - 76.3 ps
-     - 51.5 ps
+     - 79.2 ps
+     - 52.8 ps
 
 The mean arrival is taken over the registers, as sign-off reports it, in
-run r21 (release 1.1). The latest ``core_clk`` register is reached
-320.0 ps after the pin at SS, and registers that share a path lie within
-30.7 ps of each other.
+run r25 (release 1.2). The latest ``core_clk`` register is reached
+332.1 ps after the pin at SS, and registers that share a path lie within
+37.6 ps of each other (``scripts/clock_report.tcl``). Release 1.1 (run
+r21) had mean arrivals of 273.1 and 196.8 ps for ``core_clk`` and its
+latest register at 320.0 ps.
 
 The seven SRAM macros are clocked ahead of the registers that launch
 into them, from a buffer of their own two buffers up the ``core_clk``
 trunk, so that the 50 ps hold of their inputs is met by the clock. In run
-r24 (commit ea8109c, ``scripts/macro_paths.tcl`` on its final database)
-the lead at SS over the registers that launch into them was 47 to 127 ps,
-and every input path into a macro kept at least 283 ps of setup. Release
-1.1 clocks the macros with their nearest registers.
+r25 (``scripts/macro_paths.tcl`` on its final database) each macro's
+clock pin arrived 37 to 93 ps at SS before the mean of the registers that
+launch into it, and every input path into a macro kept at least 345.6 ps
+of setup. Release 1.1 clocks the macros with their nearest registers.
 
 ``core_clk`` and ``fab_clk`` are asynchronous to each other and every
 crossing between them goes through a two-flop synchroniser, so the SoC must
@@ -265,8 +267,8 @@ chain ends on a first stage.
      - ``fab_clk``
      - 101
 
-These are the chains of runs r23 and r24 (commits 2c34302 and ea8109c),
-and a full shift takes 1,609 cycles. Release 1.1 (run r21) has chains of 1,610
+These are the chains of runs r23 to r25 (commits 2c34302, ea8109c and
+a587a75, release 1.2), and a full shift takes 1,609 cycles. Release 1.1 (run r21) has chains of 1,610
 flip-flops (1,609 in chain 6) in placement order. ``make check-scan`` shifts a
 pattern through every chain of the final netlist in simulation.
 

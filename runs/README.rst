@@ -5,9 +5,10 @@ Each run that decided something has a record in this folder. Figures are
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and ideal clocks unless
 a record says otherwise. The RTL was frozen at commit 7c29055 (run r5) and,
 at two columns, again at commit 6ca99aa (run r12). Run r14 is release 1.0,
-runs r21 and r21b are release 1.1. Run r23 was the first candidate for
-release 1.2 and did not sign off; run r24 signs off, and misses release
-1.2 on the clock report's insertion delay alone.
+runs r21 and r21b are release 1.1, and run r25 is release 1.2. Run r23
+was the first candidate for release 1.2 and did not sign off; run r24
+signed off and missed the release on the clock report's insertion delay
+alone.
 The sustained workload runs of ``make workload`` have a record of their
 own (``workload_sustained.rst``).
 
@@ -338,3 +339,21 @@ own (``workload_sustained.rst``).
      - overflow
      - not routed
      - not recorded
+   * - r24b probe: the tree stage of commit a587a75 (the register tree's root moved along its trunk, FLW-0087) on run r24's placement at 8 threads, global and detailed routing at 8 and 6 threads
+     - a587a75 (its flow files in a clone of 1b21416)
+     - detailed routing; the root 20 um west, latest sink 333.3 ps at the tree stage (run r24: 339.5 ps) and 332.2 ps routed (352.0 ps), skew 37.4 ps, port registers +24.7 ps routed, 781 hold cells at the tree stage (814); taken
+     - 10.6 before the ECO stage
+     - 0 before the ECO stage
+     - 4.5 (flow, FF)
+     - 0
+     - 0 router violations
+     - not recorded
+   * - r25 release 1.2, the register tree's root moved along its trunk (record ``r25_release_1_2.rst``)
+     - a587a75
+     - GDS; SIGNOFF PASS with the lock (28 passed); every project check passes, clock insertion 332.1 ps
+     - 29.1 (sign-off); +10.6 before the ECO stage
+     - 0 (sign-off); 0 before the ECO stage
+     - 5.9 (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 10,992 (cells)

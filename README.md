@@ -11,10 +11,27 @@ subordinate on the fabric clock holds the configuration, status and
 weights. The block is hardened flat in ASAP7 at 937.5 ps (1.067 GHz) as the
 level `algoma_rip`, with seven SRAM macros.
 
-![Routed layout of run r24](doc/routed.png)
+![Routed layout of run r25](doc/routed.png)
 
-Routed layout of run r24 (commit ea8109c, 340.20 x 85.05 um), drawn from
-its final DEF by `scripts/routed_picture.py`, cells coloured by unit.
+Routed layout of run r25 (commit a587a75, release 1.2, 340.20 x 85.05 um),
+drawn from its final DEF by `scripts/routed_picture.py`, cells coloured by
+unit.
+
+Release 1.2 is commit a587a75. Its databases come from run r25, `make -j3
+signoff` of that commit in a clean clone beside the locked files, with
+empty build and home folders, the Makefile's defaults (`NUM_THREADS=8`,
+`CLOCK_EDITS=1`, `ECO=1`) and no stage started by hand, in 148 minutes.
+Sign-off gave `SIGNOFF PASS` for `algoma_rip` with the lock check (28
+checks): setup +29.1 ps at SS, hold +5.9 ps at FF in both modes, port
+registers within 23.3 ps of the mean arrival, clock-pin slew, slew and
+load within their limits, the static IR drop 1.29% on VDD and 1.13% on
+VSS, and routing, DRC and LVS clean. Every project check passed in the
+same run: the latest register is reached 332.1 ps after the clock pin at
+SS, against the plan's 350 ps. The release takes the hold cells from
+run r21's 5,843 to 951 and the power from 61.25 to 61.15 mW with no change
+of function (record in `runs/r25_release_1_2.rst`). `runs/signoff.csv`,
+`doc/loop_report.txt` and the picture above come from run r25. Later
+commits change documents only.
 
 Release 1.1 is commit 3f4fbca. Its databases come from run r21, `make
 signoff` at commit 707948c in a clean clone, with an empty build folder and
@@ -32,156 +49,157 @@ within 11.6 ps of the mean arrival. The compare-select loop is positive
 before the ECO stage (+62.5 ps routed), and the ECO stage adds no buffer
 for slew or load (record in `runs/r21_release_1_1.rst`).
 
-Release 1.2, which takes the hold cells back by design, is not reached.
-Its second candidate, run r24, is `make signoff` of commit ea8109c in a
-clean clone beside the locked files, with empty build and home folders:
-sign-off gave `SIGNOFF PASS` for `algoma_rip` with the lock check (28
-checks), setup +29.7 ps at SS, hold +10.4 ps at FF in both modes and port
-registers within 26.7 ps of the mean arrival, with 914 hold cells against
-run r21's 5,843 and 61.14 mW against 61.25 mW. Every project check passed
-but the clock report, whose insertion delay came out at 352.0 ps against
-the plan's 350 ps, so the release's condition that every project check
-passes is not met (record in `runs/r24_release_1_2.rst`; the first
-candidate, run r23, in `runs/r23_release_1_2.rst`). `runs/signoff.csv`,
-`doc/loop_report.txt` and the picture above come from run r24.
+Neither release 1.0 nor release 1.1 was run again for release 1.2; the
+second clean run of release 1.1 is described at the end of its section.
 
 ## Targets and results
 
+Figures of release 1.2, run r25 (commit a587a75), unless the last column
+says otherwise; release 1.1's are in its section below.
+
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| core clock setup at SS, routed | 937.5 ps, slack >= 0 | +26.3 ps (sign-off, func) | r21, 707948c |
-| hold at FF, routed | slack >= 0 | +6.7 ps in `func` and `shift` (sign-off) | r21, 707948c |
-| forwarding loop, every path positive at SS, routed | no exception | +62.6 ps worst over 276 registers in the final design, +62.5 ps on the route stage's database before the ECO stage (`scripts/check_loop.tcl`) | r21b, 3f4fbca |
-| placed setup at SS | within 5% of the period | +7.5 ps | r21, 707948c |
-| point throughput | at most 1000 cycles per 1000 points | 1000 | bench `test=workload`, r21; `make workload` |
-| column time | at most 26,000 cycles | 8,192 | bench `test=workload`, r21; `make workload` |
-| size | planned 75,723 cells at synthesis (specification, Planned size) | 75,716 at synthesis, 84,134 placed and routed | r21 |
-| outline | 4:1 at 53% starting utilisation | 340.20 x 85.05 um at 52.85%, frozen; `die_area_um2` 28,934.01 against the specification's 28,934.1 | r21, 6ca99aa |
-| SLVT share | at most 25% of cells | 2.36% of 84,134 cells (`scripts/cell_report.tcl`) | r21 |
-| clock insertion at SS | under 350 ps | 320.0 ps to the latest register (`scripts/clock_report.tcl`); sign-off's mean arrival 273.1 ps | r21b, 3f4fbca |
-| skew between registers that share a path | under 50 ps | 30.7 ps (`scripts/clock_report.tcl`) | r21b |
-| port registers against the mean arrival | within 30 ps | 11.6 ps (clock report); 17.1 ps in sign-off against its 46.9 | r21 |
-| clock-pin slew | 60 ps at TT | 39.1 ps | r21 |
-| slew | 320 ps at SS | 250.5 ps | r21 |
-| routing, DRC, LVS | clean | no router violations, sign-off drc and lvs pass; the kit has no antenna rules | r21 |
-| static IR drop | at most 2% per rail | 1.31% on VDD, 1.13% on VSS, at 61.2 mW | r21 |
-| coverage | 90% of lines and branches | 100% and 100% | r21 |
-| mutants | 26 of 30, 14 of 20 | 96.7% of all, 90% of control; three survivors, none seen at the ports | r21 |
+| core clock setup at SS, routed | 937.5 ps, slack >= 0 | +29.1 ps (sign-off, func) | r25, a587a75 |
+| hold at FF, routed | slack >= 0 | +5.9 ps in `func` and `shift` (sign-off) | r25 |
+| forwarding loop, every path positive at SS, routed | no exception | +63.4 ps worst over 276 registers in the final design, +63.3 ps on the route stage's database before the ECO stage (`scripts/check_loop.tcl`) | r25 |
+| placed setup at SS | within 5% of the period | +6.1 ps | r25 |
+| point throughput | at most 1000 cycles per 1000 points | 1000 | bench `test=workload`, r25; `make workload` |
+| column time | at most 26,000 cycles | 8,192 | bench `test=workload`, r25; `make workload` |
+| size | planned 75,723 cells at synthesis (specification, Planned size) | 75,924 at synthesis, 79,433 placed and routed | r25 |
+| outline | 4:1 at 53% starting utilisation | 340.20 x 85.05 um at 52.93%, frozen; `die_area_um2` 28,934.01 against the specification's 28,934.1 | r25, 6ca99aa |
+| SLVT share | at most 25% of cells | 2.91% of 79,426 cells (`scripts/cell_report.tcl`) | r25 |
+| clock insertion at SS | under 350 ps | 332.1 ps to the latest register (`scripts/clock_report.tcl`); sign-off's mean arrival 283.9 ps | r25 |
+| skew between registers that share a path | under 50 ps | 37.6 ps (`scripts/clock_report.tcl`) | r25 |
+| port registers against the mean arrival | within 30 ps | 24.8 ps (clock report); 23.3 ps in sign-off against its 46.9 | r25 |
+| clock-pin slew | 60 ps at TT | 32.5 ps | r25 |
+| slew | 320 ps at SS | 261.2 ps | r25 |
+| routing, DRC, LVS | clean | no router violations, sign-off drc and lvs pass; the kit has no antenna rules | r25 |
+| static IR drop | at most 2% per rail | 1.29% on VDD, 1.13% on VSS, at 61.15 mW | r25 |
+| coverage | 90% of lines and branches | 100% and 100% | r25 |
+| mutants | 26 of 30, 14 of 20 | 96.7% of all (29 of 30), 90% of control (18 of 20); see Status for the survivors | r25 |
 
 ## Sign-off run
 
-`make signoff` of run r21 ran `signoff run signoff/algoma_rip.toml --record`
-and then the project's own checks on the final database. Its verdict was
-`SIGNOFF PASS algoma_rip: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`.
-Every project check passed but the loop check, whose recipe read the route
-stage's database against the shift-mode record of the final one and
-stopped (commit 3f4fbca mends the recipe). Run r21b, on the same build at
-3f4fbca, gave the same verdict, and every project check passed;
-`runs/signoff.csv` held its figures until run r24 recorded its own. Run r21 took 167 minutes at 8 threads (from 00:33 UTC),
-with `make -j3`.
+`make signoff` of run r25 ran `signoff run signoff/algoma_rip.toml --record`
+and then the project's own checks on the final database, in a clean clone
+beside the locked files. Its verdict was
+`SIGNOFF PASS algoma_rip: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
+and every project check passed (`make` ended with status 0). Run r25 took
+148 minutes at 8 threads (from 18:52 UTC), with `make -j3`. Release 1.1's
+run r21b is described in its section.
 
 | Check | Result |
 |---|---|
+| lock | pass: 48 locked files unchanged, every pending row on the locked list |
 | design, bench, coverage, mutants, gatesim, goals | pass (1000 cycles per kpoint, 8,192 column cycles) |
-| size, structure, equiv, crossings, rtl | pass; every register proved |
-| placement, macros, grid, routing, power | pass (61.2 mW) |
-| ir | pass: 1.31% on VDD, 1.13% on VSS |
+| size, structure, equiv, crossings | pass |
+| rtl | pass in 1,580 s: 11,339 of 11,371 registers' next states proved, the 32 array accumulators on random cycles; ABC at a conflict limit of 3,000 |
+| placement, macros, grid, routing, power | pass (61.15 mW) |
+| ir | pass: 1.29% on VDD, 1.13% on VSS |
 | drc, lvs | pass (the kit has no LVS deck; sign-off traces metal to the cells' pins) |
 | corners, parasitics, sdc, constrained, exceptions | pass |
 | slack | setup and hold pass at every corner in both modes |
-| clocks | pass: clock-pin slew 39.1 ps at TT, port registers 17.1 ps from the mean at SS |
-| electrical | pass: worst slew 250.5 ps at SS |
+| clocks | pass: clock-pin slew 32.5 ps at TT, port registers 23.3 ps from the mean at SS |
+| electrical | pass: worst slew 261.2 ps at SS |
 | antenna, frozen, rebuilt, levels, faults | not applicable (no antenna rules in the kit, nothing frozen or rebuilt, no hardened block, no fault list) |
-| lock, record | not applicable (the clone had no lock to compare; record wrote its figures) |
+| record | not applicable (record wrote its figures to `runs/signoff.csv`) |
 
 Worst paths at sign-off:
 
-    func, SS, setup +26.3 ps: u_ingest.u_ring.limit[12] to u_ingest.u_skid.out_data[29]
-    func, SS, hold +28.2 ps: u_backend.u_window_a.return_column[0][1] to u_backend.u_knn.u_labels.g_column[4].labels[63][3]
-    func, FF, hold +6.7 ps: u_backend.u_window_a.pixel[59] to u_backend.u_window_a.g_column[2].rows[2][49]
-    shift, SS, setup +657.8 ps: u_control.u_bridge_core.ack_error to u_control.u_ahb.hreadyout_reg
-    shift, FF, hold +6.7 ps: as in func
-    func, SS, slew 250.5 ps: u_control.u_ahb._134_/A1
+    func, SS, setup +29.1 ps: u_control.u_bridge_core.access_address[0] to u_control.u_registers.cfg_quant[598]
+    func, SS, hold +29.7 ps: u_backend.operand_first to u_backend.multiply_first
+    func, FF, hold +5.9 ps: as at SS
+    shift, SS, setup +565.1 ps: u_control.u_bridge_core.ack_rdata[29] to u_control.u_ahb.ahb_hrdata[29]
+    shift, FF, hold +5.9 ps: as in func
+    func, SS, slew 261.2 ps: u_control.u_ahb._156_/A1
 
-The project's own checks in run r21b:
+The project's own checks in run r25:
 
 | Check | Result |
 |---|---|
-| scan shift through every chain of the final netlist (`scripts/scan_shift.sh --full`) | pass: 11,370 flops on 8 chains (1,610 x 6, 1,609, 101), 659 s in run r21; fails on swapped links |
+| scan shift through every chain of the final netlist (`scripts/scan_shift.sh --full`) | pass: 11,362 flops on 8 chains (1,609 x 5, 1,608 x 2, 101), 460 s; fails on swapped links |
 | four-state reset simulation (`scripts/xcheck.sh`) | pass |
 | floorplan and scan targets (`scripts/check_floorplan.tcl`) | pass |
-| clock report (`scripts/clock_report.tcl`) | pass: insertion 320.0 ps against 350, skew 30.7 ps, port registers 11.6 ps; fails on a late port register |
-| cell report (`scripts/cell_report.tcl`) | pass: SLVT 2.36% of 84,134 cells, starting utilisation 52.85%; fails on an SLVT back end |
-| loop report (`scripts/check_loop.tcl`) | pass: 276 registers, 1,395 paths, worst +62.5 ps on the route stage's database and +62.6 ps in the final design against 20 ps, no exception of either mode; fails on a bar of one period and on a multicycle path |
-| views (`scripts/check_views.tcl`, `scripts/check_view_pins.py`) | pass: slow, typical and fast Liberty within 1.1 ps of STA, 244 LEF pins match the GDS and the floorplan; fails on a changed setup value in each view and moved pins |
+| clock report (`scripts/clock_report.tcl`) | pass: insertion 332.1 ps against 350, skew 37.6 ps, port registers 24.8 ps; fails on a late port register |
+| cell report (`scripts/cell_report.tcl`) | pass: SLVT 2.91% of 79,426 cells, starting utilisation 52.93%; fails on an SLVT back end |
+| loop report (`scripts/check_loop.tcl`) | pass: 276 registers, 1,395 paths, worst +63.3 ps on the route stage's database and +63.4 ps in the final design against 20 ps, no exception of either mode; fails on a bar of one period and on a multicycle path |
+| views (`scripts/check_views.tcl`, `scripts/check_view_pins.py`) | pass: slow, typical and fast Liberty within 2 ps of STA, the 244 LEF pins match the GDS and the floorplan; fails on a changed setup value in each view and moved pins |
 
-## Release 1.2 candidate
+## Release 1.2
 
-Release 1.2 is to take back the hold cells' area and power by design,
-with no change of function. Run r23 (commit 2c34302) was its first
-candidate and failed sign-off's `clocks` check; run r24 (commit ea8109c)
-is the second and signs off, with one project check failed. Each figure
-is from the run named in its column.
+Release 1.2 takes back the hold cells' area and power by design, with no
+change of function; the RTL stays frozen at 6ca99aa but for the depth
+window's bank register (commits 3f4ebdd and 2c34302, below). Run r23
+(commit 2c34302) was its first candidate and failed sign-off's `clocks`
+check; run r24 (commit ea8109c) signed off with the clock report's
+insertion delay failed; run r25 (commit a587a75) is the release. Each
+figure is from the run named in its column.
 
-| Figure | Run r21 | Run r23 | Run r24 |
-|---|---|---|---|
-| sign-off | PASS | FAIL (`clocks`, port skew 62.0 ps) | PASS with the lock |
-| hold cells in the final design (scan inputs, macro inputs, other) | 5,843 (4,059, 642, 1,142), 595.8 um2 | 1,331 (7, 271, 1,053), 135.8 um2 | 914 (5, 221, 688), 93.3 um2 |
-| hold cells at the tree stage, global routing | 5,775, 5,794 | 953, 1,046 | 814, 821 |
-| hold cells' own power at TT, workload | 0.208 mW | 0.165 mW | 0.141 mW |
-| cells, standard-cell area | 84,134, 11,466 um2 | 79,817, 11,032 um2 | 79,404, 10,989 um2 |
-| routed wire length | 567,023 um | 561,848 um | 560,288 um |
-| power at TT, workload (clock, sequential, combinational, macros) | 61.25 mW (6.21, 6.13, 4.30, 44.60) | 61.44 mW (6.44, 6.13, 4.27, 44.60) | 61.14 mW (6.16, 6.12, 4.25, 44.60) |
-| setup at the tree stage, global routing, detailed routing, final | +8.3, +4.9, -13.1, +26.3 ps | +0.4, +5.0, -23.3, +12.1 ps | +10.0, +5.3, -7.3, +29.7 ps |
-| hold at the tree stage, global routing, detailed routing (flow), final at FF (sign-off) | +14.7, +10.1, +1.5, +6.7 ps | +8.0, +8.0, -9.1, +0.9 ps | +7.8, +8.4, +5.7, +10.4 ps |
-| loop at the tree stage, global routing, detailed routing, final | +30.8, +67.9, +62.5, +62.6 ps | +13.1, +35.5, +23.9, +12.1 ps | +54.4, +71.8, +62.9, +64.5 ps |
-| ECO stage | 67 resized, 49 hold cells, 190 nets rerouted | 282 resized, 2 setup buffers splitting loads, 285 hold cells, 732 nets rerouted | 184 resized (36 up, 148 in threshold), 93 hold cells, 325 nets rerouted; no setup, slew or load buffer |
-| clock report: insertion, skew, port registers | 320.0, 30.7, 11.6 ps | 383.2, 66.1, 35.4 ps | 352.0, 44.4, 28.3 ps |
-| sign-off port skew at SS (limit 46.9 ps) | 17.1 ps | 62.0 ps | 26.7 ps |
-| static IR drop on VDD | 1.31% | 1.44% | 1.29% |
+| Figure | Run r21 | Run r23 | Run r24 | Run r25 |
+|---|---|---|---|---|
+| sign-off | PASS | FAIL (`clocks`, port skew 62.0 ps) | PASS with the lock | PASS with the lock |
+| project checks | all pass (r21b) | clock report, loop fail | clock report fails (insertion) | all pass |
+| hold cells in the final design (scan inputs, macro inputs, other) | 5,843 (4,059, 642, 1,142), 595.8 um2 | 1,331 (7, 271, 1,053), 135.8 um2 | 914 (5, 221, 688), 93.3 um2 | 951 (2, 232, 717), 97.1 um2 |
+| hold cells at the tree stage, global routing | 5,775, 5,794 | 953, 1,046 | 814, 821 | 781, 802 |
+| hold cells' own power at TT, workload | 0.208 mW | 0.165 mW | 0.141 mW | 0.141 mW |
+| cells, standard-cell area | 84,134, 11,466 um2 | 79,817, 11,032 um2 | 79,404, 10,989 um2 | 79,433, 10,992 um2 |
+| routed wire length | 567,023 um | 561,848 um | 560,288 um | 560,374 um |
+| power at TT, workload (clock, sequential, combinational, macros) | 61.25 mW (6.21, 6.13, 4.30, 44.60) | 61.44 mW (6.44, 6.13, 4.27, 44.60) | 61.14 mW (6.16, 6.12, 4.25, 44.60) | 61.15 mW (6.17, 6.12, 4.26, 44.60) |
+| setup at the tree stage, global routing, detailed routing, final | +8.3, +4.9, -13.1, +26.3 ps | +0.4, +5.0, -23.3, +12.1 ps | +10.0, +5.3, -7.3, +29.7 ps | +9.8, +4.9, +10.6, +29.1 ps |
+| hold at the tree stage, global routing, detailed routing (flow), final at FF (sign-off) | +14.7, +10.1, +1.5, +6.7 ps | +8.0, +8.0, -9.1, +0.9 ps | +7.8, +8.4, +5.7, +10.4 ps | +7.8, +8.2, +4.5, +5.9 ps |
+| loop at the tree stage, global routing, detailed routing, final | +30.8, +67.9, +62.5, +62.6 ps | +13.1, +35.5, +23.9, +12.1 ps | +54.4, +71.8, +62.9, +64.5 ps | +63.3, +70.1, +63.3, +63.4 ps |
+| ECO stage | 67 resized, 49 hold cells, 190 nets rerouted | 282 resized, 2 setup buffers splitting loads, 285 hold cells, 732 nets rerouted | 184 resized (36 up, 148 in threshold), 93 hold cells, 325 nets rerouted; no setup, slew or load buffer | 56 resized (18 up, 38 in threshold), 1 setup buffer splitting loads, 149 hold cells, 409 nets rerouted; no slew or load buffer |
+| clock report: insertion, skew, port registers | 320.0, 30.7, 11.6 ps | 383.2, 66.1, 35.4 ps | 352.0, 44.4, 28.3 ps | 332.1, 37.6, 24.8 ps |
+| sign-off port skew at SS (limit 46.9 ps), mean arrival | 17.1 ps, 273.1 ps | 62.0 ps, 283.5 ps | 26.7 ps, 297.0 ps | 23.3 ps, 283.9 ps |
+| static IR drop on VDD | 1.31% | 1.44% | 1.29% | 1.29% |
 
 The clock report's port registers for runs r21 and r23 come from its
 search before commit ea8109c, which crossed buffers and inverters alone;
 the present search, across any logic as sign-off counts them, gives
 +67.8 ps on run r23's final database.
 
-Done in runs r23 and r24:
+Closed in release 1.2 (run r25 unless named):
 
 - sign-off's `rtl` check passes inside the full run with no register of
-  the depth window in its `points.txt` (commits 3f4ebdd and 2c34302);
+  the depth window in its `points.txt` (commits 3f4ebdd and 2c34302; runs
+  r23, r24 and r25), and the release 1.1 section below says why a second
+  clean run of release 1.1 did not reproduce its verdict;
 - the scan chains are stitched again on the built tree: 10,680 of 11,354
-  links join two flip-flops of one leaf (4,154 as stitched at placement)
-  and 41 cross clock gates (3,971), and the scan inputs need 5 hold cells
-  (4,059 in run r21);
+  links join two flip-flops of one leaf (4,153 as stitched at placement)
+  and 41 cross clock gates (3,971), and the scan inputs hold 2 hold cells
+  (4,059 in run r21). `doc/integration.rst` gives the chains and the
+  ordering rule;
 - the hold repair margins are set from `make hold-correlation` (8 ps at
   the tree stage and global routing, 10 ps at the ECO stage), and hold at
-  FF is +10.4 ps in both modes against the target of +5 ps;
+  FF is +5.9 ps in both modes against the target of +5 ps;
 - the macros clock ahead of their registers from a buffer of their own on
-  the trunk, 47 to 127 ps at SS in run r24 (`scripts/macro_paths.tcl`,
-  `scripts/clock_report.tcl`);
+  the trunk, 37 to 93 ps at SS over the registers that launch into them,
+  with at least 345.6 ps of setup into every macro input
+  (`scripts/macro_paths.tcl`, `scripts/clock_report.tcl`);
 - the loop keeps the margin of release 1.1 (35 and 60 ps, commit e054923)
-  and ends at +64.5 ps;
+  and ends at +63.4 ps;
 - the tree stage moves the branch buffers that the tree builder leaves far
   from their leaves to their pins' median and takes registers over 20 um
-  from their leaf to a nearer leaf of their gate (commit ea8109c), which
-  brought the port registers from +42.5 to +23.0 ps on run r23's placement
-  and sign-off's port skew to 26.7 ps;
-- the hold cells are under the target of 2,000, routed WNS before the ECO
-  stage is within -20 ps, and the power is under run r21's.
+  from their leaf to a nearer leaf of their gate (commit ea8109c), and
+  moves the ungated register tree's root along its trunk towards the clock
+  pin to where its latest register arrives earliest (commit a587a75). The
+  insertion delay went from 352.0 ps in run r24 to 332.1 ps, and the
+  gated and ungated trees now end within a few picoseconds of each other;
+- 951 hold cells against the target of 2,000 (run r21: 5,843), routed WNS
+  before the ECO stage +10.6 ps against the bound of -20 ps, no ECO slew
+  or load buffer, and the power under run r21's.
 
-Open after run r24, with a row in `tb/pending`:
+Open after release 1.2:
 
-- the clock report's insertion delay, 352.0 ps against 350 ps (339.5 ps
-  on the tree stage's estimate). The latest registers are in
-  `u_control.u_bridge_core`, `u_ingest.u_zbuf` and `u_backend.u_knn`, and
-  the register tree's root at the die's centre is fed along the trunk
-  from the clock pin at the left edge. A probe with the 173 clock nets
-  above the leaves at twice the width and spacing on M6 and M7 (r24a)
-  was still removing overflow in global routing after 15 minutes and was
-  stopped, so its effect on the delay is not known. Release 1.2 needs one
-  more clean run once the insertion is met;
-- sign-off's `rtl` check ran at a conflict limit of 3,000 in both runs,
-  so a pass at the lower limit seen before is still not shown.
+- sign-off's `rtl` check ran at a conflict limit of 3,000 in runs r23,
+  r24 and r25, so a pass at the lower limit seen before is still not
+  shown;
+- hold at FF is +5.9 ps, 0.9 ps over the target, against +10.4 ps in run
+  r24; the ECO stage's hold repair stopped short of its 10 ps margin
+  (RSZ-0064) and the cause was not traced;
+- the hold cells (`hold_buffers` in `tb/pending`) are under release 1.2's
+  2,000 but not under release 1.1's 500; the other inputs (717) are the
+  larger part and were not grouped further.
 
 ## Release 1.1
 
@@ -264,9 +282,9 @@ chains, routing with no router violations, setup and hold in both modes at
 every corner, clock-pin slew and signal slew, the loop before and after the
 ECO stage, the static IR drop, the clock insertion delay, clock skew and
 port registers, the SLVT share and starting utilisation, the hand-off views
-at all three corners, the ECO stage (five routing passes to no violations in
-run r21), and every check of sign-off (`SIGNOFF PASS`, runs r21 and r21b).
-Open items are listed above under Release 1.1 and Release 1.2 candidate,
+at all three corners, the ECO stage (three routing passes to no violations in
+run r25), and every check of sign-off (`SIGNOFF PASS`, runs r21, r21b, r24
+and r25). Open items are listed above under Release 1.2 and Release 1.1,
 and in `tb/pending`.
 
 Known weaknesses, found by reading the design, by the mutant runs and by
@@ -281,11 +299,12 @@ the runs, not yet addressed:
   layer 3 work on steps after a run has ended, whose results every later
   run rewrites before use; an idle bank's read enable stuck at 1 changes
   read data only in cycles that no reader samples;
-- hold at FF is met by 10.4 ps in run r24 and 6.7 ps in run r21 (9.8 ps in run r20, 2.0 ps in run
-  r14), on the scan link from `u_backend.u_window_a.pixel[59]` to
-  `g_column[2].rows[2][49]`. The ECO stage's hold repair ended at +10.1 ps
-  on the route stage's extraction, and the extraction after its 190
-  rerouted nets gave 6.7 ps;
+- hold at FF is met by 5.9 ps in run r25, from `u_backend.operand_first`
+  to `u_backend.multiply_first`, after 10.4 ps in run r24 and 6.7 ps in
+  run r21 (9.8 ps in run r20, 2.0 ps in run r14). In run r25 the ECO
+  stage's hold repair stopped short of its 10 ps margin (RSZ-0064);
+  in run r21 it ended at +10.1 ps on the route stage's extraction, and the
+  extraction after its 190 rerouted nets gave 6.7 ps;
 - the hold cells were counted before from the resizer's RSZ-0032 line of
   the tree stage (2,943 in run r20), which undercounts: run r20's tree
   stage database held 6,383 and its final design 6,466, and run r16's tree,
@@ -293,26 +312,28 @@ the runs, not yet addressed:
 - the loop's setup margin at global routing (35 and 60 ps) comes from run
   r12's trial. Run r23 tried 30 ps from run r21's measured loss of 5.4 ps,
   lost 23.4 ps from global routing to the final design and ended under the
-  bar, so the margin went back (commit e054923; run r24 ended at +64.5 ps);
+  bar, so the margin went back (commit e054923; run r25 ended at +63.4 ps);
 - the tree builder's result moves with the netlist: run r23's tree, on a
   netlist that differs from commit d824069's in two flip-flops, reached
   357.1 ps instead of 329.8 ps on the tree stage's estimate, with port
   registers 39.2 ps late. Commit ea8109c moves the branch buffers that the
   builder leaves far from their leaves (339.5 ps and +23.0 ps on the same
-  placement), but no stage checks the tree before routing, and the routed
-  insertion came out 12.5 ps over the tree stage's estimate in run r24;
+  placement), and commit a587a75 moves the register tree's root (333.3 ps
+  at the tree stage in run r25), but no stage checks the tree before
+  routing; the routed insertion came out 12.5 ps over the tree stage's
+  estimate in run r24 and 1.2 ps under it in run r25;
 - the ECO stage's RSZ-0032 line gave 2 hold buffers in run r23, while its
   database holds 285 more hold cells than the route stage's; counts come
   from `scripts/hold_cells.py`;
 - the insertion delay moves by 5 to 9 ps on one routed net from one routing
-  to the next (runs r16b, r17 and their probes), against 30.0 ps of margin
-  in run r21 and 2.0 ps over the target in run r24;
+  to the next (runs r16b, r17 and their probes), against 17.9 ps of margin
+  in run r25 (30.0 ps in run r21, 2.0 ps over the target in run r24);
 - the trim's bound on a branch's earliest register lets it come up to 5 ps
   before the tree's earliest, and the skew is judged after routing only on
   the clock report's 500 worst setup and hold paths, not on every pair of
   registers;
 - the header comment of `flow/clock_edits.tcl` does not name the tree
-  sizing, which its own comment describes;
+  sizing or the macros' lead, which their own comments describe;
 - the planned size (75,723 cells) is half again the requirements' estimate
   of about 50,000, and the locked limit on cells is 100,000;
 - the Liberty views take a 15 ps input edge in place of the sign-off
@@ -366,14 +387,14 @@ Sign-off passes every check. The block misses one
 target of the plan, the clock insertion of 398.6 ps against 350 ps, which
 the project's clock report fails. The workload record
 (`runs/workload_sustained.rst`) belongs to this release; the loop report
-(`doc/loop_report.txt`) and `runs/signoff.csv` now give run r24, and the
-views above and the integration notes (`doc/integration.rst`) run r21b,
-with run r24's chains and macro lead. Release
+(`doc/loop_report.txt`) and `runs/signoff.csv` now give run r25, the
+views above run r21b, and the integration notes (`doc/integration.rst`)
+run r25. Release
 1.0 is rebuilt from its own commit: `git checkout 8670937` and `make
 signoff CLOCK_EDITS=0 ECO=0`. On later commits that command no longer gives
 release 1.0's flow, since release 1.1 changed the estimate, the placement
 and the global-routing stage for every setting. It was not run again for
-release 1.1.
+release 1.1 or release 1.2.
 
 ## Build and test
 
