@@ -406,9 +406,10 @@ It runs the model's own test, `signoff run signoff/algoma_rip.toml --only
 lock,design,bench,coverage,mutants`, and the flow through global placement with the
 checks for unconstrained endpoints, unmatched constraints, macro placement
 and supplies, `signoff run --early` on the placed database, and the
-floorplan and scan check with its failing case. It took 13 minutes (801 s) on a
-clean clone of commit 8246efb with an empty home folder, beside one
-probe, and 28 minutes (1,703 s) on commit 2c34302 beside two flow runs.
+floorplan and scan check with its failing case. It took 18 minutes (1,057 s)
+on a clean clone of commit ca576d7 with an empty home folder and nothing
+else running, 13 minutes (801 s) on commit 8246efb beside one probe, and
+28 minutes (1,703 s) on commit 2c34302 beside two flow runs.
 
 Other targets: `make synth`, `floorplan`, `grid`, `gplace`, `place`, `cts`,
 `groute`, `route`, `eco`, `swap` (a fresh extraction of the ECO's result and
