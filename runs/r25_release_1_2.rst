@@ -173,9 +173,14 @@ minus estimate):
 
 The margins of 8 ps at the tree stage and global routing and 10 ps at the
 ECO stage are unchanged from run r24. Sign-off's hold at FF is +5.9 ps in
-both modes, against the target of +5 ps and run r24's +10.4 ps; why the
-worst endpoint (``u_backend.operand_first`` to ``multiply_first``) ended
-under the ECO stage's margin was not traced.
+both modes, against the target of +5 ps and run r24's +10.4 ps. The worst
+path is one inverter from ``u_backend.operand_first`` to
+``u_backend.multiply_first``: the launch register hangs from
+``clkbuf_2_2_0_core_clk_regs`` and the capture register from
+``clkbuf_2_3_0_core_clk_regs``, and at FF the capture clock arrives
+207.9 ps after the pin against the launch clock's 178.1 ps (OpenSTA on
+the final database and SPEF, fast corner alone, +5.3 ps). Why the ECO
+stage's hold repair left this endpoint under its margin was not traced.
 
 Sign-off
 --------

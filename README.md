@@ -195,8 +195,12 @@ Open after release 1.2:
   r24 and r25, so a pass at the lower limit seen before is still not
   shown;
 - hold at FF is +5.9 ps, 0.9 ps over the target, against +10.4 ps in run
-  r24; the ECO stage's hold repair stopped short of its 10 ps margin
-  (RSZ-0064) and the cause was not traced;
+  r24. The worst path is one inverter from `u_backend.operand_first` to
+  `u_backend.multiply_first`, whose registers hang from two different
+  second-level branches of the register tree; at FF the capture clock
+  arrives 30 ps after the launch clock. The ECO stage's hold repair
+  stopped short of its 10 ps margin (RSZ-0064), and why it left this
+  endpoint was not traced;
 - the hold cells (`hold_buffers` in `tb/pending`) are under release 1.2's
   2,000 but not under release 1.1's 500; the other inputs (717) are the
   larger part and were not grouped further.
