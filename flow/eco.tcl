@@ -113,6 +113,26 @@ unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
 # then overflowed (GRT-0116), so the margin stays at 10 ps.
 repair_timing -hold -hold_margin 10 -max_utilization 90
 repair_scan_hold eco 10
+
+# hold repair can stall on one endpoint and buffer elsewhere until it gives up (RSZ-0064), so each endpoint
+# left under the margin with 60 ps of setup to spare gets a delay cell on its own pin
+set delay_cell [lindex [get_lib_cells */HB2xp67_ASAP7_75t_R] 0]
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max 10 -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  set setup [get_property $pin slack_max]
+  if {$setup eq "" || $setup < 60} {
+    utl::warn FLW 66 "eco: [get_full_name $pin] stays under the hold margin, setup slack $setup ps"
+    continue
+  }
+  dict set hold_ends [get_full_name $pin] $pin
+}
+set index 0
+dict for {name pin} $hold_ends {
+  insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold_end_$index -net_name eco_hold_end_net_$index
+  incr index
+}
+utl::info FLW 65 "eco: $index endpoints under the hold margin given a delay cell"
 apply_dont_use $dont_use_patterns
 
 # only new and resized cells move in legalisation

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 load_stage $out/3_pdn.odb
 set block [ord::get_db_block]
 
@@ -51,8 +52,9 @@ foreach inst $loop_cells {
   $group addInst $inst
 }
 
-# chains stitched by placement
+# chains stitched by placement, then the spare cells, which legalisation in the next stage puts on rows
 scan_stitch
+place_spares
 estimate_parasitics -placement
 
 set stage 4_gplace

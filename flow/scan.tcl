@@ -7,6 +7,12 @@ proc scan_excluded {name} {
   return [regexp {^(u_core_rst|u_fab_rst)\.} $name]
 }
 
+# spare flip-flops (spare_*, flow/spares.tcl) hold no state of the function: their clock and inputs are tied,
+# so they stay out of the chains; a functional flop on a tied clock still stops the stitch (FLW-0011, FLW-0014)
+proc scan_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 proc scan_swap {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -159,7 +165,7 @@ proc scan_stitch {} {
   set block [ord::get_db_block]
   set domains {core_clk {} fab_clk {}}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [scan_spare $inst]} continue
     set root [scan_clock_root [$inst findITerm CLK]]
     if {![dict exists $domains $root]} {
       utl::error FLW 11 "scan: [$inst getName] is clocked from '$root'"
@@ -365,7 +371,7 @@ proc scan_restitch {} {
   set block [ord::get_db_block]
   set domains {core_clk {} fab_clk {}}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [scan_spare $inst]} continue
     set root [scan_clock_root [$inst findITerm CLK]]
     if {![dict exists $domains $root]} {
       utl::error FLW 14 "scan: [$inst getName] is clocked from '$root'"
