@@ -367,6 +367,7 @@ correlation-bad: $(OUT)/7_route.odb $(OUT)/7_route.spef
 # hold slack at FF by endpoint class under each stage's estimate against the extraction of the same netlist:
 # the tree stage's placement estimate and global routing's estimate against the routed SPEF, and the routed
 # SPEF against the final one; a report only, from which the stages' hold margins are set
+# the last word of each pair is its window in ps: only endpoints whose estimated slack lies under it are compared
 HOLD_CORRELATION = $(OUT)/correlation/hold
 HOLD_SLACKS = ODB=$(1) $(2) SLACKS=$(HOLD_CORRELATION)/$(3).txt $(OPENROAD) -log $(LOGS)/hold_$(3).log \
 	  scripts/hold_correlation.tcl > /dev/null || { grep -E "^FAIL|ERROR|Error" $(LOGS)/hold_$(3).log; exit 1; }

@@ -460,7 +460,8 @@ runs, and were not addressed at release 1.2.
   the clock report's 500 worst setup and hold paths, not on every pair of
   registers;
 - the header comment of ``flow/clock_edits.tcl`` does not name the tree
-  sizing or the macros' lead, which their own comments describe;
+  sizing or the macros' lead, which their own comments describe. The
+  header has since been removed;
 - the planned size (75,723 cells) is half again the requirements' estimate
   of about 50,000, and the locked limit on cells is 100,000;
 - the Liberty views take a 15 ps input edge in place of the sign-off

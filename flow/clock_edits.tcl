@@ -1,14 +1,3 @@
-# Clock tree edits after the tree builder, sourced by flow/cts.tcl with CLOCK_EDITS=1 (make's default): the
-# branch buffers moved to their pins' median and far registers moved to a nearer leaf of their gate, then
-# a buffer at the clock port, the ungated register tree's root moved along its trunk to where its latest
-# register arrives earliest, delay buffers taken off branches that arrive after the latest branch that waits
-# behind none, and then the clock gates' root buffers taken out where they feed at most four buffers and the
-# branch below ends after the ungated tree's latest register.
-# They serve the plan's insertion target at SS (350 ps). On run r14's placement the tree stage gave 352.4 ps
-# to the latest register on the placement estimate against 368.6 ps without them, skew 32.3 ps against
-# 37.8 ps, and 54 hold buffers against 3,423 (run r16, where every gate that fed at most four buffers lost
-# its root, ahead of the delay buffers).
-
 # the port's driver then loads one pin beside the port and not the wire to the tree's first repeater
 proc buffer_clock_port {port_name master_name} {
   set block [ord::get_db_block]

@@ -1,11 +1,3 @@
-"""Hold cells of a database by the inputs they delay.
-
-usage: openroad -python -no_init -no_splash -exit scripts/hold_cells.py DATABASE.odb
-
-A hold cell is an instance that hold repair named (hold*, *scan_hold*). Each is grouped by the pins that its
-output reaches through further hold cells: scan inputs (shift), macro pins (macro) or any other register or
-gate input (func); a cell that reaches several kinds counts under the first of func, macro, shift.
-"""
 import collections
 import os
 import sys

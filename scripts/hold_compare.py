@@ -1,11 +1,3 @@
-"""Hold slack at FF of the same endpoints under two parasitics, by endpoint class.
-
-usage: hold_compare.py REFERENCE ESTIMATE [WINDOW_PS]
-
-Both files come from scripts/hold_correlation.tcl. Endpoints whose estimated slack lies under WINDOW_PS
-(default 40) are the ones that a hold repair margin decides; for each class the change from the estimate to
-the reference is given as mean, median, 5th percentile and worst.
-"""
 import statistics
 import sys
 
@@ -41,7 +33,7 @@ def percentile(values, fraction):
 
 
 if len(sys.argv) not in (3, 4):
-    fail(__doc__.strip().splitlines()[2])
+    fail("usage: hold_compare.py REFERENCE ESTIMATE [WINDOW_PS]")
 reference = read(sys.argv[1])
 estimate = read(sys.argv[2])
 window = float(sys.argv[3]) if len(sys.argv) == 4 else 40.0

@@ -1,7 +1,3 @@
-# hold slack at FF of every timed endpoint of one database, under the estimate that a stage repairs with or
-# under an extracted SPEF, written with the endpoint's class (shift: a scan input; macro: a macro's pin;
-# func: any other), for scripts/hold_compare.py
-# ODB: the database; SPEF: extracted parasitics, or ESTIMATE: placement or global_routing; SLACKS: output
 foreach {name value} [list OUT [file dirname $::env(ODB)] PLATFORM_DIR /opt/orfs/flow/platforms/asap7 \
     FLOW_SDC constraints/func.sdc NUM_THREADS 4] {
   if {![info exists ::env($name)] || $::env($name) eq ""} {

@@ -1,10 +1,3 @@
-# timing of each SRAM macro's paths at one corner, by pin group: setup and hold slack into its inputs and out of
-# its outputs, its clock arrival against the registers that launch into it and capture from it, the hold delay
-# cells in the fan-in of its inputs, and the clock tree above its own buffer (the taps an earlier feed could use)
-# ODB: the database; SPEF: extracted parasitics, or ESTIMATE: placement or global_routing; VIEW: slow (SS) or
-# fast (FF); MACRO_PATHS: the report written; CASE: a what-if edit, see below. SETUP_MARGIN (30 ps) is the setup
-# kept on the register-to-macro paths when a lead is worked out; TAP_RADIUS (50 um) bounds the clock nets listed
-# as nearby taps.
 foreach {name value} [list OUT [file dirname $::env(ODB)] PLATFORM_DIR /opt/orfs/flow/platforms/asap7 \
     FLOW_SDC constraints/func.sdc NUM_THREADS 2 SETUP_MARGIN 30 TAP_RADIUS 50] {
   if {![info exists ::env($name)] || $::env($name) eq ""} {

@@ -1,6 +1,3 @@
-# writes the [power] sources of signoff/algoma_rip.toml for the grid in $::env(ODB) to $::env(SOURCES)
-# usage: ODB=build/algoma_rip/3_pdn.odb SOURCES=sources.toml openroad -no_init -exit scripts/power_sources.tcl
-
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

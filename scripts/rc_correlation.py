@@ -1,4 +1,3 @@
-# openroad -python rc_correlation.py ROUTED_ODB SPEF SETUP_TCL SETRC_TCL [GLOBAL_ROUTE_LENGTHS]
 # runs under openroad -python for the odb module, which $PYTHON_EXE lacks
 import re
 import sys

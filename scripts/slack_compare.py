@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# slack_compare.py ROUTED_SLACKS GLOBAL_ROUTE_SLACKS, each a list of endpoint and setup slack in ps
 import statistics
 import sys
 

@@ -138,6 +138,8 @@ inputs they reach, under other inputs first, then macro pins, then scan
 inputs. `macro_paths.tcl` gives each macro's slack by pin group, its clock
 lead and the hold cells in its fan-in at SS (`VIEW=slow`) or FF (`fast`),
 and takes `ESTIMATE=placement` or `global_routing` in place of `SPEF`.
+`SETUP_MARGIN` (30 ps) is the setup kept when it works out a lead, and
+`TAP_RADIUS` (50 um) bounds the clock nets it lists as taps.
 `power_sources.tcl` writes the bump feed points of
 `signoff/algoma_rip.toml`. `python3 model/gen_cases.py` regenerates the
 testbench cases.
