@@ -30,7 +30,7 @@ SETUP = flow/setup.tcl
 REPORTS = flow/report_loop.tcl flow/report_units.tcl
 
 .PHONY: all ci model-test bench-signoff workload workload-case workload-bad picture synth floorplan grid gplace place cts groute route eco swap final views signoff ci-flow \
-	check-ci check-early check-floorplan check-floorplan-bad check-clock check-clock-bad check-cells check-cells-bad check-loop check-loop-bad check-floorplan-final check-scan check-scan-bad check-xcheck check-views check-views-bad \
+	check-ci check-early check-floorplan check-floorplan-bad check-spares-bad check-clock check-clock-bad check-cells check-cells-bad check-loop check-loop-bad check-floorplan-final check-scan check-scan-bad check-xcheck check-views check-views-bad \
 	correlation correlation-bad hold-correlation hold-correlation-bad routed-picture clean FORCE
 .DELETE_ON_ERROR:
 
@@ -261,7 +261,7 @@ check-xcheck:
 	scripts/xcheck.sh
 
 # flow checks through global placement, as in CI
-ci-flow: check-ci check-early check-floorplan check-floorplan-bad
+ci-flow: check-ci check-early check-floorplan check-floorplan-bad check-spares-bad
 
 # the shift mode's gated registers read as unclocked in OpenSTA, so this check reads the functional mode; --early covers both
 check-ci: $(OUT)/4_gplace.odb
@@ -282,6 +282,15 @@ check-floorplan-bad: $(OUT)/4_gplace.odb
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	@grep -q "FAIL pin_side" $(LOGS)/check_floorplan_bad.log && grep -q "FAIL macro_orientation" $(LOGS)/check_floorplan_bad.log
 	@echo "check_floorplan failed the bad floorplan as expected"
+
+# the check must fail on a spare missing from a cluster, a cluster moved away, a spare input on a functional net
+# and a functional flop out of the chains
+check-spares-bad: $(OUT)/4_gplace.odb
+	@if ODB=$< CASE=tests/cases/spares_bad.tcl $(OPENROAD) -log $(LOGS)/check_spares_bad.log scripts/check_floorplan.tcl > /dev/null; then \
+	  echo "check_floorplan passed bad spare cells"; exit 1; fi
+	@for name in spare_kinds spare_reach spare_inputs chain_cover; do \
+	  grep "^FAIL $$name:" $(LOGS)/check_spares_bad.log || exit 1; done
+	@echo "check_floorplan failed the bad spare cells as expected"
 
 # clock targets of the plan at SS on the final design with its SPEF; CLOCK_INSERTION_PS, CLOCK_SKEW_PS and CLOCK_PORT_PS set other limits
 check-clock: $(OUT)/9_final.odb $(OUT)/views/algoma_rip.spef

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/scan.tcl
+source scripts/spare_cells.tcl
 read_db $::env(ODB)
 if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
   source $::env(CASE)
@@ -231,10 +232,12 @@ for {set index 0} {$index < 8} {incr index} {
   check chain_$index [expr {$ends && $length > 0 && [dict keys $clocks] eq $clock && ![string match *u_sync*.stage1* $last]}] \
     "$length flops on [dict keys $clocks], reaches scan_out: $ends, last $last"
 }
+
+# unused spare flops are left out by name, since their clock is tied until an ECO uses them
 set outside {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master] && ![dict exists $seen [$inst getName]]} {
+  if {[string match SDFH* $master] && ![dict exists $seen [$inst getName]] && ![spare_unused $inst]} {
     lappend outside [$inst getName]
   }
   if {[string match DFF* $master] && ![scan_excluded [$inst getName]]} {
@@ -242,6 +245,148 @@ foreach inst [$block getInsts] {
   }
 }
 check chain_cover [expr {[llength $outside] == 0}] "[dict size $seen] flops in chains, outside: [lrange $outside 0 4]"
+
+# spare clusters and their contents
+set spare_plan {
+  SDFHx1 2 NAND2x1 2 NOR2x1 2 AND2x2 2 OR2x2 2 INVx1 2 AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 AO22x1 1 XOR2x1 1
+  BUFx2 1 TIELOx1 1
+}
+set spare_cluster_count 36
+set spare_reach_um 25.0
+set clusters {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_c(\d+)_} [$inst getName] -> number]} {
+    dict lappend clusters $number $inst
+  }
+}
+check spare_clusters [expr {[dict size $clusters] == $spare_cluster_count}] \
+  "[dict size $clusters] clusters of spare cells, $spare_cluster_count planned"
+set wrong {}
+dict for {number cells} $clusters {
+  set kinds {}
+  foreach inst $cells {
+    dict incr kinds [[$inst getMaster] getName]
+  }
+  set problems {}
+  dict for {kind count} $spare_plan {
+    set found [expr {[dict exists $kinds ${kind}_ASAP7_75t_L] ? [dict get $kinds ${kind}_ASAP7_75t_L] : 0}]
+    if {$found != $count} {
+      lappend problems "$found $kind of $count"
+    }
+    dict unset kinds ${kind}_ASAP7_75t_L
+  }
+  dict for {kind count} $kinds {
+    lappend problems "$count $kind outside the plan"
+  }
+  if {[llength $problems]} {
+    lappend wrong "c$number: [join $problems {, }]"
+  }
+}
+set spare_total [tcl::mathop::+ {*}[lmap {kind count} $spare_plan {set count}]]
+check spare_kinds [expr {[llength $wrong] == 0}] \
+  "$spare_total cells in each cluster as planned, wrong: [join [lrange $wrong 0 4] {; }]"
+
+# reach from every micron of the standard-cell area to the nearest cluster centre
+set centres {}
+set spread 0.0
+dict for {number cells} $clusters {
+  set x 0.0
+  set y 0.0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set x [expr {$x / [llength $cells]}]
+  set y [expr {$y / [llength $cells]}]
+  lappend centres [list [microns $x] [microns $y]]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set spread [expr {max($spread, [microns [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $x, \
+      ([$box yMin] + [$box yMax]) / 2.0 - $y)}]])}]
+  }
+}
+set keep_outs {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend keep_outs [list [expr {[microns [$box xMin]] - $halo}] [expr {[microns [$box yMin]] - $halo}] \
+    [expr {[microns [$box xMax]] + $halo}] [expr {[microns [$box yMax]] + $halo}]]
+}
+set farthest 0.0
+set farthest_at ""
+set points 0
+for {set x [microns [$core xMin]]} {$x <= [microns [$core xMax]]} {set x [expr {$x + 1.0}]} {
+  for {set y [microns [$core yMin]]} {$y <= [microns [$core yMax]]} {set y [expr {$y + 1.0}]} {
+    set kept_out 0
+    foreach box $keep_outs {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set kept_out 1
+        break
+      }
+    }
+    if {$kept_out} continue
+    incr points
+    set nearest 1e9
+    foreach centre $centres {
+      lassign $centre cx cy
+      set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_at [format "%.1f %.1f" $x $y]
+    }
+  }
+}
+check spare_reach [expr {$points > 0 && [llength $centres] && $farthest <= $spare_reach_um}] \
+  [format "%d points, farthest %.1f um from a cluster centre (at %s), limit %.1f um, cells up to %.1f um from their centre" \
+  $points $farthest $farthest_at $spare_reach_um $spread]
+
+# inputs of unused spares on their own cluster's tie net, driven by its tie cell alone
+set loose {}
+set in_use {}
+set spares 0
+dict for {number cells} $clusters {
+  set ties {}
+  foreach inst $cells {
+    if {[[$inst getMaster] getName] eq "TIELOx1_ASAP7_75t_L"} {
+      lappend ties $inst
+    }
+  }
+  set tie [lindex $ties 0]
+  set tie_net [expr {[llength $ties] == 1 ? [[$tie findITerm L] getNet] : "NULL"}]
+  if {$tie_net eq "NULL"} {
+    lappend loose "c$number: [llength $ties] tie cells and no tie net"
+    continue
+  }
+  set drivers [lmap bterm [$tie_net getBTerms] {$bterm getName}]
+  foreach iterm [$tie_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [[$iterm getInst] getName]
+    }
+  }
+  if {$drivers ne [list [$tie getName]]} {
+    lappend loose "c$number: [$tie_net getName] driven by $drivers"
+  }
+  foreach inst $cells {
+    if {$inst eq $tie} continue
+    incr spares
+    if {![spare_unused $inst]} {
+      lappend in_use [$inst getName]
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net ne $tie_net} {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName] on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+      }
+    }
+  }
+}
+check spare_inputs [expr {[llength $loose] == 0}] \
+  "inputs of [expr {$spares - [llength $in_use]}] unused spares on their cluster's tie net, wrong: [join [lrange $loose 0 4] {; }]"
+check spare_use 1 "[llength $in_use] of $spares spares in use: $in_use"
 
 # routing and supply layers
 check signal_layers [expr {[property flow_signal_layers] eq "M2-M7"}] "signal routing on [property flow_signal_layers]"
