@@ -30,7 +30,7 @@ SETUP = flow/setup.tcl
 REPORTS = flow/report_loop.tcl flow/report_units.tcl
 
 .PHONY: all ci model-test bench-signoff workload workload-case workload-bad picture synth floorplan grid gplace place cts groute route eco swap final views signoff ci-flow \
-	check-ci check-early check-floorplan check-floorplan-bad check-spares-bad check-clock check-clock-bad check-cells check-cells-bad check-loop check-loop-bad check-floorplan-final check-scan check-scan-bad check-xcheck check-views check-views-bad \
+	check-ci check-ci-bad check-early check-floorplan check-floorplan-bad check-spares-bad check-clock check-clock-bad check-cells check-cells-bad check-loop check-loop-bad check-floorplan-final check-scan check-scan-bad check-xcheck check-views check-views-bad \
 	correlation correlation-bad hold-correlation hold-correlation-bad routed-picture clean FORCE
 .DELETE_ON_ERROR:
 
@@ -261,13 +261,20 @@ check-xcheck:
 	scripts/xcheck.sh
 
 # flow checks through global placement, as in CI
-ci-flow: check-ci check-early check-floorplan check-floorplan-bad check-spares-bad
+ci-flow: check-ci check-ci-bad check-early check-floorplan check-floorplan-bad check-spares-bad
 
 # the shift mode's gated registers read as unclocked in OpenSTA, so this check reads the functional mode; --early covers both
 check-ci: $(OUT)/4_gplace.odb
 	ODB=$< CHECK_SDC=constraints/func.sdc $(OPENROAD) -log $(LOGS)/check_ci.log flow/check_ci.tcl > /dev/null \
 	  || { grep -E "^FAIL" $(LOGS)/check_ci.log; exit 1; }
 	@grep -E "^PASS" $(LOGS)/check_ci.log
+
+# the check must fail on a functional flop clocked from a spare cluster's tie net
+check-ci-bad: $(OUT)/4_gplace.odb
+	@if ODB=$< CHECK_SDC=constraints/func.sdc CASE=tests/cases/flop_clock_tied.tcl $(OPENROAD) -log $(LOGS)/check_ci_bad.log \
+	  flow/check_ci.tcl > /dev/null; then echo "check_ci passed a flop on a tied clock"; exit 1; fi
+	@grep -q "^FAIL check_setup" $(LOGS)/check_ci_bad.log && grep -qxF '  u_backend.multiply_first$$_DFF_P_/CLK' $(LOGS)/check_ci_bad.log
+	@echo "check_ci failed the flop on a tied clock as expected"
 
 check-early: $(OUT)/4_gplace.odb
 	signoff run $(SIGNOFF_CONFIG) --early $<

@@ -1,5 +1,9 @@
 source flow/setup.tcl
+source scripts/spare_cells.tcl
 read_db $::env(ODB)
+if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
+  source $::env(CASE)
+}
 apply_dont_use $dont_use_patterns
 set_parasitics_model
 set block [ord::get_db_block]
@@ -19,9 +23,46 @@ set unmatched [regexp -all -line {^.*(not found|no valid objects|matches nothing
 if {$unmatched} {
   fail "$unmatched constraints in $::env(CHECK_SDC) match nothing"
 }
+
+# unused spares are left out of the unclocked pins and unconstrained endpoints by name, since their clock and
+# inputs stay on a tie net until an ECO uses them. Every other line of the report, read or not, fails the check.
+proc spare_lines_removed {report} {
+  set groups {}
+  foreach line [split $report \n] {
+    if {[string trim $line] eq ""} continue
+    if {[string match "Warning: *" $line] || ![string is space [string index $line 0]] || ![llength $groups]} {
+      lappend groups [list $line {}]
+    } else {
+      lset groups end 1 [concat [lindex $groups end 1] [list [string trim $line]]]
+    }
+  }
+  set kept {}
+  set removed 0
+  foreach group $groups {
+    lassign $group heading items
+    if {[regexp {^Warning: There (is|are) \d+ (unclocked register/latch pins?|unconstrained endpoints?)\.$} $heading]} {
+      set left {}
+      foreach item $items {
+        set inst [$::block findInst [string range $item 0 [expr {[string last / $item] - 1}]]]
+        if {$inst ne "NULL" && [spare_unused $inst]} {
+          incr removed
+        } else {
+          lappend left $item
+        }
+      }
+      if {![llength $left]} continue
+      set items $left
+      regsub {\d+} $heading [llength $items] heading
+    }
+    lappend kept $heading {*}[lmap item $items {string cat "  " $item}]
+  }
+  puts "check_setup: $removed pins of unused spares left out"
+  return [join $kept \n]
+}
 with_output_to_variable setup_report {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
+set setup_report [spare_lines_removed $setup_report]
 if {[string trim $setup_report] ne ""} {
   puts $setup_report
   fail "check_setup on $::env(CHECK_SDC)"
