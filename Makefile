@@ -30,7 +30,7 @@ SETUP = flow/setup.tcl
 REPORTS = flow/report_loop.tcl flow/report_units.tcl
 
 .PHONY: all ci model-test bench-signoff workload workload-case workload-bad picture synth floorplan grid gplace place cts groute route eco swap final views signoff ci-flow \
-	check-ci check-ci-bad check-early check-floorplan check-floorplan-bad check-spares-bad check-clock check-clock-bad check-cells check-cells-bad check-loop check-loop-bad check-floorplan-final check-scan check-scan-bad check-xcheck check-views check-views-bad \
+	check-ci check-ci-bad check-early check-floorplan check-floorplan-bad check-spares-bad check-restitch-bad check-clock check-clock-bad check-cells check-cells-bad check-loop check-loop-bad check-floorplan-final check-scan check-scan-bad check-xcheck check-views check-views-bad \
 	correlation correlation-bad hold-correlation hold-correlation-bad routed-picture clean FORCE
 .DELETE_ON_ERROR:
 
@@ -261,7 +261,7 @@ check-xcheck:
 	scripts/xcheck.sh
 
 # flow checks through global placement, as in CI
-ci-flow: check-ci check-ci-bad check-early check-floorplan check-floorplan-bad check-spares-bad
+ci-flow: check-ci check-ci-bad check-early check-floorplan check-floorplan-bad check-spares-bad check-restitch-bad
 
 # the shift mode's gated registers read as unclocked in OpenSTA, so this check reads the functional mode; --early covers both
 check-ci: $(OUT)/4_gplace.odb
@@ -298,6 +298,13 @@ check-spares-bad: $(OUT)/4_gplace.odb
 	@for name in spare_kinds spare_reach spare_inputs chain_cover; do \
 	  grep "^FAIL $$name:" $(LOGS)/check_spares_bad.log || exit 1; done
 	@echo "check_floorplan failed the bad spare cells as expected"
+
+# the tree stage's restitch must stop on a functional flop clocked from a spare cluster's tie net (FLW-0014)
+check-restitch-bad: $(OUT)/4_gplace.odb
+	@if ODB=$< $(OPENROAD) -log $(LOGS)/check_restitch_bad.log tests/cases/restitch_tied_clock.tcl > /dev/null 2>&1; then \
+	  echo "scan_restitch passed a flop on a tied clock"; exit 1; fi
+	@grep -F 'FLW-0014] scan: u_backend.multiply_first$$_DFF_P_ is clocked from' $(LOGS)/check_restitch_bad.log
+	@echo "scan_restitch stopped on the flop on a tied clock as expected"
 
 # clock targets of the plan at SS on the final design with its SPEF; CLOCK_INSERTION_PS, CLOCK_SKEW_PS and CLOCK_PORT_PS set other limits
 check-clock: $(OUT)/9_final.odb $(OUT)/views/algoma_rip.spef
