@@ -3,6 +3,7 @@ set work $::env(SCAN_WORK)
 set core_chains 7
 set chain_count 8
 set failures 0
+source scripts/spare_cells.tcl
 
 proc fail {text} {
   puts "FAIL [string map {\\ {}} $text]"
@@ -132,17 +133,21 @@ if {[llength [info procs case_before_trace]]} {
 }
 
 # registers
+# unused spare flops are left out by name, since their clock and scan pins are tied until an ECO uses them
 set registers {}
 set reset_flops {}
+set spares 0
 foreach inst [$block getInsts] {
   if {![is_register $inst]} continue
-  if {[regexp {^(u_core_rst|u_fab_rst)\.} [$inst getName]]} {
+  if {[spare_unused $inst]} {
+    incr spares
+  } elseif {[regexp {^(u_core_rst|u_fab_rst)\.} [$inst getName]]} {
     lappend reset_flops $inst
   } else {
     lappend registers $inst
   }
 }
-puts "registers: [llength $registers] scan candidates, [llength $reset_flops] in the reset synchronisers"
+puts "registers: [llength $registers] scan candidates, [llength $reset_flops] in the reset synchronisers, $spares unused spares"
 if {![llength $registers]} {
   fail "no registers in $input"
 }
@@ -344,6 +349,14 @@ proc shift_cone {} {
   }
   set kept 0
   set removed 0
+
+  # the spare gates and their tie nets are dont_touch, which blocks their removal here
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
   foreach inst [$block getInsts] {
     if {[is_register $inst]} continue
     if {[dict exists $keep [$inst getId]]} {
