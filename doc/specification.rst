@@ -703,6 +703,97 @@ edge faces a channel at least 12 um wide for its registers and hold buffers.
 Signals route on M2 to M7. Pins on the north and south edges are on M5, on
 the west edge on M4.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed in the base layers so that a later change can be
+made in metal alone. They form 36 clusters on a grid of 12 columns and
+3 rows over the core, at a pitch of 28.0 x 26.9 um, one cluster in each
+grid cell of the 335.9 x 80.7 um core. A grid point that falls on a macro,
+its halo or the compare-select region is moved to the nearest free point.
+Every point of the standard-cell area, which is the core less the macros
+and their 1.08 um halos, must lie within 25 um of a cluster's centre (the
+mean of its cells' centres). The reach bounds the wire that a net gains
+when it is rewired to a spare, about 4 fF on M3. Every point of a grid cell
+lies within 19.4 um of its grid point, which leaves room for the clusters
+that are moved.
+
+Each cluster contains exactly these cells, all LVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Reason
+   * - ``SDFHx1``
+     - 2
+     - 0.729
+     - a register for a missed or added stage, with the scan input needed
+       to join a chain
+   * - ``NAND2x1``
+     - 2
+     - 0.175
+     - a universal gate for any small function
+   * - ``NOR2x1``
+     - 2
+     - 0.175
+     - as ``NAND2x1``, for the other polarity
+   * - ``AND2x2``
+     - 2
+     - 0.175
+     - a product term without an inverter, with drive for a longer wire
+   * - ``OR2x2``
+     - 2
+     - 0.175
+     - a sum term without an inverter, with drive for a longer wire
+   * - ``INVx1``
+     - 2
+     - 0.087
+     - a polarity fix, and the select inverter of a multiplexer
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - 0.117 each
+     - an and-or or or-and term in one cell
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 0.146 each
+     - two terms in one cell
+   * - ``AO22x1``
+     - 1
+     - 0.131
+     - a 2:1 multiplexer with an inverter, since the library has no
+       multiplexer
+   * - ``XOR2x1``
+     - 1
+     - 0.175
+     - a compare or parity bit, or an inversion under control of a signal
+   * - ``BUFx2``
+     - 1
+     - 0.073
+     - a buffer to split a load or drive a long connection
+   * - ``TIELOx1``
+     - 1
+     - 0.044
+     - holds every input of its cluster low
+
+A cluster holds 20 cells in 2.464 um2. The 36 clusters hold 720 cells in
+88.7 um2, 0.9% of the placed cells and 0.8% of the standard-cell area of
+release 1.2. Spare cells must stay between 0.5% and 2% of the placed cells,
+enough for a change of a few gates in any region without taking the
+placement's room.
+
+Every input of an unused spare, the flip-flops' clock, data, scan input and
+scan enable included, is on its own cluster's tie net, driven by that
+cluster's ``TIELOx1`` alone, and every output is left open. A spare is in
+use once its output drives a net. An unused spare flip-flop is neither in a
+chain nor a clock sink. A spare flip-flop in use must be clocked from a
+``core_clk`` leaf and stitched into a chain like any other flip-flop. The
+spare gates and tie cells are marked dont_touch so that repair leaves them
+alone. The flip-flops are not, because the tree builder stops on a
+dont_touch flip-flop.
+
 Power
 ~~~~~
 
@@ -737,7 +828,8 @@ block. Port registers stay on ungated leaves.
 
 Scan is mux-D, swapped in after synthesis and stitched by placement into
 eight chains: 0 to 6 on ``core_clk`` and 7 on ``fab_clk``. The reset
-synchronisers are the only registers outside the chains. LVT is the main
+synchronisers and the unused spare flip-flops are the only registers
+outside the chains. LVT is the main
 flavour, SLVT at most 25% of cells, RVT for hold and leakage.
 
 Throughput
