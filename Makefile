@@ -260,6 +260,44 @@ check-scan-bad: $(OUT)/9_final.odb
 check-xcheck:
 	scripts/xcheck.sh
 
+# release 1.3's functional change (ERRORS bit 1): a fresh copy of the sources with eco/ring_full.patch applied,
+# remade when a source or the patch changes; a hunk that needs fuzz or is rejected fails it
+ECO1_OUT = build/eco1
+ECO1_SRC = $(ECO1_OUT)/src
+ECO1_PATCH = eco/ring_full.patch
+ECO1_CONFIG = signoff/algoma_rip_eco1.toml
+ECO1_SOURCES := $(shell find rtl tb model tests doc -type f -not -path '*/__pycache__/*' | sort) design.json $(ECO1_PATCH)
+.PHONY: eco1-src eco1-synth eco1-ci eco1-function check-xcheck-eco
+
+$(ECO1_OUT)/stamps/src.sha: OUT = $(ECO1_OUT)
+$(ECO1_OUT)/stamps/src.sha: $(ECO1_SOURCES) FORCE
+	$(call stamp,src,$(ECO1_SOURCES))
+
+$(ECO1_OUT)/stamps/src.done: $(ECO1_OUT)/stamps/src.sha
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb model tests doc design.json $(ECO1_SRC)/
+	cd $(ECO1_SRC) && patch -p1 --fuzz=0 --batch --no-backup-if-mismatch < $(CURDIR)/$(ECO1_PATCH) > ../logs/patch.log 2>&1 \
+	  || { cat ../logs/patch.log; exit 1; }
+	cp $< $@
+
+eco1-src: $(ECO1_OUT)/stamps/src.done
+
+# the base's synthesis script and stamps, on the copy
+eco1-synth: eco1-src
+	$(MAKE) --no-print-directory OUT=$(ECO1_OUT) DESIGN_JSON=eco/design.json synth
+
+# lock, design and bench of the ECO's configuration in CI; coverage and mutants as well in eco1-function
+ci: eco1-ci
+eco1-ci: eco1-src
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(ECO1_OUT)/signoff_ci_bench
+
+eco1-function: eco1-src
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO1_OUT)/signoff_ci
+
+check-xcheck-eco: eco1-src
+	scripts/xcheck.sh --src=$(ECO1_SRC) --work=$(ECO1_OUT)/xcheck
+
 # flow checks through global placement, as in CI
 ci-flow: check-ci check-ci-bad check-early check-floorplan check-floorplan-bad check-spares-bad check-restitch-bad
 

@@ -3,22 +3,27 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-work=build/xcheck
-mkdir -p "$work"
-log=$work/xcheck.log
 
 fail() {
   echo "XCHECK FAIL $*"
   exit 1
 }
 
+# --src reads the RTL and the bench of another copy of the sources, --work moves the outputs
 plusargs=""
+src=.
+work=build/xcheck
 for argument in "$@"; do
   case "$argument" in
     --skip-reset) plusargs="+skip_reset" ;;
+    --src=*) src=${argument#--src=} ;;
+    --work=*) work=${argument#--work=} ;;
     *) fail "unknown argument $argument" ;;
   esac
 done
+[ -f "$src/tb/xcheck_tb.sv" ] || fail "no tb/xcheck_tb.sv in $src"
+mkdir -p "$work"
+log=$work/xcheck.log
 
 command -v iverilog >/dev/null || fail "iverilog not found"
 command -v vvp >/dev/null || fail "vvp not found"
@@ -30,8 +35,8 @@ stdcell=$FLOW_HOME/platforms/asap7/verilog/stdcell
 # the kit ships RVT models only, so the RVT body is renamed to the flavour the RTL uses
 cells=$work/cells.v
 : > "$cells"
-names=$(grep -ho 'ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' rtl/*.sv | sort -u)
-[ -n "$names" ] || fail "no clock gate cell found in rtl/"
+names=$(grep -ho 'ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' "$src"/rtl/*.sv | sort -u)
+[ -n "$names" ] || fail "no clock gate cell found in $src/rtl/"
 source_file=""
 for name in $names; do
   base=${name%_ASAP7_75t_*}
@@ -43,7 +48,7 @@ done
 awk '/^primitive altos_latch / {on = 1} on {print} on && /^endprimitive/ {exit}' "$source_file" >> "$cells"
 grep -q '^primitive altos_latch' "$cells" || fail "latch primitive not found in $source_file"
 
-iverilog -g2012 -s xcheck_tb -o "$work/xcheck.vvp" tb/xcheck_tb.sv rtl/*.sv rtl/models/*.sv "$cells" \
+iverilog -g2012 -s xcheck_tb -o "$work/xcheck.vvp" "$src"/tb/xcheck_tb.sv "$src"/rtl/*.sv "$src"/rtl/models/*.sv "$cells" \
   > "$work/compile.log" 2>&1 || { cat "$work/compile.log"; fail "compile error"; }
 
 timeout 600 vvp -n "$work/xcheck.vvp" $plusargs > "$log" 2>&1
