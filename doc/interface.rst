@@ -300,10 +300,11 @@ after a core reset, when the block also reads idle.
      - number of classes, 1 to 16
    * - 0x018
      - ``ERRORS``
-     - 0
+     - 1:0
      - RW1C
      - 0
-     - sticky: a point was dropped as late
+     - sticky: 0 a point was dropped as late, 1 a point waited at the
+       ring's limit
    * - 0x020
      - ``POINTS_ADMITTED``
      - 31:0
@@ -363,6 +364,15 @@ increment in the cycle of an AHB read of it returns the value before that
 increment. ``STATUS`` bits 0, 1 and 2 are exclusive. Bit 4 is set with bit
 1 while points are discarded up to the first ``pt_tlast``.
 
+``ERRORS`` bit 1 is set in every cycle in which a point with a return,
+neither late nor discarded, is held at P3 because its column is at or past
+the ring's limit, ``base + 16`` (the specification, section Ring admission
+and closing). The limit follows ``base`` one cycle after a slot's clear
+ends, so a point can wait one cycle after ``base`` has moved. A point
+dropped as late, a point without a return and the points discarded while
+the block synchronises never set it. Bit 1 exists from the ECO of release
+1.3 on. Earlier releases and the base of release 1.3 read it as 0.
+
 Access rules
 ~~~~~~~~~~~~
 
@@ -418,6 +428,11 @@ Requests that meet
      - the point waits at P3 with ``pt_tready`` low until the clear is done
    * - a point below the oldest open column
      - dropped, ``POINTS_LATE`` and ``ERRORS`` bit 0 set
+   * - a point at P3 at or past the ring's limit
+     - the point waits with ``pt_tready`` low once the pipeline behind it is
+       full, and ``ERRORS`` bit 1 is set
+   * - ``ERRORS`` written with a bit at 1 in a cycle that sets that bit
+     - the bit stays set
    * - a point with ``pt_tlast`` that is dropped (range 0 or late)
      - the revolution still ends there
    * - ``run`` 0 written during synchronising
