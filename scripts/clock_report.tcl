@@ -19,6 +19,7 @@ set path_count [dict get $limits CLOCK_PATHS]
 set ::env(VIEW) slow
 source flow/setup.tcl
 set ::clock_tree_built 1
+source scripts/spare_cells.tcl
 load_stage $::env(ODB)
 if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
   source $::env(CASE)
@@ -91,10 +92,12 @@ proc net_depth {net} {
 }
 
 # sinks: register clock pins without the clock gates, and macro clock pins
+# unused spare flops are left out by name, since their clock is tied until an ECO uses them
 set sinks {}
 set unclocked {}
 set candidates {}
 foreach pin [all_registers -clock_pins] {
+  if {[spare_unused [sta::sta_to_db_inst [$pin instance]]]} continue
   if {![string match ICG* [get_property [$pin instance] ref_name]]} {
     lappend candidates $pin register
   }
