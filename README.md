@@ -109,8 +109,10 @@ The test command, which `.ci/run` calls, is `make ci`. It runs the model's
 test, `signoff run signoff/algoma_rip.toml --only
 lock,design,bench,coverage,mutants`, and the flow through global placement with the checks for
 unconstrained endpoints, unmatched constraints, macro placement and
-supplies, `signoff run --early` and the floorplan and scan check with its
-failing case. It took 1,057 s on a clean clone of commit ca576d7. Each
+supplies, `signoff run --early` and the floorplan, scan and spare-cell
+check. The checks run on their failing cases as well, one of which clocks
+a functional flop from a spare cell's tie net, where the flow check and the
+tree stage's restitch must stop. It took 1,057 s on a clean clone of commit ca576d7. Each
 stage saves its database under `build/algoma_rip/` and reruns only when
 the content of its inputs changes.
 
