@@ -18,6 +18,18 @@ SWAP ?= 1
 # CLOCK_EDITS=0 builds the tree of release 1.0 (run r14)
 CLOCK_EDITS ?= 1
 
+# release 1.3's functional change as a metal-only ECO on the base's final database; a make of its own with
+# OUT=$(ECO_OUT) and ECO_BUILD=1 builds it, and reads the base's floorplan, tree and route databases
+BASE_OUT := build/algoma_rip
+ECO_OUT ?= build/eco1
+ECO_BUILD ?= 0
+ECO_CONFIG ?= signoff/algoma_rip_eco1.toml
+FLOORPLAN_ODB ?= $(OUT)/2_floorplan.odb
+CTS_ODB ?= $(OUT)/6_cts.odb
+ROUTE_ODB ?= $(OUT)/7_route.odb
+ROUTE_SPEF ?= $(OUT)/7_route.spef
+LOOP_DOC ?= doc/loop_report.txt
+
 # abc hangs under a long TMPDIR
 export TMPDIR := /tmp/algoma_rip
 export NUM_THREADS DESIGN_JSON OUT PLATFORM_DIR FLOW_SDC DIE_AREA ECO SWAP CLOCK_EDITS
@@ -29,7 +41,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(D
 SETUP = flow/setup.tcl
 REPORTS = flow/report_loop.tcl flow/report_units.tcl
 
-.PHONY: all ci model-test bench-signoff workload workload-case workload-bad picture synth floorplan grid gplace place cts groute route eco swap final views signoff ci-flow \
+.PHONY: all ci model-test bench-signoff workload workload-case workload-bad picture synth floorplan grid gplace place cts groute route eco swap final views base-views eco1 eco1-views eco1-signoff signoff ci-flow \
 	check-ci check-ci-bad check-early check-floorplan check-floorplan-bad check-spares-bad check-restitch-bad check-clock check-clock-bad check-cells check-cells-bad check-loop check-loop-bad check-floorplan-final check-scan check-scan-bad check-xcheck check-views check-views-bad \
 	correlation correlation-bad hold-correlation hold-correlation-bad routed-picture clean FORCE
 .DELETE_ON_ERROR:
@@ -73,8 +85,10 @@ $(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
 	$(call stamp,route,$(ROUTE_INPUTS),clock=$(CLOCK_EDITS))
 $(STAMPS)/eco.sha: $(ECO_INPUTS) FORCE
 	$(call stamp,eco,$(ECO_INPUTS),eco=$(ECO) clock=$(CLOCK_EDITS))
+ifneq ($(ECO_BUILD),1)
 $(STAMPS)/swap.sha: $(SWAP_INPUTS) FORCE
 	$(call stamp,swap,$(SWAP_INPUTS),swap=$(SWAP))
+endif
 $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
 	$(call stamp,final,$(FINAL_INPUTS))
 
@@ -143,10 +157,26 @@ $(OUT)/7_route.odb: $(STAMPS)/route.sha
 	$(OPENROAD) -log $(LOGS)/7_route.log flow/route.tcl > /dev/null
 $(OUT)/8_eco.odb: $(STAMPS)/eco.sha
 	$(OPENROAD) -log $(LOGS)/8_eco.log flow/eco.tcl > /dev/null
+ifneq ($(ECO_BUILD),1)
 $(OUT)/8_2_swap.odb: $(STAMPS)/swap.sha
 	$(OPENROAD) -log $(LOGS)/8_1_extract.log flow/extract.tcl > /dev/null
 	$(OPENROAD) -log $(LOGS)/8_2_swap.log flow/swap.tcl > /dev/null
 	$(OPENROAD) -log $(LOGS)/8_2_swap_apply.log flow/swap_apply.tcl > /dev/null
+else
+# the ECO takes the place of the ECO stage and the swaps: the functions that it taps are found by random
+# simulation of the base's final netlist against its synthesised one, then the script rewires spare cells
+ECO_CHANGE_INPUTS = $(BASE_OUT)/9_final.odb $(BASE_OUT)/9_final.v $(BASE_OUT)/1_synth.v $(SETUP) \
+	eco/ring_full.tcl eco/ring_full.targets scripts/eco_match.py
+$(STAMPS)/eco_change.sha: $(ECO_CHANGE_INPUTS) FORCE
+	$(call stamp,eco_change,$(ECO_CHANGE_INPUTS))
+$(OUT)/8_2_swap.odb: $(STAMPS)/eco_change.sha
+	python3 scripts/eco_match.py $(BASE_OUT)/9_final.v --reference $(BASE_OUT)/1_synth.v --width 4096 \
+	  --liberty '$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_TT_nldm_2*.lib*' --targets eco/ring_full.targets \
+	  --mostly-zero $(foreach bit,3 4 5 6 7 8 9,'u_control.access_address[$(bit)]') \
+	  --tcl $(OUT)/eco_nets.tcl > $(LOGS)/8_eco_match.log 2>&1 || { tail -5 $(LOGS)/8_eco_match.log; exit 1; }
+	BASE_ODB=$(BASE_OUT)/9_final.odb ECO_NETS=$(OUT)/eco_nets.tcl ECO_REPORT=$(OUT)/reports/8_eco_change.rpt \
+	  ECO_DRC=$(OUT)/reports/8_eco_change_drc.rpt ECO_ODB=$@ $(OPENROAD) -log $(LOGS)/8_eco_change.log eco/ring_full.tcl > /dev/null
+endif
 $(OUT)/9_final.odb: $(STAMPS)/final.sha
 	$(OPENROAD) -log $(LOGS)/9_final.log flow/final.tcl > /dev/null
 
@@ -168,7 +198,13 @@ CELL_LEFS = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
 MACRO_LEFS = $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-views: $(OUT)/9_final.gds $(VIEWS)/algoma_rip.lef $(VIEWS)/algoma_rip.v $(VIEWS)/algoma_rip.spef \
+ifeq ($(ECO_BUILD),1)
+views: base-views
+else
+views: base-views eco1-views
+endif
+
+base-views: $(OUT)/9_final.gds $(VIEWS)/algoma_rip.lef $(VIEWS)/algoma_rip.v $(VIEWS)/algoma_rip.spef \
 	$(foreach corner,slow typical fast,$(VIEWS)/algoma_rip_$(corner).lib) $(VIEWS)/algoma_rip_func.sdc $(VIEWS)/algoma_rip_shift.sdc
 
 $(OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -239,6 +275,26 @@ signoff: final views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	exit $$status
+
+# the ECO's build, sign-off and project checks; the floorplan, tree and route databases are the base's
+ECO_MAKE = $(MAKE) --no-print-directory OUT=$(ECO_OUT) ECO_BUILD=1 FLOORPLAN_ODB=$(BASE_OUT)/2_floorplan.odb \
+	CTS_ODB=$(BASE_OUT)/6_cts.odb ROUTE_ODB=$(BASE_OUT)/7_route.odb ROUTE_SPEF=$(BASE_OUT)/7_route.spef \
+	LOOP_DOC=doc/loop_report_eco1.txt
+ECO_OWN_CHECKS = check-floorplan-final check-scan check-scan-bad check-clock check-clock-bad \
+	check-cells check-cells-bad check-loop check-loop-bad check-views check-views-bad
+eco1: final
+	$(ECO_MAKE) final
+
+eco1-views: final
+	$(ECO_MAKE) base-views
+
+eco1-signoff: eco1-views eco1-synth
+	@status=0; \
+	signoff run $(ECO_CONFIG) --record || status=1; \
+	$(ECO_MAKE) -k $(ECO_OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-xcheck-eco || status=1; \
 	exit $$status
 
 check-floorplan-final: $(OUT)/9_final.odb
@@ -298,8 +354,16 @@ eco1-function: eco1-src
 check-xcheck-eco: eco1-src
 	scripts/xcheck.sh --src=$(ECO1_SRC) --work=$(ECO1_OUT)/xcheck
 
+# the ECO's net match must fail on a function that no net of the netlist computes
+check-eco-match-bad: $(OUT)/1_synth.v
+	@if python3 scripts/eco_match.py $< --width 1024 --liberty '$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_TT_nldm_2*.lib*' \
+	  --targets tests/cases/eco_targets_unmatched.targets > $(LOGS)/eco_match_bad.log 2>&1; then \
+	  echo "eco_match found a function that no net computes"; exit 1; fi
+	@grep "^FAIL eco match: no net computes address_wdata_reset" $(LOGS)/eco_match_bad.log
+	@echo "eco_match failed the unmatched function as expected"
+
 # flow checks through global placement, as in CI
-ci-flow: check-ci check-ci-bad check-early check-floorplan check-floorplan-bad check-spares-bad check-restitch-bad
+ci-flow: check-ci check-ci-bad check-early check-floorplan check-floorplan-bad check-spares-bad check-restitch-bad check-eco-match-bad
 
 # the shift mode's gated registers read as unclocked in OpenSTA, so this check reads the functional mode; --early covers both
 check-ci: $(OUT)/4_gplace.odb
@@ -351,21 +415,21 @@ check-clock: $(OUT)/9_final.odb $(OUT)/views/algoma_rip.spef
 	@grep -E "^(PASS|CLOCK)" $(LOGS)/check_clock.log
 
 # the check must fail on a port register two delay cells late
-check-clock-bad: $(OUT)/6_cts.odb
+check-clock-bad: $(CTS_ODB)
 	@if ODB=$< CASE=tests/cases/clock_late_port.tcl $(OPENROAD) -log $(LOGS)/check_clock_bad.log scripts/clock_report.tcl > /dev/null; then \
 	  echo "clock_report passed a late port register"; exit 1; fi
 	@grep -q "FAIL port_registers" $(LOGS)/check_clock_bad.log
 	@echo "clock_report failed the late port register as expected"
 
 # SLVT share on the final design, starting utilisation on the floorplan
-check-cells: $(OUT)/9_final.odb $(OUT)/2_floorplan.odb
-	ODB=$< FLOORPLAN_ODB=$(OUT)/2_floorplan.odb $(OPENROAD) -log $(LOGS)/check_cells.log scripts/cell_report.tcl > /dev/null \
+check-cells: $(OUT)/9_final.odb $(FLOORPLAN_ODB)
+	ODB=$< FLOORPLAN_ODB=$(FLOORPLAN_ODB) $(OPENROAD) -log $(LOGS)/check_cells.log scripts/cell_report.tcl > /dev/null \
 	  || { grep -E "^FAIL|Error" $(LOGS)/check_cells.log; exit 1; }
 	@grep -E "^(PASS|CELLS)" $(LOGS)/check_cells.log
 
 # the check must fail on a back end swapped to SLVT
-check-cells-bad: $(OUT)/6_cts.odb $(OUT)/2_floorplan.odb
-	@if ODB=$< FLOORPLAN_ODB=$(OUT)/2_floorplan.odb CASE=tests/cases/cells_slvt_backend.tcl $(OPENROAD) -log $(LOGS)/check_cells_bad.log scripts/cell_report.tcl > /dev/null; then \
+check-cells-bad: $(CTS_ODB) $(FLOORPLAN_ODB)
+	@if ODB=$< FLOORPLAN_ODB=$(FLOORPLAN_ODB) CASE=tests/cases/cells_slvt_backend.tcl $(OPENROAD) -log $(LOGS)/check_cells_bad.log scripts/cell_report.tcl > /dev/null; then \
 	  echo "cell_report passed an SLVT back end"; exit 1; fi
 	@grep -q "FAIL slvt_share" $(LOGS)/check_cells_bad.log
 	@echo "cell_report failed the SLVT back end as expected"
@@ -374,10 +438,10 @@ check-cells-bad: $(OUT)/6_cts.odb $(OUT)/2_floorplan.odb
 # stage's own extraction before the ECO stage and the swaps (positive), then on the final design (LOOP_MARGIN_PS);
 # each database's shift mode is read in a session of its own just before its functional one
 LOOP_MARGIN_PS ?= 20
-check-loop: $(OUT)/9_final.odb $(OUT)/views/algoma_rip.spef $(OUT)/7_route.odb $(OUT)/7_route.spef
-	ODB=$(OUT)/7_route.odb LOOP_MODE=shift $(OPENROAD) -log $(LOGS)/check_loop_route_shift.log scripts/check_loop.tcl > /dev/null \
+check-loop: $(OUT)/9_final.odb $(OUT)/views/algoma_rip.spef $(ROUTE_ODB) $(ROUTE_SPEF)
+	ODB=$(ROUTE_ODB) LOOP_MODE=shift $(OPENROAD) -log $(LOGS)/check_loop_route_shift.log scripts/check_loop.tcl > /dev/null \
 	  || { grep -E "^FAIL|Error" $(LOGS)/check_loop_route_shift.log; exit 1; }
-	ODB=$(OUT)/7_route.odb SPEF=$(OUT)/7_route.spef LOOP_MARGIN_PS=0 LOOP_REPORT=$(OUT)/reports/loop_paths_route.rpt $(OPENROAD) \
+	ODB=$(ROUTE_ODB) SPEF=$(ROUTE_SPEF) LOOP_MARGIN_PS=0 LOOP_REPORT=$(OUT)/reports/loop_paths_route.rpt $(OPENROAD) \
 	  -log $(LOGS)/check_loop_route.log scripts/check_loop.tcl > /dev/null \
 	  || { grep -E "^FAIL|Error" $(LOGS)/check_loop_route.log; exit 1; }
 	@grep -E "^LOOP" $(LOGS)/check_loop_route.log
@@ -385,7 +449,7 @@ check-loop: $(OUT)/9_final.odb $(OUT)/views/algoma_rip.spef $(OUT)/7_route.odb $
 	  || { grep -E "^FAIL|Error" $(LOGS)/check_loop_shift.log; exit 1; }
 	ODB=$< SPEF=$(OUT)/views/algoma_rip.spef LOOP_MARGIN_PS=$(LOOP_MARGIN_PS) $(OPENROAD) -log $(LOGS)/check_loop.log scripts/check_loop.tcl > /dev/null \
 	  || { grep -E "^FAIL|Error" $(LOGS)/check_loop.log; exit 1; }
-	cp $(OUT)/reports/loop_paths.rpt doc/loop_report.txt
+	cp $(OUT)/reports/loop_paths.rpt $(LOOP_DOC)
 	@grep -E "^LOOP" $(LOGS)/check_loop.log
 
 # the check must fail when asked for a full period of slack, and on a multicycle path from loop registers

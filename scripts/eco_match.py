@@ -255,6 +255,7 @@ def main():
         for net in inverse[:arguments.show]:
             print(f"  ~ {net} ({drivers[net][0] + ' ' + drivers[net][1] if net in drivers else 'state or port'})")
         if not equal and not inverse:
+            print(f"FAIL eco match: no net computes {name}")
             missing += 1
         matches[name] = (equal, inverse)
     if arguments.tcl:
