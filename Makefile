@@ -41,7 +41,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(D
 SETUP = flow/setup.tcl
 REPORTS = flow/report_loop.tcl flow/report_units.tcl
 
-.PHONY: all ci model-test bench-signoff workload workload-case workload-bad picture synth floorplan grid gplace place cts groute route eco swap final views base-views eco1 eco1-views eco1-signoff signoff ci-flow \
+.PHONY: all ci model-test bench-signoff workload workload-case workload-bad picture synth floorplan grid gplace place cts groute route eco swap final views base-views eco1 eco1-views eco1-signoff eco1-report signoff ci-flow \
 	check-ci check-ci-bad check-early check-floorplan check-floorplan-bad check-spares-bad check-restitch-bad check-clock check-clock-bad check-cells check-cells-bad check-loop check-loop-bad check-floorplan-final check-scan check-scan-bad check-xcheck check-views check-views-bad \
 	correlation correlation-bad hold-correlation hold-correlation-bad routed-picture clean FORCE
 .DELETE_ON_ERROR:
@@ -294,8 +294,21 @@ eco1-signoff: eco1-views eco1-synth
 	@status=0; \
 	signoff run $(ECO_CONFIG) --record || status=1; \
 	$(ECO_MAKE) -k $(ECO_OWN_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory check-xcheck-eco || status=1; \
+	$(MAKE) --no-print-directory check-xcheck-eco eco1-report || status=1; \
 	exit $$status
+
+# the ECO's new paths at SS and FF, and the layers whose wires or vias differ from the base's
+eco1-report: eco1-views
+	@mkdir -p $(ECO_OUT)/reports
+	for corner in slow fast; do \
+	  ODB=$(ECO_OUT)/9_final.odb SPEF=$(ECO_OUT)/views/algoma_rip.spef VIEW=$$corner OUT=$(ECO_OUT) \
+	    REPORT=$(ECO_OUT)/reports/eco_paths_$$corner.rpt $(OPENROAD) -log $(ECO_OUT)/logs/eco_paths_$$corner.log \
+	    eco/ring_full_paths.tcl > /dev/null || { grep -E "^FAIL|Error" $(ECO_OUT)/logs/eco_paths_$$corner.log; exit 1; }; \
+	done
+	cat $(ECO_OUT)/reports/eco_paths_slow.rpt $(ECO_OUT)/reports/eco_paths_fast.rpt
+	python3 scripts/def_layers.py $(BASE_OUT)/9_final.def $(ECO_OUT)/9_final.def $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  > $(ECO_OUT)/reports/eco_layers.txt || { cat $(ECO_OUT)/reports/eco_layers.txt; exit 1; }
+	cat $(ECO_OUT)/reports/eco_layers.txt
 
 check-floorplan-final: $(OUT)/9_final.odb
 	ODB=$< $(OPENROAD) -log $(LOGS)/check_floorplan_final.log scripts/check_floorplan.tcl > /dev/null \
