@@ -254,3 +254,65 @@ the row says.
        The assertion now fires only on a label written inside the window
        while it is read
      - every bench run (the assertion)
+
+Review of the ERRORS bit 1 change
+---------------------------------
+
+Release 1.3 adds ``ERRORS`` bit 1 as a metal-only ECO on spare cells. The
+change was read against the requirements, the locked files and the sign-off
+command's help before the patch and the ECO script were written. Each row
+names the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The locked testbench compares ``ERRORS`` with the case's expected
+       word in every run, and its backpressure run fills the ring. The
+       patched RTL then reads 2 where the case expects 0, so the bench fails
+     - high
+     - The patched copy's testbench changes that comparison alone. Bit 1 is
+       compared where a wait under rule 2 is certain or impossible and left
+       free elsewhere
+     - ``test=backpressure,case=basic`` in the ECO configuration's ``bench``
+       and ``gatesim``
+   * - E2
+     - The design file already has the twelve bench runs allowed, and a
+       bench outside them runs in neither ``bench`` nor ``gatesim``
+     - medium
+     - The new checks go into existing runs (the backpressure, workload and
+       configuration runs)
+     - ``gatesim`` of the ECO configuration on the ECO's netlist
+   * - E3
+     - A ``[frozen]`` table without ``clock_tree`` would not see the new
+       clock sink, and an ``except`` entry that matches no change fails
+     - medium
+     - ``clock_tree`` is kept, and the new flip-flop's clock pin is the only
+       exception
+     - ``frozen`` of the ECO configuration
+   * - E4
+     - The ring waits against a limit that follows ``base`` one cycle late,
+       so a definition of bit 1 against ``base`` disagrees with the RTL in
+       the cycle after a clear, and the model has no cycle timing to
+       predict the bit
+     - medium
+     - Bit 1 is set by the wait itself (a valid point held at P3). The
+       testbench checks it only where a wait is certain or impossible
+     - ``test=config`` (the directed limit wait), ``test=backpressure``,
+       ``test=workload``; ``equiv`` for the cycle-exact definition
+   * - E5
+     - Spare flip-flops on tied clocks stop the tree stage's restitch and
+       fail the chain cover and CI's unclocked check, and the link nearest
+       the ``ERRORS`` flip-flops may be on the ``fab_clk`` chain
+     - medium
+     - Unused ``spare_*`` cells are left out by name, with failing cases for
+       a functional flip-flop. The ECO stitches the new flip-flop between
+       two flip-flops on the ungated ``core_clk`` tree
+     - CI's floorplan, spare and restitch cases, and the scan shift
+       simulation of the ECO's netlist
