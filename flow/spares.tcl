@@ -175,15 +175,24 @@ proc place_spares {} {
       }
       $inst setLocation [expr {$left + $cursor}] [expr {round($y * $dbu) + ($line - 2) * $row_height}]
       $inst setPlacementStatus PLACED
-      # a dont_touch flop stops the tree builder (ODB-0370), so only the gates and tie cells are held
-      if {![string match SDFH* [[$inst getMaster] getName]]} {
-        $inst setDoNotTouch 1
-      }
       set cursor [expr {$cursor + $width}]
       incr count
     }
-    $tie_net setDoNotTouch 1
     incr index
+  }
+
+  # supplies first, since global_connect passes over dont_touch cells; a dont_touch flop stops the tree
+  # builder (ODB-0370), so only the gates, the tie cells and their nets are held
+  global_connect
+  foreach inst [$block getInsts] {
+    if {[string match spare_c* [$inst getName]] && ![string match SDFH* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match spare_c*_lo [$net getName]]} {
+      $net setDoNotTouch 1
+    }
   }
   lassign [spare_reach $block $dbu $centres] worst worst_at
   utl::info FLW 93 [format "spares: %d cells in %d clusters, pitch %.1f x %.1f um, farthest point %.1f um from a cluster (at %s)" \
