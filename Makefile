@@ -322,7 +322,9 @@ check-scan: $(OUT)/9_final.odb
 check-scan-bad: $(OUT)/9_final.odb
 	@if scripts/scan_shift.sh --bad $< > $(LOGS)/check_scan_bad.log 2>&1; then \
 	  echo "scan_shift passed a netlist with swapped links"; exit 1; fi
-	@grep "^SCAN FAIL" $(LOGS)/check_scan_bad.log | head -1
+	@grep -q ": SIM FAIL [0-9]* mismatches" $(LOGS)/check_scan_bad.log \
+	  || { echo "scan_shift failed the swapped links without a shift mismatch"; tail -5 $(LOGS)/check_scan_bad.log; exit 1; }
+	@grep -m1 ": SIM FAIL" $(LOGS)/check_scan_bad.log
 	@echo "scan_shift failed the swapped links as expected"
 
 # no control output unknown after reset, in a four-state simulation of the RTL
