@@ -237,8 +237,9 @@ Scan
 
 Scan is mux-D with eight chains, inverted along the chain since the scan
 flop has only ``QN``. ``scan_en`` high shifts and also opens every clock
-gate. ``scan_mode`` high bypasses the reset synchronisers, which are the
-only registers outside the chains.
+gate. ``scan_mode`` high bypasses the reset synchronisers. They and the 71
+unused spare flip-flops, whose clock and inputs are tied low, are the only
+registers outside the chains.
 
 The chains are stitched twice. Global placement stitches them in a
 serpentine of 10 um stripes, so that the placer sees their wires. Once the
@@ -268,22 +269,28 @@ chain ends on a first stage.
      - 101
 
 These are the chains of runs r23 to r25 (commits 2c34302, ea8109c and
-a587a75, release 1.2), and a full shift takes 1,609 cycles. Release 1.1 (run r21) has chains of 1,610
+a587a75, release 1.2) and of release 1.3's base, and a full shift takes
+1,609 cycles. Release 1.3's ECO stitches its flip-flop
+(``spare_c27_sdfh_0``, ``ERRORS`` bit 1) into chain 0 after
+``u_backend.u_sequencer.lead[8]``, so chain 0 of the hand-off netlist
+holds 1,610 flip-flops and a full shift takes 1,610 cycles. Release 1.1 (run r21) has chains of 1,610
 flip-flops (1,609 in chain 6) in placement order. ``make check-scan`` shifts a
 pattern through every chain of the final netlist in simulation.
 
 Views
 -----
 
-``make views`` writes the hand-off views from the final database, each
+``make views`` writes the hand-off views from each final database, each
 Liberty corner in an openroad session of its own so that no corner's delays
-leak into another's.
+leak into another's. Release 1.3's hand-off views are those of the ECO's
+database under ``build/eco1``. The base's, under ``build/algoma_rip``,
+have the same cells, pins and outline.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File (under ``build/algoma_rip``)
+     - File (under ``build/eco1`` or ``build/algoma_rip``)
    * - layout
      - ``9_final.gds``
    * - abstract
