@@ -29,6 +29,89 @@ each run has a record of its own in the runs folder (Runs).
 Neither release 1.0 nor release 1.1 was run again for release 1.2. A
 second clean run of release 1.1 is described at the end of its section.
 
+Release 1.3 (not yet released)
+------------------------------
+
+Release 1.3 puts spare cells into the base layers and makes one late
+functional change on them as a metal-only ECO: ``ERRORS`` bit 1 is set
+while a point waits at P3 because the ring is full (interface
+description, ERRORS). Its candidate is commit e766238. A clean ``make -j3
+signoff`` of that commit (run r27) had not finished when this was written,
+so release 1.3 is not established and release 1.2 stays the signed-off
+release. The runs behind each figure below are named with it.
+
+Base
+~~~~
+
+The base's RTL, constraints and locked testbench are those of release 1.2.
+The flow adds 720 spare cells after global placement (``flow/spares.tcl``,
+specification, Spare cells), 36 clusters of 19 cells and a tie cell on a
+12 x 3 grid, 0.9% of the placed cells, with no point of the standard-cell
+area more than 21.7 um from a cluster against the plan's 25 um. The ECO
+stage puts a delay cell on every endpoint that its hold repair leaves under
+10 ps. On a routed database of release 1.2's flow (probe r24b) the repair
+had stayed on ``u_backend.multiply_first`` for 140 iterations, buffering
+other nets, and given up (RSZ-0064). Run r26 (commit
+e8dd1a8) built this base and failed sign-off's ``grid`` and ``ir`` on the
+spares' supply pins, which ``global_connect`` had passed over, and
+``gatesim`` on a time-out while the machine was shared. Commit 9e62fb1
+joins the supplies. Runs r26 and r27 give the same stage figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run r25)
+     - Release 1.3 base
+   * - setup at SS, sign-off
+     - +29.1 ps
+     - +27.5 ps (run r26)
+   * - hold at FF, sign-off
+     - +5.9 ps
+     - +9.7 ps (run r26)
+   * - routed WNS before the ECO stage
+     - +10.6 ps
+     - -26.2 ps (runs r26 and r27), against the -20 ps kept from release 1.2
+   * - loop on the route stage's database and final
+     - +63.3 and +63.4 ps
+     - +72.3 and +72.3 ps (run r26, flow reports)
+   * - placed cells, standard-cell area
+     - 79,433, 10,992 um2
+     - 80,243, 11,089 um2 (run r26)
+   * - power at TT
+     - 61.15 mW
+     - 61.12 mW (run r26)
+
+The routed WNS before the ECO stage is the configuration registers' read
+multiplexer, which loses 31.7 ps from global to detailed routing (record
+of run r26). It is listed in ``tb/pending`` (``routed_wns_before_eco``).
+
+ECO
+~~~
+
+The change's RTL (``ring_control``, ``control_registers`` and the ports
+between them), the model's change and the testbench's change are the
+patch ``eco/ring_full.patch``. ``make eco1-src`` applies it to a copy in
+``build/eco1/src``. The patched copy passes its testbench, with 100% of
+lines and branches and 29 of 30 mutants killed (18 of 20 in control
+logic), and the four-state reset simulation. ``eco/ring_full.tcl`` starts
+from the base's final database, finds the functions it needs in the base's
+netlist by ``scripts/eco_match.py``, and rewires the nearest unused spares.
+
+On run r26's final database (record of run r26) it took nine gates from
+clusters 27 and 28 (two NAND2, two NOR2, two AND2, two OR2, an AOI21) and
+the flip-flop ``spare_c27_sdfh_0``, clocked from the leaf that clocks the
+head of its scan link and stitched into chain 0 after
+``u_backend.u_sequencer.lead[8]``. It rewired 24 nets, and the router moved
+41 more (65 in sign-off's ``nets_rerouted``). Wires or vias changed on M1
+to M7 and V1 to V6, and no cell was added, removed, moved or resized. The
+new paths had +219.9 ps of setup at SS into the flip-flop and +72.2 ps
+into the read register, and +60.8 and +49.0 ps of hold at FF. Sign-off of
+that database passed ``equiv`` against the resynthesised patched RTL,
+``rtl``, ``gatesim`` (the patched testbench's twelve runs on the ECO's
+netlist), ``drc``, ``lvs``, ``slack`` and ``frozen``'s base-layer, port,
+pin and outline items.
+
 Release 1.2
 -----------
 

@@ -5,7 +5,8 @@ Each run that decided something has a record in this folder. Figures are
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and ideal clocks unless
 a record says otherwise. The RTL was frozen at commit 7c29055 (run r5) and,
 at two columns, again at commit 6ca99aa (run r12). Run r14 is release 1.0,
-runs r21 and r21b are release 1.1, and run r25 is release 1.2. Run r23
+runs r21 and r21b are release 1.1, and run r25 is release 1.2. Runs r26
+and r27 build release 1.3's base with spare cells and its ECO. Run r23
 was the first candidate for release 1.2 and did not sign off; run r24
 signed off and missed the release on the clock report's insertion delay
 alone.
@@ -357,3 +358,21 @@ own (``workload_sustained.rst``).
      - 0
      - 0 router violations; drc and lvs pass
      - 10,992 (cells)
+   * - r26 spare cells in the base, the ECO stage's endpoint delay cells (record ``r26_spare_cells.rst``); the ECO of ERRORS bit 1 tried on its final database
+     - e8dd1a8 (ECO trial at e766238)
+     - GDS; SIGNOFF FAIL on grid and ir (the spares' supply pins on no net) and gatesim (a time-out on a shared machine), 24 checks pass; the ECO trial passes equiv, rtl, gatesim, drc and lvs
+     - 27.5 (sign-off); -26.2 before the ECO stage
+     - 0 (sign-off); -73.6 before the ECO stage
+     - 9.7 (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 11,089 (cells)
+   * - r27 release 1.3 candidate, ``make -j3 signoff`` in a clean clone
+     - e766238
+     - base to GDS with the same stage figures as run r26; the ECO was being built when this was written
+     - +27.5 (flow, final); -26.2 before the ECO stage
+     - 0 (flow, final)
+     - 8.1 (flow, FF)
+     - 0
+     - 0 router violations
+     - not recorded

@@ -100,12 +100,13 @@ the next build repeats the figure.
 Hold repair in the ECO stage
 ----------------------------
 
-On run r25's routed database the ECO stage's hold repair stayed on
+On probe r24b's routed database (release 1.2's tree stage on run r24's
+placement) the ECO stage's hold repair stayed on
 ``u_backend.multiply_first``'s D pin from its 10th to its 150th
 iteration, at +7.7 ps and 788 ps of setup slack, inserting buffers
 elsewhere, and then gave up (RSZ-0064). The stage now puts a delay cell on
 the pin of each endpoint that the repair leaves under 10 ps where setup has
-60 ps of room. On run r25's routed database this took one cell. In run r26
+60 ps of room. On probe r24b's routed database this took one cell. In run r26
 the repair itself reached its margin and the step added none
 (FLW-0065). Hold at FF is +9.7 ps in sign-off.
 
@@ -114,7 +115,7 @@ ECO trial
 
 The ECO of ``ERRORS`` bit 1 (``eco/ring_full.tcl``) ran on run r26's
 final database with the make rule of commit e766238 and
-``BASE_OUT`` pointed at this run. It took ten gates from clusters 27 and
+``BASE_OUT`` pointed at this run. It took nine gates from clusters 27 and
 28 and the flip-flop ``spare_c27_sdfh_0``, stitched between
 ``u_backend.u_sequencer.lead[8]`` and ``u_backend.u_sequencer.class_q``
 on the leaf ``clknet_leaf_69_core_clk_regs``, and routed its 24 nets

@@ -17,15 +17,23 @@ Routed layout of run r25 (commit a587a75, release 1.2, 340.20 x 85.05 um),
 drawn from its final DEF by `scripts/routed_picture.py`, cells coloured by
 unit.
 
-Release 1.2 is commit a587a75, signed off in run r25. The commits after it
-up to ae2d354 change documents only. The [release record](doc/releases.rst)
-(Algoma-RIP releases) gives releases 1.0 to 1.2 with their runs, commits
-and figures, the RTL freeze and the known weaknesses.
+Release 1.2 is commit a587a75, signed off in run r25, and stays the
+signed-off release. Release 1.3 puts 720 spare cells into the base layers
+(specification, Spare cells) and sets `ERRORS` bit 1 when a point waits at
+P3 for the ring (interface description, ERRORS) by a metal-only ECO on ten
+of them. Its candidate is commit e766238, whose clean `make signoff` (run
+r27) was still running when this was written. The change's RTL, model and
+testbench are the patch `eco/ring_full.patch`, which make applies to a
+copy. The [release record](doc/releases.rst) (Algoma-RIP releases) gives
+every release with its runs, commits and figures, release 1.3's state, and
+the known weaknesses.
 
 ## Targets and results
 
 Figures of release 1.2, run r25 (commit a587a75), unless the last column
-says otherwise. Release 1.1's are in the release record (Release 1.1).
+says otherwise. The release record gives release 1.3's candidate against
+them (Release 1.3): setup +27.5 ps and hold +9.7 ps in sign-off (run r26),
+routed WNS before the ECO stage -26.2 ps (runs r26 and r27).
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
@@ -76,75 +84,69 @@ The project's own checks in run r25:
 
 ## Status
 
-Every target of the table above is met and every check of sign-off passes
-(runs r21, r21b, r24 and r25). The RTL is frozen at 6ca99aa but for the
-depth window's bank register (commits 3f4ebdd and 2c34302). The release
-record gives the full list of what is closed (Release 1.2).
+Release 1.2 meets every target of the table above and passes every check
+of sign-off (runs r21, r21b, r24 and r25). Release 1.3's candidate has the
+spare cells and their checks, delay cells for endpoints that hold repair
+leaves under its margin (hold at FF +9.7 ps, run r26), the patch with its
+testbench (bench, coverage, mutants and the four-state reset simulation
+pass on the patched copy), the ECO script, its sign-off configuration with
+a `[frozen]` table, and make and CI. On run r26's final database the ECO
+passed `equiv`, `rtl`, `gatesim`, `drc` and `lvs`.
 
-Open after release 1.2:
+Open:
 
-- sign-off's `rtl` check ran at a conflict limit of 3,000 in runs r23,
-  r24 and r25, so a pass at the lower limit seen before is still not
-  shown;
-- hold at FF is +5.9 ps, 0.9 ps over the target, against +10.4 ps in run
-  r24. The worst path is one inverter from `u_backend.operand_first` to
-  `u_backend.multiply_first`, whose registers hang from two different
-  second-level branches of the register tree, and at FF the capture clock
-  arrives 30 ps after the launch clock. The ECO stage's hold repair
-  stopped short of its 10 ps margin (RSZ-0064), and why it left this
-  endpoint was not traced;
-- the hold cells (`hold_buffers` in `tb/pending`) are under release 1.2's
-  2,000 but not under release 1.1's 500. The other inputs (717) are the
-  larger part and were not grouped further.
+- release 1.3 itself: run r27 was building the ECO when this was written;
+- routed WNS before the ECO stage, -26.2 ps against -20 ps
+  (`routed_wns_before_eco` in `tb/pending`);
+- sign-off's `rtl` check at a conflict limit of 3,000, the hold cells
+  against release 1.1's 500, the routed endpoints' correlation with global
+  routing and the kNN as one group (`tb/pending`);
+- the patched testbench cannot place a clear in the exact cycle of a set
+  from the ports, so the set's priority rests on `equiv`.
 
-Two items of release 1.1 stay open in `tb/pending`, the 200 worst
-endpoints within 20 ps of their global-routing slack (130 of 200 in run
-r21) and the kNN as one group. Three mutants survive because none changes
-anything at the ports. They and the other known weaknesses are listed in
-the release record (Known weaknesses).
+The release record lists these and the other known weaknesses, three
+surviving mutants among them (Known weaknesses).
 
 ## Build and test
 
 The test command, which `.ci/run` calls, is `make ci`. It runs the model's
 test, `signoff run signoff/algoma_rip.toml --only
-lock,design,bench,coverage,mutants`, and the flow through global placement with the checks for
-unconstrained endpoints, unmatched constraints, macro placement and
-supplies, `signoff run --early` and the floorplan, scan and spare-cell
-check. The checks run on their failing cases as well, one of which clocks
-a functional flop from a spare cell's tie net, where the flow check and the
-tree stage's restitch must stop. It took 1,057 s on a clean clone of commit ca576d7. Each
-stage saves its database under `build/algoma_rip/` and reruns only when
-the content of its inputs changes.
+lock,design,bench,coverage,mutants`, the ECO configuration's lock, design
+and bench on the patched copy, and the flow through global placement with
+the checks for unconstrained endpoints, unmatched constraints, macro
+placement and supplies, `signoff run --early`, and the floorplan, scan and
+spare-cell check. The checks also run on their failing cases. It took
+2,677 s on a clean clone of commit d753efc beside a full run (1,057 s for
+commit ca576d7 alone), against the 20-minute aim. Each stage saves its
+database under `build/algoma_rip/` and reruns only when the content of its
+inputs changes.
 
 | Target | Result |
 |---|---|
-| `signoff` | the final database and views, `signoff run signoff/algoma_rip.toml --record` (figures into `runs/signoff.csv`), then the project's own checks |
-| `synth`, `floorplan`, `grid`, `gplace`, `place`, `cts`, `groute`, `route`, `eco`, `swap`, `final` | one stage each (`swap` extracts the ECO's result and makes threshold swaps, which change no wire) |
-| `views`, `check-views` | the hand-off views, and their comparison with STA and the GDS |
-| `workload`, `workload-bad` | the bench's workload case and the longer `workload_long` under Verilator, outside CI (Sustained workload at two columns), and its failing case |
-| `correlation`, `correlation-bad` | routed R and C per layer against the estimate's values, and routed against global-routing setup slack at the 200 and 1,000 worst endpoints (`scripts/rc_correlation.py`, `scripts/slack_correlation.tcl`, `scripts/slack_compare.py`; a report, not a check) |
-| `hold-correlation`, `hold-correlation-bad` | hold slack at FF under the tree stage's and global routing's estimates against the extraction of the same netlist, by endpoint class (`scripts/hold_correlation.tcl`, `scripts/hold_compare.py`; a report) |
+| `signoff` | both final databases and their views, `signoff run` of both configurations with `--record`, then the project's checks on each |
+| `synth` ... `final` | one base stage each: `synth`, `floorplan`, `grid`, `gplace`, `place`, `cts`, `groute`, `route`, `eco`, `swap`, `final` |
+| `eco1`, `eco1-views`, `eco1-signoff`, `eco1-report` | the ECO's database in `build/eco1/` from the base's final one, its views, its sign-off and checks, and its new paths and changed layers |
+| `eco1-src`, `eco1-synth`, `eco1-function`, `check-xcheck-eco` | the patched copy in `build/eco1/src`, its synthesis, its function checks and its four-state reset simulation |
+| `views`, `check-views` | the hand-off views of both databases, and their comparison with STA and the GDS |
+| `workload`, `workload-bad` | the bench's workload case and `workload_long` under Verilator, outside CI, and its failing case |
+| `correlation`, `hold-correlation` | routed against estimated R, C and setup slack, and hold slack by endpoint class (reports, each with a failing case) |
 | `picture`, `routed-picture` | the placement and routed pictures, coloured by unit |
 
 `ECO=0` passes the routed database to the swaps unchanged, `SWAP=0` skips
 the swaps, `CLOCK_EDITS=0` leaves `flow/clock_edits.tcl` out of the tree
-stage, and `NUM_THREADS` sets the thread count (default 8). Three reports
-run outside make:
+stage, and `NUM_THREADS` sets the thread count (default 8). `eco1` runs the
+ECO build, `make OUT=build/eco1 ECO_BUILD=1`, which finds the functions it
+taps in the base's netlist with `scripts/eco_match.py`. Three reports run
+outside make:
 
     openroad -python -no_init -no_splash -exit scripts/hold_cells.py DATABASE.odb
     ODB=DATABASE.odb SPEF=FILE.spef VIEW=slow MACRO_PATHS=REPORT openroad -no_init -no_splash -exit scripts/macro_paths.tcl
     ODB=build/algoma_rip/3_pdn.odb SOURCES=sources.toml openroad -no_init -no_splash -exit scripts/power_sources.tcl
 
-`hold_cells.py` counts the hold cells (`hold*`, `*scan_hold*`) by the
-inputs they reach, under other inputs first, then macro pins, then scan
-inputs. `macro_paths.tcl` gives each macro's slack by pin group, its clock
-lead and the hold cells in its fan-in at SS (`VIEW=slow`) or FF (`fast`),
-and takes `ESTIMATE=placement` or `global_routing` in place of `SPEF`.
-`SETUP_MARGIN` (30 ps) is the setup kept when it works out a lead, and
-`TAP_RADIUS` (50 um) bounds the clock nets it lists as taps.
-`power_sources.tcl` writes the bump feed points of
-`signoff/algoma_rip.toml`. `python3 model/gen_cases.py` regenerates the
-testbench cases.
+They count the hold cells by the inputs they reach, give each macro's
+slack, clock lead and fan-in hold cells (`VIEW=fast` for FF,
+`ESTIMATE=placement` or `global_routing` in place of `SPEF`), and write the
+bump feed points of `signoff/algoma_rip.common.toml`.
 
 Tools needed: `signoff` (the project's sign-off command), Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, and
@@ -152,32 +154,28 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Hand-off views
 
-`make views` builds them from the final database, each Liberty corner in
+`make views` writes them from each final database, each Liberty corner in
 its own session from the SPEF with no driving cell and no load on the
-ports, so that every arc is the block's own. The integration notes
-(Algoma-RIP integration) give the outline, pins, supplies, clocks, resets,
-port budgets and scan chains for the SoC.
-
-| View | File | Target |
-|---|---|---|
-| layout | `9_final.gds` | `make views` |
-| abstract | `views/algoma_rip.lef` | `make views` |
-| timing at SS, TT, FF | `views/algoma_rip_slow.lib`, `_typical.lib`, `_fast.lib` | `make views` |
-| netlist | `views/algoma_rip.v` | `make views` |
-| parasitics | `views/algoma_rip.spef` | `make final` |
-| constraints | `views/algoma_rip_func.sdc`, `views/algoma_rip_shift.sdc` | `make views` |
+ports: `9_final.gds`, and under `views/` the abstract `algoma_rip.lef`,
+the Liberty views `algoma_rip_slow.lib`, `_typical.lib` and `_fast.lib`,
+the netlist `algoma_rip.v`, the parasitics `algoma_rip.spef` and the
+constraints `algoma_rip_func.sdc` and `algoma_rip_shift.sdc`. Release 1.2's
+are under `build/algoma_rip/`, and release 1.3's will be the ECO's, under
+`build/eco1/`. The integration notes (Algoma-RIP integration) give the
+outline, pins, supplies, clocks, resets, port budgets and scan chains.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review, release record, generated loop report, pictures |
+| `doc/` | specification, interface, integration notes, design review, release record, generated loop reports, pictures |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the macro models |
 | `tb/` | top-level testbench, the four-state reset bench (both locked) and the pending list |
 | `model/` | reference model, case generator and the model's test |
+| `eco/` | release 1.3's change: the patch, its design file, the ECO script, its target functions and its path report |
 | `tests/cases/` | generated testbench cases and the bad inputs of the project's checks |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | Tcl per stage, driven by the Makefile |
-| `scripts/` | the project's own checks and the layout pictures |
-| `signoff/` | sign-off configuration and locked limits |
+| `scripts/` | the project's own checks, the ECO's net match and layer report, and the layout pictures |
+| `signoff/` | sign-off configurations, their shared part and the locked limits |
 | `runs/` | table and records of the runs |
