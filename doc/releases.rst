@@ -34,8 +34,8 @@ Release 1.3 (not yet released)
 
 Release 1.3 puts spare cells into the base layers and makes one late
 functional change on them as a metal-only ECO: ``ERRORS`` bit 1 is set
-while a point waits at P3 because the ring is full (interface
-description, ERRORS). Its candidate is commit e766238. A clean ``make -j3
+while a point waits at P3 because the ring is full (Algoma-RIP
+interface, Register map). Its candidate is commit e766238. A clean ``make -j3
 signoff`` of that commit (run r27) had not finished when this was written,
 so release 1.3 is not established and release 1.2 stays the signed-off
 release. The runs behind each figure below are named with it.
@@ -45,7 +45,7 @@ Base
 
 The base's RTL, constraints and locked testbench are those of release 1.2.
 The flow adds 720 spare cells after global placement (``flow/spares.tcl``,
-specification, Spare cells), 36 clusters of 19 cells and a tie cell on a
+Algoma-RIP specification, Spare cells), 36 clusters of 19 cells and a tie cell on a
 12 x 3 grid, 0.9% of the placed cells, with no point of the standard-cell
 area more than 21.7 um from a cluster against the plan's 25 um. The ECO
 stage puts a delay cell on every endpoint that its hold repair leaves under

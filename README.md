@@ -19,9 +19,9 @@ unit.
 
 Release 1.2 is commit a587a75, signed off in run r25, and stays the
 signed-off release. Release 1.3 puts 720 spare cells into the base layers
-(specification, Spare cells) and sets `ERRORS` bit 1 when a point waits at
-P3 for the ring (interface description, ERRORS) by a metal-only ECO on ten
-of them. Its candidate is commit e766238, whose clean `make signoff` (run
+(Algoma-RIP specification, Spare cells) and sets `ERRORS` bit 1 when a
+point waits at P3 for the ring (Algoma-RIP interface, Register map) by a
+metal-only ECO on ten of them. Its candidate is commit e766238, whose clean `make signoff` (run
 r27) was still running when this was written. The change's RTL, model and
 testbench are the patch `eco/ring_full.patch`, which make applies to a
 copy. The [release record](doc/releases.rst) (Algoma-RIP releases) gives
