@@ -38,7 +38,8 @@ while a point waits at P3 because the ring is full (Algoma-RIP
 interface, Register map). Its candidate is commit e766238. A clean ``make -j3
 signoff`` of that commit (run r27) had not finished when this was written,
 so release 1.3 is not established and release 1.2 stays the signed-off
-release. The runs behind each figure below are named with it.
+release. The runs behind each figure below are named with it. No earlier
+release was run again; each stays buildable from its own commit.
 
 Base
 ~~~~
