@@ -369,7 +369,7 @@ own (``workload_sustained.rst``).
      - 11,089 (cells)
    * - r27 release 1.3 candidate, ``make -j3 signoff`` in a clean clone
      - e766238
-     - base to GDS with the same stage figures as run r26; the ECO was being built when this was written
+     - base and ECO to GDS with the same figures as run r26; the base's sign-off was running when this was written, every check ended by then passing (grid among them)
      - +27.5 (flow, final); -26.2 before the ECO stage
      - 0 (flow, final)
      - 8.1 (flow, FF)

@@ -22,7 +22,7 @@ signed-off release. Release 1.3 puts 720 spare cells into the base layers
 (Algoma-RIP specification, Spare cells) and sets `ERRORS` bit 1 when a
 point waits at P3 for the ring (Algoma-RIP interface, Register map) by a
 metal-only ECO on ten of them. Its candidate is commit e766238, whose clean `make signoff` (run
-r27) was still running when this was written. The change's RTL, model and
+r27) had not finished when this was written. The change's RTL, model and
 testbench are the patch `eco/ring_full.patch`, which make applies to a
 copy. The [release record](doc/releases.rst) (Algoma-RIP releases) gives
 every release with its runs, commits and figures, release 1.3's state, and
@@ -95,7 +95,13 @@ passed `equiv`, `rtl`, `gatesim`, `drc` and `lvs`.
 
 Open:
 
-- release 1.3 itself: run r27 was building the ECO when this was written;
+- release 1.3 itself: run r27 had built the base and the ECO (the ECO's
+  spares, nets and final timing as on run r26) and was in the base's
+  sign-off when this was written. Its checks that had ended all passed
+  (lock, design, bench, coverage, equiv, structure, placement, grid,
+  crossings, rtl, lvs, electrical, parasitics, slack, corners, the first
+  four in a second sign-off of the same database started beside it);
+  gatesim, power, ir, drc and the ECO's sign-off had not run;
 - routed WNS before the ECO stage, -26.2 ps against -20 ps
   (`routed_wns_before_eco` in `tb/pending`);
 - sign-off's `rtl` check at a conflict limit of 3,000, the hold cells
