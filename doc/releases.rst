@@ -58,8 +58,9 @@ spares' supply pins, which ``global_connect`` had passed over, and
 ``gatesim`` on a time-out while the machine was shared. Commit 9e62fb1
 joins the supplies. Runs r26 and r27 give the same stage figures. In run
 r27 every sign-off check of the base that had ended when this was written
-passed, ``grid`` among them; ``gatesim``, ``power``, ``ir`` and ``drc``
-had not run, and neither had the ECO's sign-off. Run r27's ECO took the
+passed, ``grid`` among them, and a second sign-off of the same database
+started beside it passed ``rtl`` and ``power`` as well. ``gatesim``,
+``ir`` and ``drc`` had not run, and neither had the ECO's sign-off. Run r27's ECO took the
 same spares and rerouted the same 24 nets as on run r26, with the same
 final timing (+27.5 ps setup, +8.1 ps hold in the flow's report).
 

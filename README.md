@@ -97,11 +97,11 @@ Open:
 
 - release 1.3 itself: run r27 had built the base and the ECO (the ECO's
   spares, nets and final timing as on run r26) and was in the base's
-  sign-off when this was written. Its checks that had ended all passed
-  (lock, design, bench, coverage, equiv, structure, placement, grid,
-  crossings, rtl, lvs, electrical, parasitics, slack, corners, the first
-  four in a second sign-off of the same database started beside it);
-  gatesim, power, ir, drc and the ECO's sign-off had not run;
+  sign-off when this was written. Every check that had ended passed:
+  lock, size, design, structure, placement, bench, grid, crossings,
+  coverage, equiv, lvs, electrical, parasitics, slack and corners in run
+  r27, and rtl and power in a second sign-off of the same database started
+  beside it. Gatesim, ir, drc and the ECO's sign-off had not run;
 - routed WNS before the ECO stage, -26.2 ps against -20 ps
   (`routed_wns_before_eco` in `tb/pending`);
 - sign-off's `rtl` check at a conflict limit of 3,000, the hold cells
