@@ -20,6 +20,9 @@ WEIGHTS = 0x800
 
 COUNTERS = ("points_admitted", "points_no_return", "points_late", "revolutions", "errors", "pixels_out")
 
+# ERRORS bit 0; bit 1 (ring full) depends on cycle timing, so the testbench checks it
+ERRORS_LATE = 0x1
+
 
 @dataclass
 class Config:
@@ -130,7 +133,7 @@ def ingest(config, beats, stop_index=None, trace=None):
         elif sequence < open_column:
             outcome = "late"
             counters["points_late"] += 1
-            counters["errors"] = 1
+            counters["errors"] |= ERRORS_LATE
         else:
             outcome = "admitted"
             counters["points_admitted"] += 1

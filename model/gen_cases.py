@@ -957,7 +957,7 @@ def write_readme(results):
         "     - expected pixel beat, ``{3'b0, tlast, tdata[63:0]}``",
         "   * - ``meta.hex``",
         "     - stop index, then the expected ``POINTS_ADMITTED``, ``POINTS_NO_RETURN``,",
-        "       ``POINTS_LATE``, ``REVOLUTIONS`` and ``ERRORS``",
+        "       ``POINTS_LATE``, ``REVOLUTIONS`` and ``ERRORS`` bit 0",
         "",
         "The testbench holds ``pt_tvalid`` low before the point at the stop index,",
         "writes ``run`` 0 and waits for its response before it sends the rest. The",

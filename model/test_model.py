@@ -80,7 +80,7 @@ def test_admission():
     assert counters["points_no_return"] == 2
     assert counters["points_late"] == 3
     assert counters["revolutions"] == 2
-    assert counters["errors"] == 1
+    assert counters["errors"] == model.ERRORS_LATE
     assert [entry[1] for entry in trace] == [0, 0, 0, 0, 3, 2, 5, 14, 13]
 
     first, second = images

@@ -65,6 +65,7 @@ module algoma_rip (
   logic         ing_sync;
   logic         ing_clearing;
   logic         ing_quiet;
+  logic         ing_ring_full;
   logic         be_idle;
   logic         cnt_admitted;
   logic         cnt_no_return;
@@ -110,6 +111,7 @@ module algoma_rip (
     .ing_sync       (ing_sync),
     .ing_clearing   (ing_clearing),
     .ing_quiet      (ing_quiet),
+    .ing_ring_full  (ing_ring_full),
     .cnt_admitted   (cnt_admitted),
     .cnt_no_return  (cnt_no_return),
     .cnt_late       (cnt_late),
@@ -184,6 +186,7 @@ module algoma_rip (
     .ing_sync        (ing_sync),
     .ing_clearing    (ing_clearing),
     .ing_quiet       (ing_quiet),
+    .ing_ring_full   (ing_ring_full),
     .be_idle         (be_idle),
     .cnt_admitted    (cnt_admitted),
     .cnt_no_return   (cnt_no_return),

@@ -24,6 +24,7 @@ module control_registers (
   input  logic         ing_sync,
   input  logic         ing_clearing,
   input  logic         ing_quiet,
+  input  logic         ing_ring_full,
   input  logic         be_idle,
   input  logic         cnt_admitted,
   input  logic         cnt_no_return,
@@ -56,6 +57,7 @@ module control_registers (
   logic [31:0] revolutions;
   logic [31:0] pixels_out;
   logic        late_error;
+  logic        ring_error;
 
   logic        is_control;
   logic        is_status;
@@ -238,6 +240,7 @@ module control_registers (
       revolutions      <= 32'd0;
       pixels_out       <= 32'd0;
       late_error       <= 1'b0;
+      ring_error       <= 1'b0;
     end else begin
       points_admitted  <= points_admitted + {31'd0, cnt_admitted};
       points_no_return <= points_no_return + {31'd0, cnt_no_return};
@@ -248,6 +251,11 @@ module control_registers (
         late_error <= 1'b1;
       end else if (write & is_errors & access_wdata[0]) begin
         late_error <= 1'b0;
+      end
+      if (ing_ring_full) begin
+        ring_error <= 1'b1;
+      end else if (write & is_errors & access_wdata[1]) begin
+        ring_error <= 1'b0;
       end
     end
   end
@@ -276,7 +284,7 @@ module control_registers (
       read_value = {27'd0, cfg_class_count};
     end
     if (is_errors) begin
-      read_value = {31'd0, late_error};
+      read_value = {30'd0, ring_error, late_error};
     end
     if (access_address == 10'h008) begin
       read_value = points_admitted;

@@ -35,6 +35,7 @@ module ring_control (
   output logic        ing_sync,
   output logic        ing_clearing,
   output logic        ing_quiet,
+  output logic        ing_ring_full,
   output logic        cnt_admitted,
   output logic        cnt_no_return,
   output logic        cnt_late,
@@ -157,6 +158,10 @@ module ring_control (
   assign wrap           = leave & revolution_end;
   assign issue_slot     = p3_slot;
   assign p2_advance     = ~p3_valid | leave;
+
+  // a point that does not close leaves at once, so a held point waits past the limit, or for its
+  // read port in the cycle after the limit steps
+  assign ing_ring_full = p3_valid & ~leave;
 
   // read port hold for next cycle's point, so rd_ready comes from a register
   assign slot_entry = (wrap ? rev_next[3:0] : rev_start[3:0]) + p2_column[3:0];
