@@ -370,8 +370,8 @@ the ring's limit, ``base + 16`` (the specification, section Ring admission
 and closing). The limit follows ``base`` one cycle after a slot's clear
 ends, so a point can wait one cycle after ``base`` has moved. A point
 dropped as late, a point without a return and the points discarded while
-the block synchronises never set it. Bit 1 exists from the ECO of release
-1.3 on. Earlier releases and the base of release 1.3 read it as 0.
+the block synchronises never set it. Bit 1 exists from release 1.4 on, and
+earlier releases read it as 0.
 
 Access rules
 ~~~~~~~~~~~~
@@ -435,6 +435,14 @@ Requests that meet
      - the bit stays set
    * - a point with ``pt_tlast`` that is dropped (range 0 or late)
      - the revolution still ends there
+   * - no point after a revolution's ``pt_tlast``
+     - every pixel of the revolution leaves. With ``px_tready`` high and the
+       earlier revolutions out, the last leaves within
+       ``(64 W + 265) x 128`` core cycles of the ``pt_tlast``
+   * - a point with ``pt_tlast`` while ``rev_start + W`` is 2^17 or more
+       columns past the ring's oldest column
+     - the point waits at P3 with ``pt_tready`` low until the back end has
+       freed enough columns
    * - ``run`` 0 written during synchronising
      - the synchronising ``pt_tlast`` ends the run with no revolution
    * - configuration write or weight read while not idle

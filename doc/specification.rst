@@ -171,9 +171,11 @@ Revolutions and column sequence
 A revolution starts at azimuth code 0, and ``pt_tlast`` marks its last point.
 Each column gets a sequence number that runs on across revolutions: the
 sequence number of image column ``c`` is ``rev_start + c``, and ``pt_tlast``
-adds W to ``rev_start``. Slot, tile and label addresses and every ring
-comparison use the sequence number modulo 2^17. The image column is kept
-only for the output beat and the image borders. A W that is not a multiple
+adds W to ``rev_start``. Sequence numbers are 19 bits wide and wrap. Ring
+admission keeps every sequence number in use within 2^18 of ``base`` (Ring
+admission and closing), so the order of two of them is the sign of their
+19-bit difference. Slot, tile and label addresses use the low bits. The
+image column is kept only for the output beat and the image borders. A W that is not a multiple
 of 16 therefore never maps the first column of a revolution onto a slot that
 the last one still holds.
 
@@ -220,6 +222,14 @@ A point with ``pt_tlast``, admitted or dropped, then closes every column of
 the revolution: ``open`` becomes ``rev_start + W``, which is the new
 ``rev_start``. Columns skipped by a jump close with no points and are empty,
 because every slot is cleared before reuse.
+
+A point with ``pt_tlast`` also waits at P3, with or without a return, while
+``rev_start + W`` is 2^17 or more columns past ``base``. Every sequence
+number in use therefore stays below ``base + 2^17 + W``, within 2^18 of
+``base``. The wait needs no later point, because every column before
+``rev_start`` is closed and the back end frees them. It is reached only when
+many revolutions without returns arrive while the output is held, or at a W
+close to 65,535.
 
 The readers see ``closed = min(open', base + 16)``, where ``open'`` is
 ``open`` delayed by six cycles, longer than P3 to the landed write. A column
@@ -507,6 +517,21 @@ reads of the step before are done, and when the output buffer can take a
 pixel. Steps whose pixels lie before the start of the run, or after the last
 column of a stopped run, do no work in that unit. A column of the image takes
 ``64 x 256 / COLUMNS`` cycles when nothing waits, 8,192 at two columns.
+
+The steps that emit a revolution's last four columns and eight rows have
+their layer-1 pixel in the next revolution. When layer 1 waits for a column
+of the next revolution to close while the kNN still has pixels of an earlier
+revolution, the sequencer drains. Every unit ends at the first column of
+layer 1's revolution, as at the end of a stopped run, and the steps go on
+with layer 1 idle until the kNN has passed that column. The wavefront then
+restarts there as it does at the start of a run, with the units' lags built
+up again, and layer 1 repeats any rows of the new revolution that it had
+done. A drain costs 264 steps, and a continuous stream whose next columns
+are already closed never causes one. Once a revolution's ``pt_tlast`` is
+taken, its pixels therefore need no later point. With ``px_tready`` high,
+nothing else using the ring's ports and the earlier revolutions already
+out, its last pixel leaves at most ``(64 W + 265) x 256 / COLUMNS`` cycles
+after the ``pt_tlast``, 74,880 at W 5 and two columns.
 
 The step start is a register. It is set from the values that its terms take
 in the next cycle: the readiness flags of the window and the kNN, which rise

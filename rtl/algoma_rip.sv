@@ -74,10 +74,10 @@ module algoma_rip (
   logic         cnt_pixel;
 
   // ring to back end
-  logic [16:0]  closed_seq;
-  logic [16:0]  freed_seq;
+  logic [18:0]  closed_seq;
+  logic [18:0]  freed_seq;
   logic         end_valid;
-  logic [16:0]  end_count;
+  logic [18:0]  end_count;
   logic [3:0]   rd_valid;
   logic [27:0]  rd_word;
   logic [3:0]   rd_ready;

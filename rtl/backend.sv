@@ -14,10 +14,10 @@ module backend #(
   input  logic [879:0] cfg_quant,
   input  logic         run_start,
   output logic         be_idle,
-  input  logic [16:0]  closed_seq,
-  output logic [16:0]  freed_seq,
+  input  logic [18:0]  closed_seq,
+  output logic [18:0]  freed_seq,
   input  logic         end_valid,
-  input  logic [16:0]  end_count,
+  input  logic [18:0]  end_count,
   output logic [3:0]   rd_valid,
   output logic [27:0]  rd_word,
   input  logic [3:0]   rd_ready,
@@ -86,12 +86,12 @@ module backend #(
   // start, as ring control clears its own, so the back end sees the ring's end one cycle late and never
   // an old run's end
   logic        end_valid_q;
-  logic [16:0] end_count_q;
+  logic [18:0] end_count_q;
 
   always_ff @(posedge clk) begin
     if (rst | run_start) begin
       end_valid_q <= 1'b0;
-      end_count_q <= 17'd0;
+      end_count_q <= 19'd0;
     end else begin
       end_valid_q <= end_valid;
       end_count_q <= end_count;

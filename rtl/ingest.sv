@@ -26,10 +26,10 @@ module ingest (
   output logic         cnt_late,
   output logic         cnt_revolution,
 
-  output logic [16:0]  closed_seq,
-  input  logic [16:0]  freed_seq,
+  output logic [18:0]  closed_seq,
+  input  logic [18:0]  freed_seq,
   output logic         end_valid,
-  output logic [16:0]  end_count,
+  output logic [18:0]  end_count,
 
   input  logic [3:0]   rd_valid,
   input  logic [27:0]  rd_word,

@@ -41,10 +41,10 @@ module ring_control (
   output logic        cnt_late,
   output logic        cnt_revolution,
 
-  output logic [16:0] closed_seq,
-  input  logic [16:0] freed_seq,
+  output logic [18:0] closed_seq,
+  input  logic [18:0] freed_seq,
   output logic        end_valid,
-  output logic [16:0] end_count
+  output logic [18:0] end_count
 );
 
   logic        port_run;
@@ -52,15 +52,15 @@ module ring_control (
   logic        stop_pending;
   logic        port_run_next;
 
-  logic [16:0] rev_start;
-  logic [16:0] rev_next;
+  logic [18:0] rev_start;
+  logic [18:0] rev_next;
   logic [15:0] max_column;
   logic [15:0] open_column;
-  logic signed [17:0] limit;
-  logic signed [17:0] limit_up;
-  logic signed [17:0] limit_back;
-  logic signed [17:0] limit_back_up;
-  logic [16:0] base;
+  logic signed [19:0] limit;
+  logic signed [19:0] limit_up;
+  logic signed [19:0] limit_back;
+  logic signed [19:0] limit_back_up;
+  logic [18:0] base;
   logic        clear_pending;
   logic        limit_step;
   logic [4:0]  slot_word;
@@ -77,6 +77,8 @@ module ring_control (
   logic        normal;
   logic        late;
   logic        beyond;
+  logic        far;
+  logic        far_wait;
   logic        closes;
   logic        leave;
   logic        revolution_end;
@@ -93,9 +95,9 @@ module ring_control (
   logic        slot_done;
   logic        reset_done;
 
-  logic [16:0] open_seq;
-  logic [16:0] open_delay [0:4];
-  logic [16:0] ring_top;
+  logic [18:0] open_seq;
+  logic [18:0] open_delay [0:4];
+  logic [18:0] ring_top;
   logic        open_behind;
 
   // port side: run, synchronising and the last point of a stopped run
@@ -149,24 +151,27 @@ module ring_control (
   assign close_floor    = {13'd0, cfg_close_dist - 3'd1};
   assign normal         = p3_valid & ~p3_discard;
   assign late           = p3_column < open_column;
-  assign beyond         = $signed({2'b00, p3_column}) >= limit;
+  // a revolution's last point waits while the next revolution would start 2^17 or more columns past base, so every
+  // sequence number in use stays within 2^18 of base and its order is the sign of a 19-bit difference
+  assign far            = |19'((rev_next - base) >> 17);
+  assign far_wait       = normal & p3_last & far;
+  assign beyond         = ($signed({4'b0000, p3_column}) >= limit) | far_wait;
   assign closes         = normal & ~p3_no_return & ~late;
   assign issue          = p3_hold & ~late & ~beyond;
-  assign leave          = (p3_valid & ~closes) | issue;
+  assign leave          = (p3_valid & ~closes & ~far_wait) | issue;
   assign advance_open   = p3_column > max_column;
   assign revolution_end = normal & p3_last;
   assign wrap           = leave & revolution_end;
   assign issue_slot     = p3_slot;
   assign p2_advance     = ~p3_valid | leave;
 
-  // a point that does not close leaves at once, so a held point waits past the limit, or for its
-  // read port in the cycle after the limit steps
-  assign ing_ring_full = p3_valid & ~leave;
+  // a point with a return held at P3 waits past the limit, or for its read port in the cycle after the limit steps
+  assign ing_ring_full = closes & ~leave;
 
   // read port hold for next cycle's point, so rd_ready comes from a register
   assign slot_entry = (wrap ? rev_next[3:0] : rev_start[3:0]) + p2_column[3:0];
   assign hold_entry = p2_valid & ~p2_discard & ~p2_no_return;
-  assign hold_stay  = ~beyond | (limit_step & ({2'b00, p3_column} == limit));
+  assign hold_stay  = ~beyond | (limit_step & ({4'b0000, p3_column} == limit));
   assign hold_next  = p2_advance ? hold_entry : hold_stay;
   assign slot_next  = p2_advance ? slot_entry : p3_slot;
 
@@ -190,9 +195,9 @@ module ring_control (
   assign clear_address = ing_clearing ? reset_word : {base[3:2], slot_word};
   assign slot_done     = slot_clear & clear_grant & (slot_word == 5'd31);
   assign reset_done    = clear_grant & (reset_word == 7'd127);
-  assign limit_up      = limit + 18'sd1;
-  assign limit_back    = limit - $signed({2'b00, cfg_col_scale});
-  assign limit_back_up = limit_back + 18'sd1;
+  assign limit_up      = limit + 20'sd1;
+  assign limit_back    = limit - $signed({4'b0000, cfg_col_scale});
+  assign limit_back_up = limit_back + 20'sd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -209,12 +214,12 @@ module ring_control (
   // ring pointers, relative to the start of the revolution where they are compared
   always_ff @(posedge clk) begin
     if (rst | run_start) begin
-      rev_start     <= 17'd0;
-      rev_next      <= {1'b0, cfg_col_scale};
+      rev_start     <= 19'd0;
+      rev_next      <= {3'b000, cfg_col_scale};
       max_column    <= close_floor;
       open_column   <= 16'd0;
-      limit         <= 18'sd16;
-      base          <= 17'd0;
+      limit         <= 20'sd16;
+      base          <= 19'd0;
       slot_word     <= 5'd0;
       clear_pending <= 1'b0;
       limit_step    <= 1'b0;
@@ -223,7 +228,7 @@ module ring_control (
         slot_word <= slot_word + 5'd1;
       end
       if (slot_done) begin
-        base <= base + 17'd1;
+        base <= base + 19'd1;
       end
 
       // the next slot and the limit follow a finished slot one cycle late to keep the clear
@@ -234,7 +239,7 @@ module ring_control (
 
       if (wrap) begin
         rev_start   <= rev_next;
-        rev_next    <= rev_next + {1'b0, cfg_col_scale};
+        rev_next    <= rev_next + {3'b000, cfg_col_scale};
         max_column  <= close_floor;
         open_column <= 16'd0;
         limit       <= limit_step ? limit_back_up : limit_back;
@@ -256,12 +261,12 @@ module ring_control (
       ing_accepting <= 1'b0;
       ing_sync      <= 1'b0;
       end_valid     <= 1'b0;
-      end_count     <= 17'd0;
+      end_count     <= 19'd0;
     end else if (run_start) begin
       ing_accepting <= 1'b1;
       ing_sync      <= 1'b1;
       end_valid     <= 1'b0;
-      end_count     <= 17'd0;
+      end_count     <= 19'd0;
     end else if (leave) begin
       if (p3_discard & p3_last) begin
         ing_sync <= 1'b0;
@@ -293,16 +298,16 @@ module ring_control (
 
   // closed pointer: open delayed six cycles so every admitted write has landed, and never past
   // base + 16, because open runs ahead of the ring after a jump or a pt_tlast
-  assign open_seq = rev_start + {1'b0, open_column};
-  assign ring_top = base + 17'd16;
-  assign open_behind = 1'((open_delay[4] - ring_top) >> 16);
+  assign open_seq = rev_start + {3'b000, open_column};
+  assign ring_top = base + 19'd16;
+  assign open_behind = 1'((open_delay[4] - ring_top) >> 18);
 
   always_ff @(posedge clk) begin
     if (rst | run_start) begin
       for (int i = 0; i < 5; i++) begin
-        open_delay[i] <= 17'd0;
+        open_delay[i] <= 19'd0;
       end
-      closed_seq <= 17'd0;
+      closed_seq <= 19'd0;
     end else begin
       open_delay[0] <= open_seq;
       for (int i = 1; i < 5; i++) begin

@@ -6,11 +6,11 @@ module wavefront_sequencer #(
   input  logic        rst,
   input  logic        run_start,
   input  logic [15:0] cfg_col_scale,
-  input  logic [16:0] closed_seq,
+  input  logic [18:0] closed_seq,
   input  logic        end_valid,
-  input  logic [16:0] end_count,
+  input  logic [18:0] end_count,
   input  logic        end_valid_next,
-  input  logic [16:0] end_count_next,
+  input  logic [18:0] end_count_next,
   input  logic        window_ready,
   input  logic        knn_ready,
   input  logic        pixel_sent,
@@ -49,7 +49,7 @@ module wavefront_sequencer #(
   output logic [4:0]  issue_group,
   output logic        issue_first,
   output logic        issue_last,
-  output logic [16:0] freed_seq,
+  output logic [18:0] freed_seq,
   output logic        be_idle
 );
 
@@ -65,9 +65,9 @@ module wavefront_sequencer #(
   localparam int CLASS_GROUPS = 16 / COLUMNS;
   localparam int STEP = 256 / COLUMNS;
 
-  // a earlier than b, modulo 2^17
-  function automatic logic precedes(input logic [16:0] a, input logic [16:0] b);
-    return 17'(a - b) >= 17'h10000;
+  // a earlier than b; ring control keeps every sequence number in use within 2^18 of its base
+  function automatic logic precedes(input logic [18:0] a, input logic [18:0] b);
+    return 19'(a - b) >= 19'h40000;
   endfunction
 
   logic        running;
@@ -78,15 +78,18 @@ module wavefront_sequencer #(
   logic        done;
   logic [15:0] last_column;
 
-  logic [16:0] l1_seq;
-  logic [16:0] l1_seq_plus1;
-  logic [16:0] l1_seq_plus2;
+  logic [18:0] l1_seq;
+  logic [18:0] l1_seq_plus1;
+  logic [18:0] l1_seq_plus2;
   logic [5:0]  l1_row;
   logic [15:0] l1_column;
-  logic [16:0] l2_seq;
+  logic [18:0] l1_revolution;
+  logic [18:0] l2_seq;
   logic [15:0] l2_column;
-  logic [16:0] l3_seq;
+  logic [18:0] l3_seq;
   logic [15:0] l3_column;
+  logic [18:0] class_seq_q;
+  logic [18:0] knn_seq_q;
   logic [15:0] knn_column_q;
 
   logic        l1_end;
@@ -96,15 +99,20 @@ module wavefront_sequencer #(
   logic        knn_end;
   logic        done_q;
   logic        end_valid_seen;
-  logic [16:0] end_count_seen;
+  logic [18:0] end_count_seen;
   logic        end_changed;
+  logic        drain;
+  logic        drain_start;
+  logic        restart;
+  logic        unit_end_valid;
+  logic [18:0] unit_end_count;
   logic        l2_move;
   logic        l3_move;
   logic        knn_move;
-  logic [16:0] l2_seq_after;
-  logic [16:0] l3_seq_after;
-  logic [16:0] class_seq_after;
-  logic [16:0] knn_seq_after;
+  logic [18:0] l2_seq_after;
+  logic [18:0] l3_seq_after;
+  logic [18:0] class_seq_after;
+  logic [18:0] knn_seq_after;
   logic        l1_now;
   logic        l1_active;
   logic        l2_now;
@@ -130,11 +138,15 @@ module wavefront_sequencer #(
   assign l2_move = step_end & (lead >= LAG_2) & (l2_row == 6'd63);
   assign l3_move = step_end & (lead >= LAG_3) & (l3_row == 6'd63);
   assign knn_move = step_end & (lead >= LAG_KNN) & (knn_row == 6'd63);
-  assign l2_seq_after = l2_move ? l2_seq + 17'd1 : l2_seq;
-  assign l3_seq_after = l3_move ? l3_seq + 17'd1 : l3_seq;
-  assign class_seq_after = step_end ? l3_seq : class_seq;
-  assign knn_seq_after = knn_move ? knn_seq + 17'd1 : knn_seq;
-  assign end_changed = (end_valid != end_valid_seen) | (end_count != end_count_seen);
+  assign l2_seq_after = l2_move ? l2_seq + 19'd1 : l2_seq;
+  assign l3_seq_after = l3_move ? l3_seq + 19'd1 : l3_seq;
+  assign class_seq_after = step_end ? l3_seq : class_seq_q;
+  assign knn_seq_after = knn_move ? knn_seq_q + 19'd1 : knn_seq_q;
+
+  // a drain ends the units at the start of layer 1's revolution, like the end of a stopped run
+  assign unit_end_valid = end_valid | drain;
+  assign unit_end_count = drain ? l1_revolution : end_count;
+  assign end_changed = (unit_end_valid != end_valid_seen) | (unit_end_count != end_count_seen);
 
   always_ff @(posedge clk) begin
     if (rst | run_start) begin
@@ -145,16 +157,16 @@ module wavefront_sequencer #(
       knn_end <= 1'b0;
       done_q <= 1'b0;
       end_valid_seen <= 1'b0;
-      end_count_seen <= 17'd0;
+      end_count_seen <= 19'd0;
     end else begin
-      l1_end <= step_start | (end_valid & ~precedes(l1_seq, end_count));
-      l2_end <= end_valid & ~precedes(l2_seq_after, end_count);
-      l3_end <= end_valid & ~precedes(l3_seq_after, end_count);
-      class_end <= end_valid & ~precedes(class_seq_after, end_count);
-      knn_end <= end_valid & ~precedes(knn_seq_after, end_count);
-      done_q <= end_valid & (knn_seq_after == end_count);
-      end_valid_seen <= end_valid;
-      end_count_seen <= end_count;
+      l1_end <= step_start | (unit_end_valid & ~precedes(l1_seq, unit_end_count));
+      l2_end <= unit_end_valid & ~precedes(l2_seq_after, unit_end_count);
+      l3_end <= unit_end_valid & ~precedes(l3_seq_after, unit_end_count);
+      class_end <= unit_end_valid & ~precedes(class_seq_after, unit_end_count);
+      knn_end <= unit_end_valid & ~precedes(knn_seq_after, unit_end_count);
+      done_q <= unit_end_valid & (knn_seq_after == unit_end_count);
+      end_valid_seen <= unit_end_valid;
+      end_count_seen <= unit_end_count;
     end
   end
 
@@ -173,8 +185,24 @@ module wavefront_sequencer #(
   assign target_active = l1_now;
   assign target_closed = ~precedes(closed_seq, l1_seq_plus1) & (target_last | ~precedes(closed_seq, l1_seq_plus2));
 
-  // the kNN centre passes the last pixel of a stopped run
+  // the kNN centre passes the last pixel of a stopped run, or of a drain
   assign done = done_q & ~end_changed;
+
+  // Layer 1 waits at the start of a revolution for columns that only the next points close, while the
+  // kNN still owes the revolutions before. The units then drain to the revolution start with layer 1
+  // idle, and the wavefront restarts there as at a run start, so a revolution leaves without later points.
+  assign drain_start = running & ~drain & ~busy & ~step_start & l1_now & ~target_closed & ~window_ready
+                       & precedes(knn_seq_q, l1_revolution);
+  assign restart = drain & done & ~busy;
+
+  always_ff @(posedge clk) begin
+    if (rst | run_start)
+      drain <= 1'b0;
+    else if (drain_start)
+      drain <= 1'b1;
+    else if (restart)
+      drain <= 1'b0;
+  end
 
   // The step start is a register, decided one cycle ahead from the values that the start's own terms
   // take in the next cycle. The readiness flags only rise between step starts, and the run's end tests
@@ -184,7 +212,7 @@ module wavefront_sequencer #(
   logic done_q_next;
   logic end_changed_next;
 
-  assign done_q_next = end_valid & (knn_seq_after == end_count);
+  assign done_q_next = unit_end_valid & (knn_seq_after == unit_end_count);
   assign end_changed_next = (end_valid_next != end_valid) | (end_count_next != end_count);
   assign start_next = running & ~(done & ~busy) & ~end_changed & ~end_changed_next & ~done_q_next
                       & window_ready & knn_ready & ~step_start & (step_end | ~busy);
@@ -212,7 +240,7 @@ module wavefront_sequencer #(
       busy <= 1'b0;
       cycle <= '0;
     end else begin
-      if (done & ~busy)
+      if (done & ~busy & ~drain)
         running <= 1'b0;
       if (step_start)
         busy <= 1'b1;
@@ -227,30 +255,48 @@ module wavefront_sequencer #(
   always_ff @(posedge clk) begin
     if (rst | run_start) begin
       lead <= 9'd0;
-      l1_seq <= 17'd0;
-      l1_seq_plus1 <= 17'd1;
-      l1_seq_plus2 <= 17'd2;
+      l1_seq <= 19'd0;
+      l1_seq_plus1 <= 19'd1;
+      l1_seq_plus2 <= 19'd2;
       l1_row <= 6'd0;
       l1_column <= 16'd0;
-      l2_seq <= 17'd0;
+      l1_revolution <= 19'd0;
+      l2_seq <= 19'd0;
       l2_row <= 6'd0;
       l2_column <= 16'd0;
-      l3_seq <= 17'd0;
+      l3_seq <= 19'd0;
       l3_row <= 6'd0;
       l3_column <= 16'd0;
-      class_seq <= 17'd0;
+      class_seq_q <= 19'd0;
       class_row <= 6'd0;
-      knn_seq <= 17'd0;
+      knn_seq_q <= 19'd0;
       knn_row <= 6'd0;
       knn_column_q <= 16'd0;
+    end else if (restart) begin
+      lead <= 9'd0;
+      l1_seq <= l1_revolution;
+      l1_seq_plus1 <= l1_revolution + 19'd1;
+      l1_seq_plus2 <= l1_revolution + 19'd2;
+      l1_row <= 6'd0;
+      l1_column <= 16'd0;
+      l2_seq <= l1_revolution;
+      l2_row <= 6'd0;
+      l2_column <= 16'd0;
+      l3_seq <= l1_revolution;
+      l3_row <= 6'd0;
+      l3_column <= 16'd0;
+      class_seq_q <= l1_revolution;
+      class_row <= 6'd0;
     end else begin
       if (step_start) begin
         l1_row <= l1_row + 6'd1;
         if (l1_row == 6'd63) begin
           l1_seq <= l1_seq_plus1;
           l1_seq_plus1 <= l1_seq_plus2;
-          l1_seq_plus2 <= l1_seq_plus2 + 17'd1;
+          l1_seq_plus2 <= l1_seq_plus2 + 19'd1;
           l1_column <= target_last ? 16'd0 : l1_column + 16'd1;
+          if (target_last & ~drain)
+            l1_revolution <= l1_seq_plus1;
         end
       end
       if (step_end) begin
@@ -259,23 +305,23 @@ module wavefront_sequencer #(
         if (lead >= LAG_2) begin
           l2_row <= l2_row + 6'd1;
           if (l2_row == 6'd63) begin
-            l2_seq <= l2_seq + 17'd1;
+            l2_seq <= l2_seq + 19'd1;
             l2_column <= l2_last ? 16'd0 : l2_column + 16'd1;
           end
         end
         if (lead >= LAG_3) begin
           l3_row <= l3_row + 6'd1;
           if (l3_row == 6'd63) begin
-            l3_seq <= l3_seq + 17'd1;
+            l3_seq <= l3_seq + 19'd1;
             l3_column <= l3_last ? 16'd0 : l3_column + 16'd1;
           end
         end
-        class_seq <= l3_seq;
+        class_seq_q <= l3_seq;
         class_row <= l3_row;
         if (lead >= LAG_KNN) begin
           knn_row <= knn_row + 6'd1;
           if (knn_row == 6'd63) begin
-            knn_seq <= knn_seq + 17'd1;
+            knn_seq_q <= knn_seq_q + 19'd1;
             knn_column_q <= (knn_column_q == last_column) ? 16'd0 : knn_column_q + 16'd1;
           end
         end
@@ -290,6 +336,8 @@ module wavefront_sequencer #(
   assign l3_first = l3_column == 16'd0;
   assign l3_last = l3_column == last_column;
   assign knn_column = knn_column_q;
+  assign class_seq = class_seq_q[16:0];
+  assign knn_seq = knn_seq_q[16:0];
 
   // unit flags of the running step
   always_ff @(posedge clk) begin
@@ -382,25 +430,25 @@ module wavefront_sequencer #(
   // released columns and idle
   logic        free_pending;
   logic        free_seen_busy;
-  logic [16:0] free_value;
-  logic [22:0] pixel_count;
+  logic [18:0] free_value;
+  logic [24:0] pixel_count;
   logic        last_sent;
 
-  assign last_sent = pixel_sent & end_valid & (pixel_count == {end_count - 17'd1, 6'd63});
+  assign last_sent = pixel_sent & end_valid & (pixel_count == {end_count - 19'd1, 6'd63});
 
   always_ff @(posedge clk) begin
     if (rst | run_start) begin
       free_pending <= 1'b0;
       free_seen_busy <= 1'b0;
-      free_value <= 17'd0;
-      pixel_count <= 23'd0;
+      free_value <= 19'd0;
+      pixel_count <= 25'd0;
     end else begin
       if (pixel_sent)
-        pixel_count <= pixel_count + 23'd1;
+        pixel_count <= pixel_count + 25'd1;
       if (step_start & knn_now & (knn_row == 6'd63)) begin
         free_pending <= 1'b1;
         free_seen_busy <= 1'b0;
-        free_value <= knn_seq - 17'd1;
+        free_value <= knn_seq_q - 19'd1;
       end else if (free_pending) begin
         if (~knn_ready)
           free_seen_busy <= 1'b1;
@@ -412,10 +460,10 @@ module wavefront_sequencer #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      freed_seq <= 17'd0;
+      freed_seq <= 19'd0;
       be_idle <= 1'b1;
     end else if (run_start) begin
-      freed_seq <= 17'd0;
+      freed_seq <= 19'd0;
       be_idle <= 1'b0;
     end else if (last_sent) begin
       freed_seq <= end_count;
@@ -423,7 +471,7 @@ module wavefront_sequencer #(
     end else begin
       if (free_pending & free_seen_busy & knn_ready & precedes(freed_seq, free_value))
         freed_seq <= free_value;
-      if (end_valid & (end_count == 17'd0))
+      if (end_valid & (end_count == 19'd0))
         be_idle <= 1'b1;
     end
   end
