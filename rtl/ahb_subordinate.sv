@@ -26,6 +26,7 @@ module ahb_subordinate (
     IDLE,
     FIRST,
     WAIT,
+    HOLD,
     ERROR1,
     ERROR2
   } state_t;
@@ -78,12 +79,6 @@ module ahb_subordinate (
       end
       ERROR1: begin
         state_next = ERROR2;
-        if (accept & legal) begin
-          state_next = FIRST;
-        end
-        if (accept & ~legal) begin
-          state_next = ERROR1;
-        end
       end
       FIRST: begin
         state_next = WAIT;
@@ -96,26 +91,30 @@ module ahb_subordinate (
           state_next = IDLE;
         end
       end
+      HOLD: begin
+        state_next = ERROR1;
+      end
       default: begin
         state_next = IDLE;
       end
     endcase
+
+    // in reset a transfer waits with OKAY until release, and an error already begun finishes
+    if (rst & (state != ERROR1)) begin
+      state_next = IDLE;
+      if (accept | (state == FIRST) | (state == WAIT) | (state == HOLD)) begin
+        state_next = HOLD;
+      end
+    end
   end
 
   assign xfer_start = state == FIRST;
   assign xfer_wdata = ahb_hwdata;
 
-  // the reset state is the first cycle of an error, for a data phase left pending
   always_ff @(posedge clk) begin
-    if (rst) begin
-      state         <= ERROR1;
-      hreadyout_reg <= 1'b0;
-      hresp_reg     <= 1'b1;
-    end else begin
-      state         <= state_next;
-      hreadyout_reg <= (state_next == IDLE) | (state_next == ERROR2);
-      hresp_reg     <= (state_next == ERROR1) | (state_next == ERROR2);
-    end
+    state         <= state_next;
+    hreadyout_reg <= (state_next == IDLE) | (state_next == ERROR2);
+    hresp_reg     <= (state_next == ERROR1) | (state_next == ERROR2);
   end
 
   always_ff @(posedge clk) begin
@@ -124,8 +123,7 @@ module ahb_subordinate (
     end
   end
 
-  // the reset gate holds a pending data phase from the edge where the reset is seen
-  assign ahb_hreadyout = hreadyout_reg & ~rst;
+  assign ahb_hreadyout = hreadyout_reg;
   assign ahb_hresp     = hresp_reg;
 
 endmodule
