@@ -445,11 +445,22 @@ Requests that meet
        after ``core_rst_n`` rises
      - either ERROR or the normal outcome, the order of the two clocks
        being free
-   * - data phase pending when ``fab_rst_n`` falls
-     - ``ahb_hreadyout`` low during reset, then ERROR in the two cycles after
-       release
-   * - address phase in the first cycle after ``fab_rst_n`` rises
+   * - data phase that ends by the third ``fab_clk`` edge after ``fab_rst_n``
+       falls
+     - the normal outcome
+   * - NONSEQ or SEQ data phase pending at that edge, or address phase taken
+       there or later during the fabric reset, alone on the bus or shared
+     - not performed. Wait states with OKAY until release, then ERROR, with
+       ``ahb_hresp`` high and ``ahb_hreadyout`` low after the third edge after
+       ``fab_rst_n`` rises and both high after the fourth
+   * - address phase taken at the first or second ``fab_clk`` edge after
+       ``fab_rst_n`` rises, alone on the bus or shared
+     - as taken during the fabric reset
+   * - address phase taken at the third edge after ``fab_rst_n`` rises or
+       later
      - served normally
+   * - IDLE or BUSY transfer during a fabric reset
+     - zero-wait OKAY in every cycle, and no ERROR at release
    * - point handshake on the core edge where the synchronised core reset
        asserts
      - the point is taken into the skid buffer and then cleared with it

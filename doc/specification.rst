@@ -73,15 +73,27 @@ Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
 A fabric reset returns the subordinate and its half of the bridge to idle.
-``ahb_hreadyout`` is low from the ``fab_clk`` edge where the synchronised
-reset asserts until release, so a data phase addressed to the block waits. A
-data phase that ends before that edge, up to three edges after ``fab_rst_n``
-falls, completes normally. In the first cycle after release the subordinate
-drives ``ahb_hresp`` high with ``ahb_hreadyout`` low, and in the second both
-high, which ends any data phase left pending with ERROR. The pair is driven
-whether or not a data phase is pending. An address phase presented in the
-first cycle after release is held by the low ``ahb_hready`` and accepted in
-the second, then served normally. A bridge transfer already in the core
+The subordinate sees the synchronised reset at every ``fab_clk`` edge from
+the third after ``fab_rst_n`` falls to the second after it rises, and starts
+no bridge transfer at these edges. A data phase that ends by the third edge
+after the fall completes normally.
+
+A NONSEQ or SEQ transfer whose data phase is still pending at that edge, or
+whose address phase is taken at any of these edges, is not performed. Its
+data phase has wait states with OKAY until release and then ends with
+ERROR. ``ahb_hresp`` is high with ``ahb_hreadyout`` low in the cycle after
+the third edge after ``fab_rst_n`` rises, and both are high in the next. This
+pair is driven only for such a transfer. An ERROR response already in its
+first cycle when the reset is seen ends in the next cycle as usual. IDLE and
+BUSY transfers get a zero-wait OKAY in every cycle, so with no transfer held
+``ahb_hreadyout`` stays high through the reset.
+
+These outcomes are the same for the block alone on the bus and for a bus on
+which other subordinates drive ``ahb_hready``. An address phase taken at the
+first or second edge after ``fab_rst_n`` rises gets the ERROR above, and one
+taken at the third edge or later is served normally. While a transfer is
+held, ``ahb_hready`` is low, so the next address phase is taken at the end of
+the ERROR and served normally. A bridge transfer already in the core
 completes there. Its acknowledge is not used.
 
 Bridge
