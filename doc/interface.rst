@@ -249,8 +249,10 @@ Register map
 
 Offsets are byte addresses. Every register is 32 bits wide. Bits not listed
 read 0 and are dropped on writes before the range check, so ``CLOSE_DIST``
-written 0x9 is taken as 1. ``STATUS`` bit 3 shows only during the clear
-after a core reset, when the block also reads idle.
+written 0x9 is taken as 1. ``STATUS`` bit 3 shows during the ring clear
+after a core reset, whatever bits 0 to 2 show. ``CONTROL`` written 1 during
+the clear is accepted, and ``STATUS`` then reads 0x1A until the clear ends,
+then 0x12.
 
 .. list-table::
    :header-rows: 1
