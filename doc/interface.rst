@@ -403,7 +403,8 @@ Writes to ``CONTROL``:
      - OKAY, no change
    * - running
      - 0
-     - OKAY. Stops at the next point with ``pt_tlast``
+     - OKAY. Stops at the first point with ``pt_tlast`` taken after the
+       write
    * - stopping
      - 0
      - OKAY, no change
@@ -438,7 +439,9 @@ Requests that meet
    * - a point with ``pt_tlast`` that is dropped (range 0 or late)
      - the revolution still ends there
    * - ``run`` 0 written during synchronising
-     - the synchronising ``pt_tlast`` ends the run with no revolution
+     - the synchronising ``pt_tlast`` ends the run with no revolution when
+       it is taken after the write. When it was taken before, the run ends
+       at the ``pt_tlast`` of revolution 0
    * - configuration write or weight read while not idle
      - ERROR, no change
    * - AHB access while the core is in reset

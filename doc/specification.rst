@@ -549,14 +549,20 @@ and the readers. The ring then fills, and ``pt_tready`` falls.
 Control
 -------
 
-Writing ``run`` 1 while idle starts the block. Writing ``run`` 0 takes effect
-at the next admitted or dropped point with ``pt_tlast``, after which
-``pt_tready`` stays low. The block is idle once ``px_tlast`` of that
-revolution has left and every slot has been cleared. Configuration writes,
-and weight reads, get ERROR unless the block is idle, so no tile of the
-weight memory's single port is ever shared with the array. Writes of
-out-of-range values get ERROR and change nothing. Weight writes merge one
-32-bit word into the 256-bit memory word by read, modify and write.
+Writing ``run`` 1 while idle starts the block. Writing ``run`` 0 ends the run
+at the first point with ``pt_tlast`` that transfers on the point port once
+the write has reached the core, at the latest the first one after the
+write's OKAY. That point ends the run whether it is admitted or dropped.
+``pt_tready`` falls on the edge of its transfer and stays low, so no point
+follows it. A point with ``pt_tlast`` taken earlier does not end the run,
+even one still waiting in the pipeline behind a point held at the ring's
+limit, and the run goes on to the next revolution's ``pt_tlast``. The block
+is idle once every pixel of the run has left and every slot has been
+cleared. Configuration writes, and weight reads, get ERROR unless the
+block is idle, so no tile of the weight memory's single port is ever shared
+with the array. Writes of out-of-range values get ERROR and change nothing.
+Weight writes merge one 32-bit word into the 256-bit memory word by read,
+modify and write.
 
 Configuration and status
 ------------------------
