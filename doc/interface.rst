@@ -429,7 +429,7 @@ Requests that meet
      - both halves keep their own winner
    * - a point for a column whose slot is still being cleared
      - the point waits at P3 with ``pt_tready`` low until the clear is done
-   * - a point below the oldest open column
+   * - a point with a return below the oldest open column
      - dropped, ``POINTS_LATE`` and ``ERRORS`` bit 0 set
    * - a point at P3 at or past the ring's limit
      - the point waits with ``pt_tready`` low once the pipeline behind it is

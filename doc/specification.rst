@@ -201,6 +201,10 @@ describe it.
    * - ``freed``
      - columns below it have been released by the kNN
 
+A point with range 0 is counted in ``POINTS_NO_RETURN`` whatever its column,
+never as late, and it neither waits at P3 nor moves a pointer except through
+its ``pt_tlast``.
+
 A point is admitted by its column number, never by slot state. At P3 a point
 of sequence number ``q``:
 
