@@ -363,8 +363,11 @@ Weights). The weight memory is not reset and powers up undefined.
 
 Counters count from core reset and wrap at 2^32. A counter that would
 increment in the cycle of an AHB read of it returns the value before that
-increment. ``STATUS`` bits 0, 1 and 2 are exclusive. Bit 4 is set with bit
-1 while points are discarded up to the first ``pt_tlast``.
+increment. ``STATUS`` bits 0, 1 and 2 are exclusive. Bit 4 is set only
+together with bit 1, while points are discarded up to the first
+``pt_tlast``. When ``run`` 0 is written during synchronising, points are
+still discarded but bit 4 clears with bit 1, and ``STATUS`` reads 0x04
+(0x0C during the ring clear).
 
 ``ERRORS`` bit 1 is set in every cycle in which a point with a return,
 neither late nor discarded, is held at P3 because its column is at or past
