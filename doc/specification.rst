@@ -663,9 +663,9 @@ Outline
 ~~~~~~~
 
 The outline is a 4:1 rectangle at 53% starting utilisation, from the
-synthesised netlist with scan and the macros. It was fixed at RTL freeze
-(commit 7c29055) from that netlist: 11,409 um2 of cells with scan and
-4,084 um2 of macros give 52.9% in the core.
+synthesised netlist with scan and the macros. It was fixed at the RTL
+freeze at two columns (commit 6ca99aa) from that netlist: 10,246 um2 of
+cells with scan and 4,084 um2 of macros give 52.8% in the core.
 
 .. list-table::
    :header-rows: 1
@@ -674,9 +674,9 @@ synthesised netlist with scan and the macros. It was fixed at RTL freeze
      - Die height
      - Die area
      - Core
-   * - 353.16 um
-     - 88.29 um
-     - 31,180.5 um2
+   * - 340.20 um
+     - 85.05 um
+     - 28,934.0 um2
      - 2.16 um inside each edge
 
 The floorplan takes the outline from ``DIE_AREA`` in the Makefile.

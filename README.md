@@ -44,7 +44,7 @@ routed WNS before the ECO stage -26.2 ps (runs r26 and r27).
 | point throughput | at most 1000 cycles per 1000 points | 1000 | bench `test=workload`, r25; `make workload` |
 | column time | at most 26,000 cycles | 8,192 | bench `test=workload`, r25; `make workload` |
 | size | planned 75,723 cells at synthesis (specification, Planned size) | 75,924 at synthesis, 79,433 placed and routed | r25 |
-| outline | 4:1 at 53% starting utilisation | 340.20 x 85.05 um at 52.93%, frozen; `die_area_um2` 28,934.01 against the specification's 28,934.1 | r25, 6ca99aa |
+| outline | 4:1 at 53% starting utilisation | 340.20 x 85.05 um at 52.93%, frozen; `die_area_um2` 28,934.01 against the specification's 28,934.0 um2 | r25, 6ca99aa |
 | SLVT share | at most 25% of cells | 2.91% of 79,426 cells (`scripts/cell_report.tcl`) | r25 |
 | clock insertion at SS | under 350 ps | 332.1 ps to the latest register (`scripts/clock_report.tcl`); sign-off's mean arrival 283.9 ps | r25 |
 | skew between registers that share a path | under 50 ps | 37.6 ps (`scripts/clock_report.tcl`) | r25 |
