@@ -249,8 +249,10 @@ Register map
 
 Offsets are byte addresses. Every register is 32 bits wide. Bits not listed
 read 0 and are dropped on writes before the range check, so ``CLOSE_DIST``
-written 0x9 is taken as 1. ``STATUS`` bit 3 shows only during the clear
-after a core reset, when the block also reads idle.
+written 0x9 is taken as 1. ``STATUS`` bit 3 shows during the ring clear
+after a core reset, whatever bits 0 to 2 show. ``CONTROL`` written 1 during
+the clear is accepted, and ``STATUS`` then reads 0x1A until the clear ends,
+then 0x12.
 
 .. list-table::
    :header-rows: 1
@@ -361,8 +363,11 @@ Weights). The weight memory is not reset and powers up undefined.
 
 Counters count from core reset and wrap at 2^32. A counter that would
 increment in the cycle of an AHB read of it returns the value before that
-increment. ``STATUS`` bits 0, 1 and 2 are exclusive. Bit 4 is set with bit
-1 while points are discarded up to the first ``pt_tlast``.
+increment. ``STATUS`` bits 0, 1 and 2 are exclusive. Bit 4 is set only
+together with bit 1, while points are discarded up to the first
+``pt_tlast``. When ``run`` 0 is written during synchronising, points are
+still discarded but bit 4 clears with bit 1, and ``STATUS`` reads 0x04
+(0x0C during the ring clear).
 
 ``ERRORS`` bit 1 is set in every cycle in which a point with a return,
 neither late nor discarded, is held at P3 because its column is at or past
@@ -401,7 +406,8 @@ Writes to ``CONTROL``:
      - OKAY, no change
    * - running
      - 0
-     - OKAY. Stops at the next point with ``pt_tlast``
+     - OKAY. Stops at the first point with ``pt_tlast`` taken after the
+       write
    * - stopping
      - 0
      - OKAY, no change
@@ -426,7 +432,7 @@ Requests that meet
      - both halves keep their own winner
    * - a point for a column whose slot is still being cleared
      - the point waits at P3 with ``pt_tready`` low until the clear is done
-   * - a point below the oldest open column
+   * - a point with a return below the oldest open column
      - dropped, ``POINTS_LATE`` and ``ERRORS`` bit 0 set
    * - a point at P3 at or past the ring's limit
      - the point waits with ``pt_tready`` low once the pipeline behind it is
@@ -444,7 +450,9 @@ Requests that meet
      - the point waits at P3 with ``pt_tready`` low until the back end has
        freed enough columns
    * - ``run`` 0 written during synchronising
-     - the synchronising ``pt_tlast`` ends the run with no revolution
+     - the synchronising ``pt_tlast`` ends the run with no revolution when
+       it is taken after the write. When it was taken before, the run ends
+       at the ``pt_tlast`` of revolution 0
    * - configuration write or weight read while not idle
      - ERROR, no change
    * - AHB access while the core is in reset

@@ -215,6 +215,10 @@ describe it.
    * - ``freed``
      - columns below it have been released by the kNN
 
+A point with range 0 is counted in ``POINTS_NO_RETURN`` whatever its column,
+never as late, and it neither waits at P3 nor moves a pointer except through
+its ``pt_tlast``.
+
 A point is admitted by its column number, never by slot state. At P3 a point
 of sequence number ``q``:
 
@@ -586,14 +590,20 @@ and the readers. The ring then fills, and ``pt_tready`` falls.
 Control
 -------
 
-Writing ``run`` 1 while idle starts the block. Writing ``run`` 0 takes effect
-at the next admitted or dropped point with ``pt_tlast``, after which
-``pt_tready`` stays low. The block is idle once ``px_tlast`` of that
-revolution has left and every slot has been cleared. Configuration writes,
-and weight reads, get ERROR unless the block is idle, so no tile of the
-weight memory's single port is ever shared with the array. Writes of
-out-of-range values get ERROR and change nothing. Weight writes merge one
-32-bit word into the 256-bit memory word by read, modify and write.
+Writing ``run`` 1 while idle starts the block. Writing ``run`` 0 ends the run
+at the first point with ``pt_tlast`` that transfers on the point port once
+the write has reached the core, at the latest the first one after the
+write's OKAY. That point ends the run whether it is admitted or dropped.
+``pt_tready`` falls on the edge of its transfer and stays low, so no point
+follows it. A point with ``pt_tlast`` taken earlier does not end the run,
+even one still waiting in the pipeline behind a point held at the ring's
+limit, and the run goes on to the next revolution's ``pt_tlast``. The block
+is idle once every pixel of the run has left and every slot has been
+cleared. Configuration writes, and weight reads, get ERROR unless the
+block is idle, so no tile of the weight memory's single port is ever shared
+with the array. Writes of out-of-range values get ERROR and change nothing.
+Weight writes merge one 32-bit word into the 256-bit memory word by read,
+modify and write.
 
 Configuration and status
 ------------------------
@@ -690,9 +700,9 @@ Outline
 ~~~~~~~
 
 The outline is a 4:1 rectangle at 53% starting utilisation, from the
-synthesised netlist with scan and the macros. It was fixed at RTL freeze
-(commit 7c29055) from that netlist: 11,409 um2 of cells with scan and
-4,084 um2 of macros give 52.9% in the core.
+synthesised netlist with scan and the macros. It was fixed at the RTL
+freeze at two columns (commit 6ca99aa) from that netlist: 10,246 um2 of
+cells with scan and 4,084 um2 of macros give 52.8% in the core.
 
 .. list-table::
    :header-rows: 1
@@ -701,9 +711,9 @@ synthesised netlist with scan and the macros. It was fixed at RTL freeze
      - Die height
      - Die area
      - Core
-   * - 353.16 um
-     - 88.29 um
-     - 31,180.5 um2
+   * - 340.20 um
+     - 85.05 um
+     - 28,934.0 um2
      - 2.16 um inside each edge
 
 The floorplan takes the outline from ``DIE_AREA`` in the Makefile.
