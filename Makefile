@@ -18,12 +18,6 @@ SWAP ?= 1
 # CLOCK_EDITS=0 builds the tree of release 1.0 (run r14)
 CLOCK_EDITS ?= 1
 
-# release 1.3's functional change as a metal-only ECO on the base's final database; a make of its own with
-# OUT=$(ECO_OUT) and ECO_BUILD=1 builds it, and reads the base's floorplan, tree and route databases
-BASE_OUT := build/algoma_rip
-ECO_OUT ?= build/eco1
-ECO_BUILD ?= 0
-ECO_CONFIG ?= signoff/algoma_rip_eco1.toml
 FLOORPLAN_ODB ?= $(OUT)/2_floorplan.odb
 CTS_ODB ?= $(OUT)/6_cts.odb
 ROUTE_ODB ?= $(OUT)/7_route.odb
@@ -41,7 +35,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(D
 SETUP = flow/setup.tcl
 REPORTS = flow/report_loop.tcl flow/report_units.tcl
 
-.PHONY: all ci model-test bench-signoff workload workload-case workload-bad picture synth floorplan grid gplace place cts groute route eco swap final views base-views eco1 eco1-views eco1-signoff eco1-report signoff ci-flow \
+.PHONY: all ci model-test bench-signoff workload workload-case workload-bad picture synth floorplan grid gplace place cts groute route eco swap final views base-views signoff ci-flow \
 	check-ci check-ci-bad check-early check-floorplan check-floorplan-bad check-spares-bad check-restitch-bad check-clock check-clock-bad check-cells check-cells-bad check-loop check-loop-bad check-floorplan-final check-scan check-scan-bad check-xcheck check-views check-views-bad \
 	correlation correlation-bad hold-correlation hold-correlation-bad routed-picture clean FORCE
 .DELETE_ON_ERROR:
@@ -85,10 +79,8 @@ $(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
 	$(call stamp,route,$(ROUTE_INPUTS),clock=$(CLOCK_EDITS))
 $(STAMPS)/eco.sha: $(ECO_INPUTS) FORCE
 	$(call stamp,eco,$(ECO_INPUTS),eco=$(ECO) clock=$(CLOCK_EDITS))
-ifneq ($(ECO_BUILD),1)
 $(STAMPS)/swap.sha: $(SWAP_INPUTS) FORCE
 	$(call stamp,swap,$(SWAP_INPUTS),swap=$(SWAP))
-endif
 $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
 	$(call stamp,final,$(FINAL_INPUTS))
 
@@ -157,26 +149,10 @@ $(OUT)/7_route.odb: $(STAMPS)/route.sha
 	$(OPENROAD) -log $(LOGS)/7_route.log flow/route.tcl > /dev/null
 $(OUT)/8_eco.odb: $(STAMPS)/eco.sha
 	$(OPENROAD) -log $(LOGS)/8_eco.log flow/eco.tcl > /dev/null
-ifneq ($(ECO_BUILD),1)
 $(OUT)/8_2_swap.odb: $(STAMPS)/swap.sha
 	$(OPENROAD) -log $(LOGS)/8_1_extract.log flow/extract.tcl > /dev/null
 	$(OPENROAD) -log $(LOGS)/8_2_swap.log flow/swap.tcl > /dev/null
 	$(OPENROAD) -log $(LOGS)/8_2_swap_apply.log flow/swap_apply.tcl > /dev/null
-else
-# the ECO takes the place of the ECO stage and the swaps: the functions that it taps are found by random
-# simulation of the base's final netlist against its synthesised one, then the script rewires spare cells
-ECO_CHANGE_INPUTS = $(BASE_OUT)/9_final.odb $(BASE_OUT)/9_final.v $(BASE_OUT)/1_synth.v $(SETUP) \
-	eco/ring_full.tcl eco/ring_full.targets scripts/eco_match.py
-$(STAMPS)/eco_change.sha: $(ECO_CHANGE_INPUTS) FORCE
-	$(call stamp,eco_change,$(ECO_CHANGE_INPUTS))
-$(OUT)/8_2_swap.odb: $(STAMPS)/eco_change.sha
-	python3 scripts/eco_match.py $(BASE_OUT)/9_final.v --reference $(BASE_OUT)/1_synth.v --width 4096 \
-	  --liberty '$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_TT_nldm_2*.lib*' --targets eco/ring_full.targets \
-	  --mostly-zero $(foreach bit,3 4 5 6 7 8 9,'u_control.access_address[$(bit)]') \
-	  --tcl $(OUT)/eco_nets.tcl > $(LOGS)/8_eco_match.log 2>&1 || { tail -5 $(LOGS)/8_eco_match.log; exit 1; }
-	BASE_ODB=$(BASE_OUT)/9_final.odb ECO_NETS=$(OUT)/eco_nets.tcl ECO_REPORT=$(OUT)/reports/8_eco_change.rpt \
-	  ECO_DRC=$(OUT)/reports/8_eco_change_drc.rpt ECO_ODB=$@ $(OPENROAD) -log $(LOGS)/8_eco_change.log eco/ring_full.tcl > /dev/null
-endif
 $(OUT)/9_final.odb: $(STAMPS)/final.sha
 	$(OPENROAD) -log $(LOGS)/9_final.log flow/final.tcl > /dev/null
 
@@ -198,11 +174,7 @@ CELL_LEFS = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
 MACRO_LEFS = $(foreach macro,fakeregfile_128x64 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-ifeq ($(ECO_BUILD),1)
 views: base-views
-else
-views: base-views eco1-views
-endif
 
 base-views: $(OUT)/9_final.gds $(VIEWS)/algoma_rip.lef $(VIEWS)/algoma_rip.v $(VIEWS)/algoma_rip.spef \
 	$(foreach corner,slow typical fast,$(VIEWS)/algoma_rip_$(corner).lib) $(VIEWS)/algoma_rip_func.sdc $(VIEWS)/algoma_rip_shift.sdc
@@ -275,40 +247,7 @@ signoff: final views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
-
-# the ECO's build, sign-off and project checks; the floorplan, tree and route databases are the base's
-ECO_MAKE = $(MAKE) --no-print-directory OUT=$(ECO_OUT) ECO_BUILD=1 FLOORPLAN_ODB=$(BASE_OUT)/2_floorplan.odb \
-	CTS_ODB=$(BASE_OUT)/6_cts.odb ROUTE_ODB=$(BASE_OUT)/7_route.odb ROUTE_SPEF=$(BASE_OUT)/7_route.spef \
-	LOOP_DOC=doc/loop_report_eco1.txt
-ECO_OWN_CHECKS = check-floorplan-final check-scan check-scan-bad check-clock check-clock-bad \
-	check-cells check-cells-bad check-loop check-loop-bad check-views check-views-bad
-eco1: final
-	$(ECO_MAKE) final
-
-eco1-views: final
-	$(ECO_MAKE) base-views
-
-eco1-signoff: eco1-views eco1-synth
-	@status=0; \
-	signoff run $(ECO_CONFIG) --record || status=1; \
-	$(ECO_MAKE) -k $(ECO_OWN_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory check-xcheck-eco eco1-report || status=1; \
-	exit $$status
-
-# the ECO's new paths at SS and FF, and the layers whose wires or vias differ from the base's
-eco1-report: eco1-views
-	@mkdir -p $(ECO_OUT)/reports
-	for corner in slow fast; do \
-	  ODB=$(ECO_OUT)/9_final.odb SPEF=$(ECO_OUT)/views/algoma_rip.spef VIEW=$$corner OUT=$(ECO_OUT) \
-	    REPORT=$(ECO_OUT)/reports/eco_paths_$$corner.rpt $(OPENROAD) -log $(ECO_OUT)/logs/eco_paths_$$corner.log \
-	    eco/ring_full_paths.tcl > /dev/null || { grep -E "^FAIL|Error" $(ECO_OUT)/logs/eco_paths_$$corner.log; exit 1; }; \
-	done
-	cat $(ECO_OUT)/reports/eco_paths_slow.rpt $(ECO_OUT)/reports/eco_paths_fast.rpt
-	python3 scripts/def_layers.py $(BASE_OUT)/9_final.def $(ECO_OUT)/9_final.def $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	  > $(ECO_OUT)/reports/eco_layers.txt || { cat $(ECO_OUT)/reports/eco_layers.txt; exit 1; }
-	cat $(ECO_OUT)/reports/eco_layers.txt
 
 check-floorplan-final: $(OUT)/9_final.odb
 	ODB=$< $(OPENROAD) -log $(LOGS)/check_floorplan_final.log scripts/check_floorplan.tcl > /dev/null \
@@ -331,54 +270,8 @@ check-scan-bad: $(OUT)/9_final.odb
 check-xcheck:
 	scripts/xcheck.sh
 
-# release 1.3's functional change (ERRORS bit 1): a fresh copy of the sources with eco/ring_full.patch applied,
-# remade when a source or the patch changes; a hunk that needs fuzz or is rejected fails it
-ECO1_OUT = build/eco1
-ECO1_SRC = $(ECO1_OUT)/src
-ECO1_PATCH = eco/ring_full.patch
-ECO1_CONFIG = signoff/algoma_rip_eco1.toml
-ECO1_SOURCES := $(shell find rtl tb model tests doc -type f -not -path '*/__pycache__/*' | sort) design.json $(ECO1_PATCH)
-.PHONY: eco1-src eco1-synth eco1-ci eco1-function check-xcheck-eco
-
-$(ECO1_OUT)/stamps/src.sha: OUT = $(ECO1_OUT)
-$(ECO1_OUT)/stamps/src.sha: $(ECO1_SOURCES) FORCE
-	$(call stamp,src,$(ECO1_SOURCES))
-
-$(ECO1_OUT)/stamps/src.done: $(ECO1_OUT)/stamps/src.sha
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb model tests doc design.json $(ECO1_SRC)/
-	cd $(ECO1_SRC) && patch -p1 --fuzz=0 --batch --no-backup-if-mismatch < $(CURDIR)/$(ECO1_PATCH) > ../logs/patch.log 2>&1 \
-	  || { cat ../logs/patch.log; exit 1; }
-	cp $< $@
-
-eco1-src: $(ECO1_OUT)/stamps/src.done
-
-# the base's synthesis script and stamps, on the copy
-eco1-synth: eco1-src
-	$(MAKE) --no-print-directory OUT=$(ECO1_OUT) DESIGN_JSON=eco/design.json synth
-
-# lock, design and bench of the ECO's configuration in CI; coverage and mutants as well in eco1-function
-ci: eco1-ci
-eco1-ci: eco1-src
-	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(ECO1_OUT)/signoff_ci_bench
-
-eco1-function: eco1-src
-	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO1_OUT)/signoff_ci
-
-check-xcheck-eco: eco1-src
-	scripts/xcheck.sh --src=$(ECO1_SRC) --work=$(ECO1_OUT)/xcheck
-
-# the ECO's net match must fail on a function that no net of the netlist computes
-check-eco-match-bad: $(OUT)/1_synth.v
-	@if python3 scripts/eco_match.py $< --width 1024 --liberty '$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_TT_nldm_2*.lib*' \
-	  --targets tests/cases/eco_targets_unmatched.targets > $(LOGS)/eco_match_bad.log 2>&1; then \
-	  echo "eco_match found a function that no net computes"; exit 1; fi
-	@grep "^FAIL eco match: no net computes address_wdata_reset" $(LOGS)/eco_match_bad.log
-	@echo "eco_match failed the unmatched function as expected"
-
 # flow checks through global placement, as in CI
-ci-flow: check-ci check-ci-bad check-early check-floorplan check-floorplan-bad check-spares-bad check-restitch-bad check-eco-match-bad
+ci-flow: check-ci check-ci-bad check-early check-floorplan check-floorplan-bad check-spares-bad check-restitch-bad
 
 # the shift mode's gated registers read as unclocked in OpenSTA, so this check reads the functional mode; --early covers both
 check-ci: $(OUT)/4_gplace.odb
