@@ -159,8 +159,9 @@ Second review
      - A fabric reset alone returns the subordinate to idle with ready high,
        so a cut read or write completes with OKAY
      - high
-     - ``ahb_hreadyout`` low through the reset, then a two-cycle ERROR after
-       release
+     - A transfer pending at the reset, or taken during it, waits with OKAY
+       through the reset and ends with a two-cycle ERROR after release. IDLE
+       and BUSY get a zero-wait OKAY throughout
      - ``test=fab_reset,case=basic``
    * - S5
      - A weight read while running takes the weight memory's only port from

@@ -216,8 +216,8 @@ describe it.
      - columns below it have been released by the kNN
 
 A point with range 0 is counted in ``POINTS_NO_RETURN`` whatever its column,
-never as late, and it neither waits at P3 nor moves a pointer except through
-its ``pt_tlast``.
+never as late. Only its ``pt_tlast`` acts on the ring, as for any point with
+``pt_tlast`` below.
 
 A point is admitted by its column number, never by slot state. At P3 a point
 of sequence number ``q``:
