@@ -104,8 +104,10 @@ utl::info FLW 63 "eco: $upsized of [dict size $clock_drivers] clock buffers with
 # sizing and buffering on the extracted design, setup first, then hold at the fast corner
 # nets that the ECO changes are timed as wire loads (EST-0027), since a placement estimate beside the SPEF
 # stops the resizer (EST-0104); they read about 40 ps optimistic against a fresh extraction, so setup is
-# repaired to a 30 ps margin
-repair_timing -setup -setup_margin 30 -max_utilization 85 -skip_buffer_removal -skip_gate_cloning
+# repaired to a 30 ps margin. Rebuffering reads each net's tree from its global-routing guides, and in run
+# r28 it stopped the stage on a ring-control net whose guides it read as reaching one of its five pins
+# (RSZ-0074), so setup repair here sizes, swaps thresholds and pins only
+repair_timing -setup -setup_margin 30 -max_utilization 85 -skip_buffer_removal -skip_gate_cloning -skip_buffering
 unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
 # Nets that this stage reroutes move hold at FF on the final extraction: by -5.4 ps at worst in run r21 (190
 # nets) and by -9.7 ps in run r23 (732 nets, +10.0 ps here and +0.3 ps final, px_tready into the output
