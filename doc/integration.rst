@@ -7,7 +7,7 @@ shifter. This document gives what the SoC needs to place the block, feed
 it, clock it and test it. The function and the registers are in the
 specification and the interface description (Algoma-RIP specification,
 Algoma-RIP interface). Figures named below come from the run that the README
-names as the block's current result, run r25 (release 1.2, commit a587a75),
+names as the block's current result, run r29 (release 1.4, commit 2e637b5),
 unless a figure names another run.
 
 Outline and layers
@@ -79,8 +79,8 @@ same way, so the SoC's bumps or its own M9 must feed the straps from above.
 The block was analysed under bumps every 21.6 um along its length, supplies
 alternating, in two rows 43.6 um apart about the middle, each bump a 14 um
 pad that feeds the straps of its supply lying under it. Under those feeds
-the static drop inside the block is 1.29% on ``VDD`` and 1.13% on ``VSS`` at
-61.15 mW (typical corner, activity from the workload run). That drop is the block's share of the
+the static drop inside the block is 1.29% on ``VDD`` and 1.12% on ``VSS`` at
+61.33 mW (typical corner, activity from the workload run). That drop is the block's share of the
 SoC's budget, since drops add in a hierarchy: the SoC's grid and bumps come
 on top. A feed at one point of one strap gave about 2% in an earlier run, so
 the bumps should cover several straps each.
@@ -88,7 +88,7 @@ the bumps should cover several straps each.
 Power
 -----
 
-Sign-off reports the power of run r25 at the typical corner in the
+Sign-off reports the power of run r29 at the typical corner in the
 functional mode, with the activity of the workload run and the extracted
 parasitics. Glitches are not counted.
 
@@ -100,20 +100,21 @@ parasitics. Glitches are not counted.
    * - macros (seven)
      - 44.60
    * - clock
-     - 6.17
+     - 6.26
    * - sequential
-     - 6.12
+     - 6.21
    * - combinational
      - 4.26
    * - total
-     - 61.15
+     - 61.33
 
 The macro figure is the sum of two parts. Each macro's typical Liberty view
 gives its power at the workload's activity, 32.50 mW for the seven, and
 sign-off adds to every instance the figure that the specification gives for
 its macro (Algoma-RIP specification, Power), 12.10 mW for the seven. The
-split into internal, switching and leakage power (42.68, 5.26 and 1.10 mW)
-covers the Liberty part alone, 49.05 mW in all.
+split into internal, switching and leakage power (42.83, 5.29 and 1.10 mW)
+covers the Liberty part alone, 49.23 mW in all. The table of macros below
+is run r25's, whose macro total was the same 44.60 mW.
 
 .. list-table::
    :header-rows: 1
@@ -155,17 +156,17 @@ Clocks
      - Mean arrival at FF
    * - ``core_clk``
      - 937.5 ps
-     - 283.9 ps
-     - 202.0 ps
+     - 285.8 ps
+     - 204.1 ps
    * - ``fab_clk``
      - 2,500 ps
-     - 79.2 ps
-     - 52.8 ps
+     - 77.3 ps
+     - 52.1 ps
 
 The mean arrival is taken over the registers, as sign-off reports it, in
-run r25 (release 1.2). The latest ``core_clk`` register is reached
-332.1 ps after the pin at SS, and registers that share a path lie within
-37.6 ps of each other (``scripts/clock_report.tcl``). Release 1.1 (run
+run r29 (release 1.4). The latest ``core_clk`` register is reached
+328.2 ps after the pin at SS, and registers that share a path lie within
+36.0 ps of each other (``scripts/clock_report.tcl``). Release 1.1 (run
 r21) had mean arrivals of 273.1 and 196.8 ps for ``core_clk`` and its
 latest register at 320.0 ps.
 
@@ -193,8 +194,9 @@ asserted alone. A core reset clears the ring, the network, the kNN, the
 counters and the configuration, keeps the weights, and pulls ``pt_tready``
 and ``px_tvalid`` low from the first core edge after it is synchronised, so
 an output packet is cut short. The NoC port that takes ``px_`` must therefore
-be reset with the core. A fabric reset alone ends any pending AHB data phase
-with ERROR after release. With ``scan_mode`` high the reset pins bypass
+be reset with the core. A fabric reset alone holds an AHB transfer pending at the
+reset, or taken during it, with OKAY wait states and ends it with ERROR
+after release, while IDLE and BUSY transfers get a zero-wait OKAY. With ``scan_mode`` high the reset pins bypass
 their synchronisers and must be driven in step with the shift clock.
 
 Port budgets
@@ -237,8 +239,8 @@ Scan
 
 Scan is mux-D with eight chains, inverted along the chain since the scan
 flop has only ``QN``. ``scan_en`` high shifts and also opens every clock
-gate. ``scan_mode`` high bypasses the reset synchronisers. They and the 71
-unused spare flip-flops, whose clock and inputs are tied low, are the only
+gate. ``scan_mode`` high bypasses the reset synchronisers. They and the 72
+spare flip-flops, whose clock and inputs are tied low, are the only
 registers outside the chains.
 
 The chains are stitched twice. Global placement stitches them in a
@@ -258,23 +260,20 @@ chain ends on a first stage.
    * - Chain
      - Clock
      - Flip-flops
-   * - 0 to 2, 4, 5
+   * - 0, 3
      - ``core_clk``
-     - 1,609 each
-   * - 3, 6
+     - 1,619 each
+   * - 1, 2, 4 to 6
      - ``core_clk``
-     - 1,608 each
+     - 1,618 each
    * - 7
      - ``fab_clk``
      - 101
 
-These are the chains of runs r23 to r25 (commits 2c34302, ea8109c and
-a587a75, release 1.2) and of release 1.3's base, and a full shift takes
-1,609 cycles. Release 1.3's ECO stitches its flip-flop
-(``spare_c27_sdfh_0``, ``ERRORS`` bit 1) into chain 0 after
-``u_backend.u_sequencer.lead[8]``, so chain 0 of the hand-off netlist
-holds 1,610 flip-flops and a full shift takes 1,610 cycles. Release 1.1 (run r21) has chains of 1,610
-flip-flops (1,609 in chain 6) in placement order. ``make check-scan`` shifts a
+These are the chains of run r29 (commit 2e637b5, release 1.4), and a full
+shift takes 1,619 cycles. Release 1.2 (run r25) has chains of 1,609 and
+1,608 flip-flops, and release 1.1 (run r21) chains of 1,610 (1,609 in chain
+6) in placement order. ``make check-scan`` shifts a
 pattern through every chain of the final netlist in simulation.
 
 Views
@@ -282,15 +281,14 @@ Views
 
 ``make views`` writes the hand-off views from each final database, each
 Liberty corner in an openroad session of its own so that no corner's delays
-leak into another's. Release 1.3's hand-off views are those of the ECO's
-database under ``build/eco1``. The base's, under ``build/algoma_rip``,
-have the same cells, pins and outline.
+leak into another's. They are written from the final database under
+``build/algoma_rip``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File (under ``build/eco1`` or ``build/algoma_rip``)
+     - File (under ``build/algoma_rip``)
    * - layout
      - ``9_final.gds``
    * - abstract

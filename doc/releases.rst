@@ -2,7 +2,8 @@ Algoma-RIP releases
 ===================
 
 Algoma-RIP, the range-image projection and segmentation block hardened
-flat in ASAP7 as ``algoma_rip``, has had three releases. Each is a commit
+flat in ASAP7 as ``algoma_rip``, has had four releases, 1.0 to 1.2 and 1.4.
+Release 1.3 was never established. Each release is a commit
 whose databases come from one ``make signoff`` run in a clean clone, and
 each run has a record of its own in the runs folder (Runs).
 
@@ -13,6 +14,14 @@ each run has a record of its own in the runs folder (Runs).
      - Commit
      - Run
      - Result
+   * - 1.4
+     - 2e637b5
+     - r29
+     - ``SIGNOFF PASS`` with the lock (28 checks), every project check passes
+   * - 1.3
+     - candidate e766238, not released
+     - r26, r27
+     - no clean run ended
    * - 1.2
      - a587a75
      - r25
@@ -26,20 +35,102 @@ each run has a record of its own in the runs folder (Runs).
      - r14
      - ``SIGNOFF PASS``, the clock report fails on the insertion delay (398.6 ps against 350 ps)
 
-Neither release 1.0 nor release 1.1 was run again for release 1.2. A
-second clean run of release 1.1 is described at the end of its section.
+No earlier release was run again for release 1.4, and neither release 1.0
+nor release 1.1 for release 1.2. A second clean run of release 1.1 is
+described at the end of its section. Each stays buildable from its own
+commit.
 
-Release 1.3 (not yet released)
-------------------------------
+Release 1.4
+-----------
 
-Release 1.3 puts spare cells into the base layers and makes one late
+Release 1.4 is commit 2e637b5. Its databases come from run r29, ``make -j3
+signoff`` of that commit in a clean clone beside the locked files, with
+empty build and home folders, the Makefile's defaults and no stage started
+by hand, in 93 minutes (from 14:08 UTC). Sign-off gave ``SIGNOFF PASS``
+for ``algoma_rip`` with the lock check (28 checks), and every project check
+passed in the same run. The record of the run is Run r29: release 1.4.
+``runs/signoff.csv``, ``doc/loop_report.txt`` and the README's routed
+picture come from run r29.
+
+The release keeps release 1.3's spare cells in the base layers and carries
+``ERRORS`` bit 1 in its RTL, model and testbench, where release 1.3 made it
+a metal-only ECO. It mends three defects at the ports, each with a
+testbench test that failed on the RTL before the mend (messages of commits
+d039bc0 and cf1b57c):
+
+- a revolution whose ``pt_tlast`` was followed by no point kept its last
+  four columns and eight rows until the next revolution's points closed
+  that revolution's first columns, since the kNN and the output lag layer
+  1 by 264 pixels. The sequencer now drains and restarts at the
+  revolution's start (Algoma-RIP specification, Wavefront), and the
+  revolution's last pixel leaves within ``(64 W + 265)`` steps of its
+  ``pt_tlast``;
+- sequence numbers were ordered by the sign of a 17-bit difference, which
+  failed once they lay 2^16 or more apart (``COL_SCALE`` above 32,768, or
+  empty revolutions taken while the output waits). They are 19 bits wide,
+  and a point with ``pt_tlast`` waits at P3 while the next revolution
+  would start 2^17 or more columns past ``base`` (Ring admission and
+  closing);
+- the AHB subordinate answered every fabric reset with the first cycle of
+  an ERROR and a low ``ahb_hreadyout``, which stopped a bus parked on it
+  with IDLE. A transfer pending at the reset, or taken during it, now
+  waits with OKAY and ends with the two-cycle ERROR, and IDLE and BUSY get
+  a zero-wait OKAY (Fabric reset alone).
+
+The ECO stage's setup repair runs without rebuffering, which had stopped
+run r28 on RSZ-0074 (Run r28: the ECO stage stopped by rebuffering). The
+documents also correct five statements about ``STATUS`` bits 3 and 4, the
+``pt_tlast`` that a stop takes, points without a return and the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run r25)
+     - Release 1.4 (run r29)
+   * - setup at SS, sign-off
+     - +29.1 ps
+     - +23.2 ps
+   * - hold at FF, both modes, sign-off
+     - +5.9 ps
+     - +7.4 ps
+   * - routed WNS before the ECO stage
+     - +10.6 ps
+     - -3.7 ps
+   * - loop on the route stage's database and final
+     - +63.3 and +63.4 ps
+     - +79.6 and +79.5 ps
+   * - clock insertion, skew, port registers (clock report)
+     - 332.1, 37.6, 24.8 ps
+     - 328.2, 36.0, 28.5 ps
+   * - cells at synthesis, placed, standard-cell area
+     - 75,924, 79,433, 10,992 um2
+     - 76,901, 81,254, 11,213 um2
+   * - hold cells
+     - 951
+     - 963
+   * - power at TT, IR drop on VDD and VSS
+     - 61.15 mW, 1.29%, 1.13%
+     - 61.33 mW, 1.29%, 1.12%
+
+Open after release 1.4: sign-off's ``rtl`` check at a conflict limit of
+3,000, the hold cells against release 1.1's 500, the routed endpoints'
+correlation with global routing and the kNN as one group (``tb/pending``),
+and the known weaknesses below.
+
+Release 1.3 (not released)
+--------------------------
+
+Release 1.3 put spare cells into the base layers and made one late
 functional change on them as a metal-only ECO: ``ERRORS`` bit 1 is set
 while a point waits at P3 because the ring is full (Algoma-RIP
-interface, Register map). Its candidate is commit e766238. A clean ``make -j3
-signoff`` of that commit (run r27) had not finished when this was written,
-so release 1.3 is not established and release 1.2 stays the signed-off
-release. The runs behind each figure below are named with it. No earlier
-release was run again; each stays buildable from its own commit.
+interface, Register map). Its candidate was commit e766238. No clean ``make
+-j3 signoff`` of that commit ended (run r27 was stopped in the base's
+sign-off), so release 1.3 was never established. Release 1.4 keeps its
+spare cells and carries the bit in the RTL. The ECO's patch, script,
+design file and sign-off configuration stay under ``eco/``, outside the
+build and CI, and run at commit e766238 (``make eco1``, ``make
+eco1-signoff``). The runs behind each figure below are named with it.
 
 Base
 ~~~~
@@ -500,12 +591,37 @@ depth window registers the bank of its first column once, in place of
 twenty copies that synthesis merged and sign-off's ``rtl`` check had to
 prove equal (commits 3f4ebdd and 2c34302, Release 1.1 above). The
 synthesised netlist then holds 75,924 cells and 11,366 flip-flops.
+Release 1.4 changes the RTL again, for ``ERRORS`` bit 1 and for the three
+defects that its section names, each shown by a failing testbench test.
+Its synthesised netlist holds 76,901 cells.
 
 Known weaknesses
 ----------------
 
 These were found by reading the design, by the mutant runs and by the
-runs, and were not addressed at release 1.2.
+runs. The first four come with release 1.4, the rest were not addressed at
+release 1.2.
+
+- the AHB subordinate keeps a transfer held through a fabric reset by its
+  state before the reset. A state register that powers up as FIRST, WAIT
+  or HOLD therefore gives one data phase of OKAY wait states and an ERROR
+  pair after the first fabric reset, with no transfer pending. The
+  four-state reset simulation passes because an unknown state selects the
+  default arm, which gives IDLE, so it does not show this;
+- the far sequences of the testbench's config run check revolution 0's
+  first two columns (128 beats) at COL_SCALE 65,535, 2,048 and 56,749, not
+  whole revolutions: at these widths a revolution takes 0.5 to 0.9 billion
+  core cycles. The drain's bound is checked at a W of 5 only;
+- a drain repeats layer 1's work on the rows of the new revolution that it
+  had done, so a stream that pauses at each revolution start costs up to
+  264 steps a revolution. ``l3_end`` stuck at 0 (the surviving mutant
+  below) also lets layer 3 work during a drain, on pixels that the restart
+  computes again;
+- the check that ``ahb_hreadyout`` is low in a fabric reset under
+  ``scan_mode`` stated the old behaviour and was replaced by the
+  data-phase window from the first edge, so no run checks the fabric
+  synchroniser's ``scan_mode`` bypass on its own. This was found by reading
+  the testbench; the mutant runs set scan-mode mutants aside by rule;
 
 - three mutants survive and no bench run can catch them, since none changes
   anything at the ports. Each was traced cycle by cycle and simulated

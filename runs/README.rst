@@ -6,7 +6,9 @@ at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and ideal clocks unless
 a record says otherwise. The RTL was frozen at commit 7c29055 (run r5) and,
 at two columns, again at commit 6ca99aa (run r12). Run r14 is release 1.0,
 runs r21 and r21b are release 1.1, and run r25 is release 1.2. Runs r26
-and r27 build release 1.3's base with spare cells and its ECO. Run r23
+and r27 build release 1.3's base with spare cells and its ECO, and release
+1.3 was never established. Run r28 was the first build of release 1.4's
+RTL and stopped in the ECO stage, and run r29 is release 1.4. Run r23
 was the first candidate for release 1.2 and did not sign off; run r24
 signed off and missed the release on the clock report's insertion delay
 alone.
@@ -369,10 +371,28 @@ own (``workload_sustained.rst``).
      - 11,089 (cells)
    * - r27 release 1.3 candidate, ``make -j3 signoff`` in a clean clone
      - e766238
-     - base and ECO to GDS with the same figures as run r26; the base's sign-off was running when this was written, every check ended by then passing (grid among them)
+     - base and ECO to GDS with the same figures as run r26; stopped in the base's sign-off, every check that had ended passing (grid among them), gatesim, ir, drc and the ECO's sign-off not run
      - +27.5 (flow, final); -26.2 before the ECO stage
      - 0 (flow, final)
      - 8.1 (flow, FF)
      - 0
      - 0 router violations
      - not recorded
+   * - r28 release 1.4's RTL, ``make -j3 signoff`` in a clean clone (record ``r28_eco_stage_stop.rst``); probe r28b ran the ECO stage of commit 2e637b5 on its routed database
+     - 156cc4f (probe r28b at 2e637b5)
+     - detailed routing; the ECO stage stopped on RSZ-0074 in rebuffering. Probe r28b: GDS, 20 sign-off checks passed before it was stopped
+     - -3.7 before the ECO stage; +25.9 (probe r28b, flow, final)
+     - -4.0 before the ECO stage; 0 (probe r28b, flow, final)
+     - 3.0 before the ECO stage; 8.8 (probe r28b, flow, FF)
+     - 0
+     - 0 router violations
+     - not recorded
+   * - r29 release 1.4, ``make -j3 signoff`` in a clean clone (record ``r29_release_1_4.rst``)
+     - 2e637b5
+     - GDS; SIGNOFF PASS with the lock (28 checks), every project check passes
+     - 23.2 (sign-off); -3.7 before the ECO stage
+     - 0 (sign-off); -4.0 before the ECO stage
+     - 7.4 (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 11,213 (cells)
