@@ -17,7 +17,8 @@ Routed layout of run r29 (commit 2e637b5, release 1.4, 340.20 x 85.05 um),
 drawn from its final DEF by `scripts/routed_picture.py`, cells coloured by
 unit.
 
-Release 1.4 is commit 2e637b5, signed off in run r29. It keeps release
+Release 1.4 is commit 2e637b5, signed off in run r29, and the commits after
+it change documents and records only. It keeps release
 1.3's spare cells in the base layers and carries `ERRORS` bit 1 (Algoma-RIP
 interface, Register map) in its RTL, and it mends three defects at the
 ports: a revolution's last columns waited for the next revolution's points,
@@ -106,8 +107,9 @@ test, `signoff run signoff/algoma_rip.toml --only
 lock,design,bench,coverage,mutants`, and the flow through global placement
 with the checks for unconstrained endpoints, unmatched constraints, macro
 placement and supplies, `signoff run --early`, and the floorplan, scan and
-spare-cell check, each also on its failing case. It took @@CI_S@@ s on a
-clean clone of commit @@CI_C@@ beside a flow run, against the 20-minute aim.
+spare-cell check, each also on its failing case. It took 578 s on a
+clean clone of commit 19ff66b with an empty home folder and nothing else
+running, against the 20-minute aim (923 s on f6b9ef7 beside run r28).
 Each stage saves its database under `build/algoma_rip/` and reruns only
 when the content of its inputs changes.
 
