@@ -466,7 +466,9 @@ Requests that meet
      - the normal outcome
    * - NONSEQ or SEQ data phase pending at that edge, or address phase taken
        there or later during the fabric reset, alone on the bus or shared
-     - not performed. Wait states with OKAY until release, then ERROR, with
+     - not performed, except that one whose address phase was taken before
+       ``fab_rst_n`` fell may have been performed in the core. Wait states
+       with OKAY until release, then ERROR, with
        ``ahb_hresp`` high and ``ahb_hreadyout`` low after the third edge after
        ``fab_rst_n`` rises and both high after the fourth
    * - address phase taken at the first or second ``fab_clk`` edge after

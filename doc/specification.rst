@@ -79,9 +79,11 @@ no bridge transfer at these edges. A data phase that ends by the third edge
 after the fall completes normally.
 
 A NONSEQ or SEQ transfer whose data phase is still pending at that edge, or
-whose address phase is taken at any of these edges, is not performed. Its
-data phase has wait states with OKAY until release and then ends with
-ERROR. ``ahb_hresp`` is high with ``ahb_hreadyout`` low in the cycle after
+whose address phase is taken at any of these edges, is not performed. A
+transfer whose address phase was taken before ``fab_rst_n`` fell may already
+be in the core, which completes it, so a write can take effect although its
+data phase ends with ERROR. Its data phase has wait states with OKAY until
+release and then ends with ERROR. ``ahb_hresp`` is high with ``ahb_hreadyout`` low in the cycle after
 the third edge after ``fab_rst_n`` rises, and both are high in the next. This
 pair is driven only for such a transfer. An ERROR response already in its
 first cycle when the reset is seen ends in the next cycle as usual. IDLE and
