@@ -36,7 +36,7 @@ SETUP = flow/setup.tcl
 REPORTS = flow/report_loop.tcl flow/report_units.tcl
 
 .PHONY: all ci model-test bench-signoff workload workload-case workload-bad picture synth floorplan grid gplace place cts groute route eco swap final views base-views signoff ci-flow \
-	check-ci check-ci-bad check-early check-floorplan check-floorplan-bad check-spares-bad check-restitch-bad check-clock check-clock-bad check-cells check-cells-bad check-loop check-loop-bad check-floorplan-final check-scan check-scan-bad check-xcheck check-views check-views-bad \
+	check-ci check-ci-bad check-ahb-powerup check-ahb-powerup-bad check-early check-floorplan check-floorplan-bad check-spares-bad check-restitch-bad check-clock check-clock-bad check-cells check-cells-bad check-loop check-loop-bad check-floorplan-final check-scan check-scan-bad check-xcheck check-views check-views-bad \
 	correlation correlation-bad hold-correlation hold-correlation-bad routed-picture clean FORCE
 .DELETE_ON_ERROR:
 
@@ -84,8 +84,9 @@ $(STAMPS)/swap.sha: $(SWAP_INPUTS) FORCE
 $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
 	$(call stamp,final,$(FINAL_INPUTS))
 
-# the landing test: model, bench and mutants by signoff, then the flow through global placement
-ci: model-test bench-signoff ci-flow
+# the landing test: model, bench and mutants by signoff, the first fabric reset from every power-up state,
+# then the flow through global placement
+ci: model-test bench-signoff check-ahb-powerup check-ahb-powerup-bad ci-flow
 
 model-test:
 	python3 model/test_model.py
@@ -241,7 +242,7 @@ check-views-bad: $(OUT)/9_final.odb $(OUT)/9_final.gds $(VIEWS)/algoma_rip.spef 
 
 # sign-off, recorded into runs/signoff.csv, then the project's own checks
 # every check runs and each failure is printed; the target fails if any did
-OWN_CHECKS = check-floorplan-final check-scan check-scan-bad check-xcheck check-clock check-clock-bad \
+OWN_CHECKS = check-floorplan-final check-scan check-scan-bad check-xcheck check-ahb-powerup check-ahb-powerup-bad check-clock check-clock-bad \
 	check-cells check-cells-bad check-loop check-loop-bad check-views check-views-bad
 signoff: final views
 	@status=0; \
@@ -269,6 +270,23 @@ check-scan-bad: $(OUT)/9_final.odb
 # no control output unknown after reset, in a four-state simulation of the RTL
 check-xcheck:
 	scripts/xcheck.sh
+
+# the first fabric reset after power-up from every value of the AHB subordinate's state and of the fabric reset
+# synchroniser's flops, alone on the bus and shared; the sign-off bench may not write inside the design, so this
+# bench of its own does
+check-ahb-powerup:
+	scripts/ahb_powerup.sh
+
+# the check must fail on the subordinate of release 1.4, whose state had no reset
+check-ahb-powerup-bad:
+	@mkdir -p build
+	@if scripts/ahb_powerup.sh --bad > build/ahb_powerup_bad.log 2>&1; then \
+	  echo "ahb_powerup passed the release 1.4 subordinate"; exit 1; fi
+	@grep -q "with the manager parked IDLE" build/ahb_powerup_bad.log \
+	  && grep -q "read of CLOSE_DIST ended with hresp 1" build/ahb_powerup_bad.log \
+	  || { echo "ahb_powerup failed the release 1.4 subordinate without both outcomes"; tail -5 build/ahb_powerup_bad.log; exit 1; }
+	@grep "^POWERUP [0-9]" build/ahb_powerup_bad.log
+	@echo "ahb_powerup failed the release 1.4 subordinate as expected"
 
 # flow checks through global placement, as in CI
 ci-flow: check-ci check-ci-bad check-early check-floorplan check-floorplan-bad check-spares-bad check-restitch-bad

@@ -159,10 +159,12 @@ Second review
      - A fabric reset alone returns the subordinate to idle with ready high,
        so a cut read or write completes with OKAY
      - high
-     - A transfer pending at the reset, or taken during it, waits with OKAY
-       through the reset and ends with a two-cycle ERROR after release. IDLE
-       and BUSY get a zero-wait OKAY throughout
-     - ``test=fab_reset,case=basic``
+     - A transfer pending at the reset, or taken during it, ends at once
+       with a two-cycle ERROR, and the reset leaves the subordinate idle
+       whatever state it held, so the first reset after power-up holds
+       nothing past the release. IDLE and BUSY get a zero-wait OKAY
+       throughout
+     - ``test=fab_reset,case=basic``, ``scripts/ahb_powerup.sh``
    * - S5
      - A weight read while running takes the weight memory's only port from
        the array

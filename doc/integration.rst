@@ -194,10 +194,16 @@ asserted alone. A core reset clears the ring, the network, the kNN, the
 counters and the configuration, keeps the weights, and pulls ``pt_tready``
 and ``px_tvalid`` low from the first core edge after it is synchronised, so
 an output packet is cut short. The NoC port that takes ``px_`` must therefore
-be reset with the core. A fabric reset alone holds an AHB transfer pending at the
-reset, or taken during it, with OKAY wait states and ends it with ERROR
-after release, while IDLE and BUSY transfers get a zero-wait OKAY. With ``scan_mode`` high the reset pins bypass
-their synchronisers and must be driven in step with the shift clock.
+be reset with the core. A fabric reset alone ends an AHB transfer pending at
+the reset, or taken during it, with ERROR at once and leaves the subordinate
+idle, so nothing is held past the release, while IDLE and BUSY transfers get
+a zero-wait OKAY. After power-up the subordinate answers IDLE with a
+zero-wait OKAY from the fifth ``fab_clk`` edge at the latest; before that, a
+state that powered up as a pending data phase gets one ERROR pair, so a
+manager that runs during the first reset must not read a response in the
+first four cycles (Algoma-RIP specification, Fabric reset alone). With
+``scan_mode`` high the reset pins bypass their synchronisers and must be
+driven in step with the shift clock.
 
 Port budgets
 ------------

@@ -467,10 +467,9 @@ Requests that meet
    * - NONSEQ or SEQ data phase pending at that edge, or address phase taken
        there or later during the fabric reset, alone on the bus or shared
      - not performed, except that one whose address phase was taken before
-       ``fab_rst_n`` fell may have been performed in the core. Wait states
-       with OKAY until release, then ERROR, with
-       ``ahb_hresp`` high and ``ahb_hreadyout`` low after the third edge after
-       ``fab_rst_n`` rises and both high after the fourth
+       ``fab_rst_n`` fell may have been performed in the core. ERROR at once,
+       with ``ahb_hresp`` high and ``ahb_hreadyout`` low in the cycle after
+       that edge and both high in the next
    * - address phase taken at the first or second ``fab_clk`` edge after
        ``fab_rst_n`` rises, alone on the bus or shared
      - as taken during the fabric reset
@@ -479,6 +478,11 @@ Requests that meet
      - served normally
    * - IDLE or BUSY transfer during a fabric reset
      - zero-wait OKAY in every cycle, and no ERROR at release
+   * - first fabric reset after power-up, with no transfer issued
+     - zero-wait OKAY in every cycle from the second edge after the first
+       that sees the reset, the fifth ``fab_clk`` edge at the latest, and no
+       ERROR at release. Before that, a state that powered up as a pending
+       data phase gets one ERROR pair
    * - point handshake on the core edge where the synchronised core reset
        asserts
      - the point is taken into the skid buffer and then cleared with it

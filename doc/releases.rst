@@ -599,15 +599,20 @@ Known weaknesses
 ----------------
 
 These were found by reading the design, by the mutant runs and by the
-runs. The first four come with release 1.4, the rest were not addressed at
-release 1.2.
+runs. The first comes with release 1.5, the next two with release 1.4, and
+the rest were not addressed at release 1.2.
 
-- the AHB subordinate keeps a transfer held through a fabric reset by its
-  state before the reset. A state register that powers up as FIRST, WAIT
-  or HOLD therefore gives one data phase of OKAY wait states and an ERROR
-  pair after the first fabric reset, with no transfer pending. The
-  four-state reset simulation passes because an unknown state selects the
-  default arm, which gives IDLE, so it does not show this;
+- after power-up the AHB subordinate cannot tell a state that powered up
+  as a pending data phase from a transfer pending at a reset, which must
+  get an ERROR. When the fabric reset synchroniser's second flop also
+  powers up released, the first reset is seen at the second or third
+  ``fab_clk`` edge, and the subordinate can then drive one ERROR pair, over
+  by the fourth cycle, to a bus parked on it with IDLE. ``scripts/ahb_powerup.sh``
+  shows this in 4 of its 32 starts alone on the bus (state FIRST or WAIT,
+  synchroniser released or half released). From the fifth edge the
+  subordinate answers IDLE with a zero-wait OKAY and it holds nothing past
+  the release. This was found by reasoning, and any subordinate that must
+  end a transfer pending at a later reset with ERROR has the same case;
 - the far sequences of the testbench's config run check revolution 0's
   first two columns (128 beats) at COL_SCALE 65,535, 2,048 and 56,749, not
   whole revolutions: at these widths a revolution takes 0.5 to 0.9 billion
@@ -617,12 +622,6 @@ release 1.2.
   264 steps a revolution. ``l3_end`` stuck at 0 (the surviving mutant
   below) also lets layer 3 work during a drain, on pixels that the restart
   computes again;
-- the check that ``ahb_hreadyout`` is low in a fabric reset under
-  ``scan_mode`` stated the old behaviour and was replaced by the
-  data-phase window from the first edge, so no run checks the fabric
-  synchroniser's ``scan_mode`` bypass on its own. This was found by reading
-  the testbench; the mutant runs set scan-mode mutants aside by rule;
-
 - three mutants survive and no bench run can catch them, since none changes
   anything at the ports. Each was traced cycle by cycle and simulated
   against the unmutated RTL with the port values compared every cycle over

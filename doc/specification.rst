@@ -82,21 +82,36 @@ A NONSEQ or SEQ transfer whose data phase is still pending at that edge, or
 whose address phase is taken at any of these edges, is not performed. A
 transfer whose address phase was taken before ``fab_rst_n`` fell may already
 be in the core, which completes it, so a write can take effect although its
-data phase ends with ERROR. Its data phase has wait states with OKAY until
-release and then ends with ERROR. ``ahb_hresp`` is high with ``ahb_hreadyout`` low in the cycle after
-the third edge after ``fab_rst_n`` rises, and both are high in the next. This
-pair is driven only for such a transfer. An ERROR response already in its
-first cycle when the reset is seen ends in the next cycle as usual. IDLE and
-BUSY transfers get a zero-wait OKAY in every cycle, so with no transfer held
-``ahb_hreadyout`` stays high through the reset.
+data phase ends with ERROR. The data phase of each such transfer ends with
+ERROR at once: ``ahb_hresp`` is high with ``ahb_hreadyout`` low in the cycle
+after the edge that finds it pending or takes its address phase, and both
+are high in the next. This pair is driven only for such a transfer.
+An ERROR response already in its first cycle when the reset is seen ends in
+the next cycle as usual. IDLE and BUSY transfers get a zero-wait OKAY in
+every cycle, so with no transfer pending ``ahb_hreadyout`` stays high
+through the reset.
 
-These outcomes are the same for the block alone on the bus and for a bus on
-which other subordinates drive ``ahb_hready``. An address phase taken at the
-first or second edge after ``fab_rst_n`` rises gets the ERROR above, and one
-taken at the third edge or later is served normally. While a transfer is
-held, ``ahb_hready`` is low, so the next address phase is taken at the end of
-the ERROR and served normally. A bridge transfer already in the core
-completes there. Its acknowledge is not used.
+The reset leaves the subordinate idle from the second edge that sees it,
+whatever state it held before, so no transfer is held past the release and
+no ERROR is driven there. These outcomes are the same for the block alone on
+the bus and for a bus on which other subordinates drive ``ahb_hready``. An
+address phase taken at the first or second edge after ``fab_rst_n`` rises is
+taken during the reset and gets the ERROR above, and one taken at the third
+edge or later is served normally. The ERROR's first cycle holds
+``ahb_hready`` low, so the next address phase is taken at the edge that ends
+the ERROR, under the rule for that edge. A bridge transfer already in the core completes there. Its acknowledge is
+not used.
+
+After power-up, the subordinate's state and the synchroniser's two flops
+hold arbitrary values until the reset is seen, at the third ``fab_clk`` edge
+at the latest, and until then the subordinate runs from its power-up state.
+A state that reads as a pending data phase at the first edge that sees the
+reset gets the ERROR pair, as a transfer pending at any later reset must,
+since the two cannot be told apart. With no transfer issued,
+``ahb_hreadyout`` is therefore high and ``ahb_hresp`` low in every cycle from
+the second edge after the first that sees the reset: from the third edge
+after power-up when the synchroniser powers up in reset, and from the fifth
+at the latest.
 
 Bridge
 ~~~~~~

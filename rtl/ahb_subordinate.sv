@@ -26,7 +26,6 @@ module ahb_subordinate (
     IDLE,
     FIRST,
     WAIT,
-    HOLD,
     ERROR1,
     ERROR2
   } state_t;
@@ -67,44 +66,53 @@ module ahb_subordinate (
   // data phase
   always_comb begin
     state_next = state;
-    unique case (state)
-      IDLE, ERROR2: begin
-        state_next = IDLE;
-        if (accept & legal) begin
-          state_next = FIRST;
-        end
-        if (accept & ~legal) begin
+    if (rst) begin
+      // the reset ends a pending data phase at once with ERROR and an ERROR already begun as usual, then
+      // leaves the subordinate idle whatever state it held before, so nothing is held past the release;
+      // an address phase taken while the reset is seen is not performed and gets the ERROR pair
+      unique case (state)
+        FIRST, WAIT: begin
           state_next = ERROR1;
         end
-      end
-      ERROR1: begin
-        state_next = ERROR2;
-      end
-      FIRST: begin
-        state_next = WAIT;
-      end
-      WAIT: begin
-        if (xfer_done & xfer_error) begin
-          state_next = ERROR1;
+        ERROR1: begin
+          state_next = ERROR2;
         end
-        if (xfer_done & ~xfer_error) begin
+        default: begin
           state_next = IDLE;
         end
-      end
-      HOLD: begin
+      endcase
+      if (accept & (state != ERROR1)) begin
         state_next = ERROR1;
       end
-      default: begin
-        state_next = IDLE;
-      end
-    endcase
-
-    // in reset a transfer waits with OKAY until release, and an error already begun finishes
-    if (rst & (state != ERROR1)) begin
-      state_next = IDLE;
-      if (accept | (state == FIRST) | (state == WAIT) | (state == HOLD)) begin
-        state_next = HOLD;
-      end
+    end else begin
+      unique case (state)
+        IDLE, ERROR2: begin
+          state_next = IDLE;
+          if (accept & legal) begin
+            state_next = FIRST;
+          end
+          if (accept & ~legal) begin
+            state_next = ERROR1;
+          end
+        end
+        ERROR1: begin
+          state_next = ERROR2;
+        end
+        FIRST: begin
+          state_next = WAIT;
+        end
+        WAIT: begin
+          if (xfer_done & xfer_error) begin
+            state_next = ERROR1;
+          end
+          if (xfer_done & ~xfer_error) begin
+            state_next = IDLE;
+          end
+        end
+        default: begin
+          state_next = IDLE;
+        end
+      endcase
     end
   end
 

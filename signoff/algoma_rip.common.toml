@@ -90,7 +90,7 @@ sources.VSS = [["M9", 29.76, 15.12], ["M9", 29.76, 16.72], ["M9", 29.76, 18.32],
 [[coverage.exclude]]
 module = "ahb_subordinate"
 text = ["default: begin"]
-reason = "the data-phase state is loaded only with its six named codes, from reset on, so the default arm never runs"
+reason = "the bench starts the data-phase state at zero and loads it only with its five named codes, so out of reset the default arm never runs (in reset it takes IDLE and ERROR2 and is reached); scripts/ahb_powerup.sh starts the state at each of its eight codes"
 
 [[coverage.exclude]]
 module = "bridge_core"

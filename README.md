@@ -89,10 +89,10 @@ Open:
 - sign-off's `rtl` check at a conflict limit of 3,000, the hold cells (963)
   against release 1.1's 500, the routed endpoints' correlation with global
   routing and the kNN as one group (`tb/pending`);
-- the AHB subordinate keeps a transfer held through a fabric reset by its
-  state before the reset, so a state register that powers up busy gives
-  one spurious wait and ERROR pair after the first fabric reset, which the
-  four-state simulation does not show;
+- after power-up, a subordinate state that reads as a pending data phase
+  can give one ERROR pair in the first four `fab_clk` cycles, when the
+  fabric reset synchroniser also powers up released, since it cannot be
+  told from a transfer pending at a later reset (`scripts/ahb_powerup.sh`);
 - the far-sequence tests check the first two columns of revolutions that
   would take 0.5 to 0.9 billion cycles, and the drain's bound is checked at
   a W of 5 only.
