@@ -181,6 +181,7 @@ base-views: $(OUT)/9_final.gds $(VIEWS)/algoma_rip.lef $(VIEWS)/algoma_rip.v $(V
 	$(foreach corner,slow typical fast,$(VIEWS)/algoma_rip_$(corner).lib) $(VIEWS)/algoma_rip_func.sdc $(VIEWS)/algoma_rip_shift.sdc
 
 $(OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(LOGS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --reference-dir $(abspath $(OUT)) > $(LOGS)/klayout_tech.log
