@@ -7,7 +7,7 @@ shifter. This document gives what the SoC needs to place the block, feed
 it, clock it and test it. The function and the registers are in the
 specification and the interface description (Algoma-RIP specification,
 Algoma-RIP interface). Figures named below come from the run that the README
-names as the block's current result, run r29 (release 1.4, commit 2e637b5),
+names as the block's current result, run r30 (release 1.5, commit c359af6),
 unless a figure names another run.
 
 Outline and layers
@@ -88,7 +88,7 @@ the bumps should cover several straps each.
 Power
 -----
 
-Sign-off reports the power of run r29 at the typical corner in the
+Sign-off reports the power of run r30 at the typical corner in the
 functional mode, with the activity of the workload run and the extracted
 parasitics. Glitches are not counted.
 
@@ -100,20 +100,20 @@ parasitics. Glitches are not counted.
    * - macros (seven)
      - 44.60
    * - clock
-     - 6.26
+     - 6.08
    * - sequential
      - 6.21
    * - combinational
-     - 4.26
+     - 4.22
    * - total
-     - 61.33
+     - 61.11
 
 The macro figure is the sum of two parts. Each macro's typical Liberty view
 gives its power at the workload's activity, 32.50 mW for the seven, and
 sign-off adds to every instance the figure that the specification gives for
 its macro (Algoma-RIP specification, Power), 12.10 mW for the seven. The
-split into internal, switching and leakage power (42.83, 5.29 and 1.10 mW)
-covers the Liberty part alone, 49.23 mW in all. The table of macros below
+split into internal, switching and leakage power (42.69, 5.22 and 1.10 mW)
+covers the Liberty part alone, 49.01 mW in all. The table of macros below
 is run r25's, whose macro total was the same 44.60 mW.
 
 .. list-table::
@@ -156,17 +156,17 @@ Clocks
      - Mean arrival at FF
    * - ``core_clk``
      - 937.5 ps
-     - 285.8 ps
-     - 204.1 ps
+     - 274.9 ps
+     - 195.3 ps
    * - ``fab_clk``
      - 2,500 ps
-     - 77.3 ps
-     - 52.1 ps
+     - 76.8 ps
+     - 51.5 ps
 
 The mean arrival is taken over the registers, as sign-off reports it, in
-run r29 (release 1.4). The latest ``core_clk`` register is reached
-328.2 ps after the pin at SS, and registers that share a path lie within
-36.0 ps of each other (``scripts/clock_report.tcl``). Release 1.1 (run
+run r30 (release 1.5). The latest ``core_clk`` register is reached
+315.4 ps after the pin at SS, and registers that share a path lie within
+22.7 ps of each other (``scripts/clock_report.tcl``). Release 1.1 (run
 r21) had mean arrivals of 273.1 and 196.8 ps for ``core_clk`` and its
 latest register at 320.0 ps.
 
@@ -276,7 +276,8 @@ chain ends on a first stage.
      - ``fab_clk``
      - 101
 
-These are the chains of run r29 (commit 2e637b5, release 1.4), and a full
+These are the chains of run r30 (commit c359af6, release 1.5), the same
+lengths as run r29's (release 1.4), and a full
 shift takes 1,619 cycles. Release 1.2 (run r25) has chains of 1,609 and
 1,608 flip-flops, and release 1.1 (run r21) chains of 1,610 (1,609 in chain
 6) in placement order. ``make check-scan`` shifts a

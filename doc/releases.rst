@@ -2,8 +2,8 @@ Algoma-RIP releases
 ===================
 
 Algoma-RIP, the range-image projection and segmentation block hardened
-flat in ASAP7 as ``algoma_rip``, has had four releases, 1.0 to 1.2 and 1.4.
-Release 1.3 was never established. Each release is a commit
+flat in ASAP7 as ``algoma_rip``, has had five releases, 1.0 to 1.2, 1.4
+and 1.5. Release 1.3 was never established. Each release is a commit
 whose databases come from one ``make signoff`` run in a clean clone, and
 each run has a record of its own in the runs folder (Runs).
 
@@ -14,6 +14,10 @@ each run has a record of its own in the runs folder (Runs).
      - Commit
      - Run
      - Result
+   * - 1.5
+     - c359af6
+     - r30
+     - ``SIGNOFF PASS`` with the lock (28 checks), every project check passes
    * - 1.4
      - 2e637b5
      - r29
@@ -35,10 +39,82 @@ each run has a record of its own in the runs folder (Runs).
      - r14
      - ``SIGNOFF PASS``, the clock report fails on the insertion delay (398.6 ps against 350 ps)
 
-No earlier release was run again for release 1.4, and neither release 1.0
-nor release 1.1 for release 1.2. A second clean run of release 1.1 is
+No earlier release was run again for release 1.4 or 1.5, and neither
+release 1.0 nor release 1.1 for release 1.2. A second clean run of release 1.1 is
 described at the end of its section. Each stays buildable from its own
 commit.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit c359af6. Its databases come from run r30, ``make -j3
+signoff`` of that commit in a clean clone beside the locked files, with
+empty build and home folders, the Makefile's defaults and no stage started
+by hand, in 89 minutes (from 17:16 UTC). Sign-off gave ``SIGNOFF PASS``
+for ``algoma_rip`` with the lock check (28 checks), and every project check
+passed in the same run. The record of the run is Run r30: release 1.5.
+``runs/signoff.csv``, ``doc/loop_report.txt`` and the README's routed
+picture come from run r30.
+
+The release mends one defect at the ports. The AHB subordinate's state has
+no reset, and release 1.4 held a transfer through a fabric reset by that
+state, so a state that powered up as a pending transfer was held through
+the first reset: the bus stalled through it, and the next data phase after
+release ended with ERROR, an IDLE one with the block alone on the bus or a
+read taken at the third edge with another subordinate. The reset now ends
+a pending data phase with the ERROR pair at once and leaves the subordinate
+idle whatever state it held (Algoma-RIP specification, Fabric reset
+alone). A held transfer's ERROR therefore comes in the two cycles after the
+edge that finds it pending, not after release, and IDLE and BUSY still get
+a zero-wait OKAY in every cycle. ``scripts/ahb_powerup.sh`` starts the
+subordinate from each of its state codes and the synchroniser from each of
+its values, and fails on release 1.4's subordinate (commit 3d6ffba). Under
+``scan_mode`` a cut data phase now ends two edges after the first low edge
+of ``fab_rst_n``, so the sign-off bench checks the fabric synchroniser's
+``scan_mode`` bypass on its own again, which release 1.4 listed as a known
+weakness: with that bypass tied off, ``test=core_reset`` fails (Run r30:
+release 1.5, Tests). The Makefile's KLayout technology rule makes its log
+folder, which stopped the first start of run r30 (commit c359af6). Every
+other function stays as in release 1.4, with the figures that the
+documents give for it: one point a cycle, the column time of 8,192 cycles,
+the bound on a revolution's last pixel, ``ERRORS`` bit 1 and the responses
+of every later fabric reset apart from the held transfer's timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (run r29)
+     - Release 1.5 (run r30)
+   * - setup at SS, sign-off
+     - +23.2 ps
+     - +29.3 ps
+   * - hold at FF, both modes, sign-off
+     - +7.4 ps
+     - +8.5 ps
+   * - routed WNS before the ECO stage
+     - -3.7 ps
+     - -4.4 ps
+   * - loop on the route stage's database and final
+     - +79.6 and +79.5 ps
+     - +72.8 and +75.8 ps
+   * - clock insertion, skew, port registers (clock report)
+     - 328.2, 36.0, 28.5 ps
+     - 315.4, 22.7, 21.4 ps
+   * - cells at synthesis, placed, standard-cell area
+     - 76,901, 81,254, 11,213 um2
+     - 76,949, 81,058, 11,190 um2
+   * - hold cells
+     - 963
+     - 765
+   * - power at TT, IR drop on VDD and VSS
+     - 61.33 mW, 1.29%, 1.12%
+     - 61.11 mW, 1.29%, 1.12%
+
+Open after release 1.5: sign-off's ``rtl`` check at a conflict limit of
+3,000, the hold cells against release 1.1's 500, the routed endpoints'
+correlation with global routing and the kNN as one group (``tb/pending``),
+and the known weaknesses below.
 
 Release 1.4
 -----------
@@ -49,8 +125,6 @@ empty build and home folders, the Makefile's defaults and no stage started
 by hand, in 93 minutes (from 14:08 UTC). Sign-off gave ``SIGNOFF PASS``
 for ``algoma_rip`` with the lock check (28 checks), and every project check
 passed in the same run. The record of the run is Run r29: release 1.4.
-``runs/signoff.csv``, ``doc/loop_report.txt`` and the README's routed
-picture come from run r29.
 
 The release keeps release 1.3's spare cells in the base layers and carries
 ``ERRORS`` bit 1 in its RTL, model and testbench, where release 1.3 made it
@@ -75,7 +149,9 @@ d039bc0 and cf1b57c):
   an ERROR and a low ``ahb_hreadyout``, which stopped a bus parked on it
   with IDLE. A transfer pending at the reset, or taken during it, now
   waits with OKAY and ends with the two-cycle ERROR, and IDLE and BUSY get
-  a zero-wait OKAY (Fabric reset alone).
+  a zero-wait OKAY. Release 1.5 ends such a transfer with ERROR at once
+  instead, since the wait through the reset also held a state that powered
+  up as a transfer.
 
 The ECO stage's setup repair runs without rebuffering, which had stopped
 run r28 on RSZ-0074 (Run r28: the ECO stage stopped by rebuffering). The
@@ -593,7 +669,9 @@ prove equal (commits 3f4ebdd and 2c34302, Release 1.1 above). The
 synthesised netlist then holds 75,924 cells and 11,366 flip-flops.
 Release 1.4 changes the RTL again, for ``ERRORS`` bit 1 and for the three
 defects that its section names, each shown by a failing testbench test.
-Its synthesised netlist holds 76,901 cells.
+Its synthesised netlist holds 76,901 cells. Release 1.5 changes the AHB
+subordinate alone, for the defect that its section names, shown by a
+failing test, and its synthesised netlist holds 76,949 cells.
 
 Known weaknesses
 ----------------

@@ -8,7 +8,8 @@ at two columns, again at commit 6ca99aa (run r12). Run r14 is release 1.0,
 runs r21 and r21b are release 1.1, and run r25 is release 1.2. Runs r26
 and r27 build release 1.3's base with spare cells and its ECO, and release
 1.3 was never established. Run r28 was the first build of release 1.4's
-RTL and stopped in the ECO stage, and run r29 is release 1.4. Run r23
+RTL and stopped in the ECO stage, run r29 is release 1.4, and run r30 is
+release 1.5 (run r30p was its preview on an uncommitted copy). Run r23
 was the first candidate for release 1.2 and did not sign off; run r24
 signed off and missed the release on the clock report's insertion delay
 alone.
@@ -396,3 +397,21 @@ own (``workload_sustained.rst``).
      - 0
      - 0 router violations; drc and lvs pass
      - 11,213 (cells)
+   * - r30p preview of release 1.5, ``make -j3 signoff`` on a copy of the working tree with commit 3d6ffba's RTL and flow and an earlier testbench, not a commit (record ``r30_release_1_5.rst``)
+     - none (working tree)
+     - GDS; the flow's figures equal run r30's; bench, coverage, mutants and gatesim failed on the testbench's release-edge count in ``test=fab_reset``, the other 24 checks passed
+     - 29.3 (sign-off); -4.4 before the ECO stage
+     - 0 (sign-off); -18.7 before the ECO stage
+     - 8.5 (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 11,190 (cells)
+   * - r30 release 1.5, ``make -j3 signoff`` in a clean clone (record ``r30_release_1_5.rst``); its first start, on 3d6ffba, stopped at its first step on the log folder
+     - c359af6
+     - GDS; SIGNOFF PASS with the lock (28 checks), every project check passes
+     - 29.3 (sign-off); -4.4 before the ECO stage
+     - 0 (sign-off); -18.7 before the ECO stage
+     - 8.5 (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 11,190 (cells)
