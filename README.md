@@ -18,7 +18,7 @@ drawn from its final DEF by `scripts/routed_picture.py`, cells coloured by
 unit.
 
 Release 1.5 is commit c359af6, signed off in run r30, and the commits after
-it change documents and records only. It mends the AHB subordinate's first
+it change documents, records and one testbench comment only. It mends the AHB subordinate's first
 fabric reset after power-up: a state that powered up as a pending transfer
 was held through the reset, which stalled a bus parked on the block and
 ended the next data phase with ERROR. A fabric reset now ends a pending
