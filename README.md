@@ -111,9 +111,9 @@ with the checks for unconstrained endpoints, unmatched constraints, macro
 placement and supplies, `signoff run --early`, and the floorplan, scan and
 spare-cell check, each also on its failing case, and the first fabric
 reset after power-up (`scripts/ahb_powerup.sh`) with its failing case. It
-took 992 s on a clean clone of commit c359af6 with an empty home folder,
-beside run r30, against the 20-minute aim (578 s on 19ff66b with nothing
-else running).
+took 561 s on a clean clone of commit 925abe1 with an empty home folder
+and nothing else running, against the 20-minute aim (992 s on c359af6
+beside run r30).
 Each stage saves its database under `build/algoma_rip/` and reruns only
 when the content of its inputs changes.
 
