@@ -200,10 +200,10 @@ idle, so nothing is held past the release, while IDLE and BUSY transfers get
 a zero-wait OKAY. After power-up the subordinate answers IDLE with a
 zero-wait OKAY from the fifth ``fab_clk`` edge at the latest; before that, a
 state that powered up as a pending data phase gets one ERROR pair, so a
-manager that runs during the first reset must not read a response in the
-first four cycles (Algoma-RIP specification, Fabric reset alone). With
-``scan_mode`` high the reset pins bypass their synchronisers and must be
-driven in step with the shift clock.
+manager that runs during the first reset must not use a response sampled at
+the first five ``fab_clk`` edges (Algoma-RIP specification, Fabric reset
+alone). With ``scan_mode`` high the reset pins bypass their synchronisers
+and must be driven in step with the shift clock.
 
 Port budgets
 ------------

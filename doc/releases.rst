@@ -684,12 +684,12 @@ the rest were not addressed at release 1.2.
   as a pending data phase from a transfer pending at a reset, which must
   get an ERROR. When the fabric reset synchroniser's second flop also
   powers up released, the first reset is seen at the second or third
-  ``fab_clk`` edge, and the subordinate can then drive one ERROR pair, over
-  by the fourth cycle, to a bus parked on it with IDLE. ``scripts/ahb_powerup.sh``
-  shows this in 4 of its 32 starts alone on the bus (state FIRST or WAIT,
-  synchroniser released or half released). From the fifth edge the
-  subordinate answers IDLE with a zero-wait OKAY and it holds nothing past
-  the release. This was found by reasoning, and any subordinate that must
+  ``fab_clk`` edge, and the subordinate can then drive one ERROR pair,
+  ending at the fifth ``fab_clk`` edge at the latest, to a bus parked on it
+  with IDLE. ``scripts/ahb_powerup.sh`` shows this in 4 of its 32 starts
+  alone on the bus (state FIRST or WAIT, synchroniser released or half
+  released). From the fifth edge the subordinate answers IDLE with a
+  zero-wait OKAY and it holds nothing past the release. This was found by reasoning, and any subordinate that must
   end a transfer pending at a later reset with ERROR has the same case;
 - the far sequences of the testbench's config run check revolution 0's
   first two columns (128 beats) at COL_SCALE 65,535, 2,048 and 56,749, not

@@ -91,9 +91,9 @@ the next cycle as usual. IDLE and BUSY transfers get a zero-wait OKAY in
 every cycle, so with no transfer pending ``ahb_hreadyout`` stays high
 through the reset.
 
-The reset leaves the subordinate idle from the second edge that sees it,
-whatever state it held before, so no transfer is held past the release and
-no ERROR is driven there. These outcomes are the same for the block alone on
+Whatever state the subordinate held before the reset has ended by the
+third edge that sees it, so no transfer is held past the release and no
+ERROR is driven there. These outcomes are the same for the block alone on
 the bus and for a bus on which other subordinates drive ``ahb_hready``. An
 address phase taken at the first or second edge after ``fab_rst_n`` rises is
 taken during the reset and gets the ERROR above, and one taken at the third

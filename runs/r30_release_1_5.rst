@@ -29,8 +29,8 @@ the bus a read taken at the third edge after the release got that ERROR.
 
 In release 1.5 the reset ends a pending data phase with the ERROR pair at
 once, an address phase taken while the reset is seen gets the same pair,
-and every other state goes to IDLE, so from the second edge that sees the
-reset the subordinate is idle whatever it held before (Algoma-RIP
+and every other state goes to IDLE, so whatever the subordinate held
+before the reset has ended by the third edge that sees it (Algoma-RIP
 specification, Fabric reset alone). HOLD is gone. The RTL change is in
 ``rtl/ahb_subordinate.sv`` alone (commit 3d6ffba).
 
@@ -71,8 +71,8 @@ ahb_hresp 0 ... with the manager parked IDLE" and "read of CLOSE_DIST
 ended with hresp 1". The four starts of release 1.5 that are not OKAY at
 the third edge power up with the state FIRST or WAIT and the
 synchroniser's second flop released, so the reset is first seen at the
-second or third edge and the ERROR pair ends by the fourth cycle (release
-record, Known weaknesses).
+second or third edge and the ERROR pair ends at the fifth ``fab_clk`` edge
+at the latest (release record, Known weaknesses).
 
 The sign-off bench times the new responses: a data phase cut by the reset
 must get ERROR in the next cycle and end two edges after the cut. On

@@ -92,9 +92,10 @@ Open:
   against release 1.1's 500, the routed endpoints' correlation with global
   routing and the kNN as one group (`tb/pending`);
 - after power-up, a subordinate state that reads as a pending data phase
-  can give one ERROR pair in the first four `fab_clk` cycles, when the
-  fabric reset synchroniser also powers up released, since it cannot be
-  told from a transfer pending at a later reset (`scripts/ahb_powerup.sh`);
+  can give one ERROR pair, ending at the fifth `fab_clk` edge at the
+  latest, when the fabric reset synchroniser also powers up released, since
+  it cannot be told from a transfer pending at a later reset
+  (`scripts/ahb_powerup.sh`);
 - the far-sequence tests check the first two columns of revolutions that
   would take 0.5 to 0.9 billion cycles, and the drain's bound is checked at
   a W of 5 only.
